@@ -160,7 +160,7 @@ TOP_FINAL := $(TOP_BUILD)/final
 TOP_SCAN_DIR := $(TOP_BUILD)/scan
 TOP_ROUTED := $(TOP_FINAL)/6_final.odb
 TOP_ASAP7 := $(FLOW_HOME)/platforms/asap7
-TOP_ENGINE_GDS := build/rdoq_engine/final/6_final.gds
+TOP_ENGINE_GDS := build/rdoq_engine/eco/6_final.gds
 TOP_ENGINE_CHAINS := build/rdoq_engine/scan/chains.txt
 # The engine's tree report gives its latency while its view has no tree.
 TOP_ENGINE_CTS_LOG := build/rdoq_engine/logs/pnr/cts.log
@@ -181,7 +181,7 @@ TOP_CTS_COMMAND = INPUT=$(TOP_PNR)/3_1_stitch.odb OUTPUT=$(TOP_PNR)/4_cts.odb SD
   REPORT_DIR=$(TOP_REPORTS) $(TOP_CORNER_OPENROAD) flow/tobol_rdoq/htree.tcl
 
 TOP_ROUTE_INPUTS = $(TOP_PNR)/4_cts.odb $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) flow/scripts/corners.tcl \
-  flow/tobol_rdoq/engine_libs.tcl flow/tobol_rdoq/route.tcl
+  flow/tobol_rdoq/engine_libs.tcl flow/scripts/eco_nets.tcl flow/tobol_rdoq/route.tcl
 TOP_ROUTE_COMMAND = INPUT=$(TOP_PNR)/4_cts.odb FINAL_DIR=$(TOP_FINAL) REPORT_DIR=$(TOP_REPORTS) \
   SDC_FILE=$(TOP_FLOW_SDC) PASS_LAYERS=M6-M7 $(TOP_CORNER_OPENROAD) flow/tobol_rdoq/route.tcl
 
@@ -189,7 +189,7 @@ TOP_ROUTE_COMMAND = INPUT=$(TOP_PNR)/4_cts.odb FINAL_DIR=$(TOP_FINAL) REPORT_DIR
 TOP_ECO_DIR := $(TOP_BUILD)/eco
 TOP_SIGNOFF_OUT ?= build/signoff/tobol_rdoq
 TOP_ECO_INPUTS = $(TOP_ROUTED) $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) flow/scripts/corners.tcl \
-  flow/tobol_rdoq/engine_libs.tcl flow/tobol_rdoq/eco.tcl
+  flow/tobol_rdoq/engine_libs.tcl flow/scripts/eco_nets.tcl flow/tobol_rdoq/eco.tcl
 TOP_ECO_COMMAND = INPUT=$(TOP_ROUTED) ECO_DIR=$(TOP_ECO_DIR) REPORT_DIR=$(TOP_REPORTS) \
   SDC_FILE=$(TOP_FLOW_SDC) SPEF_DIR=$(TOP_SIGNOFF_OUT)/parasitics PASS_LAYERS=M6-M7 \
   $(TOP_CORNER_OPENROAD) flow/tobol_rdoq/eco.tcl

@@ -8,8 +8,8 @@ size_ratio = 0.75
 
 [files]
 synth = "build/rdoq_engine/results/asap7/rdoq_engine/base/1_2_yosys.v"
-odb = "build/rdoq_engine/final/6_final.odb"
-gds = "build/rdoq_engine/final/6_final.gds"
+odb = "build/rdoq_engine/eco/6_final.odb"
+gds = "build/rdoq_engine/eco/6_final.gds"
 
 # The chains are stitched after placement. Synthesis leaves scan_in unread
 # and ties scan_out low, so the ports differ from the RTL and functional mode
@@ -26,6 +26,14 @@ reason = "four scan chains are stitched by location after placement, from scan_i
 what = "unread_input"
 names = ["test_mode"]
 reason = "the engine has no synchronizer that test mode bypasses; the port keeps the engines' test interface uniform"
+
+# Each read port has a two-bit word index into the slot's four words, and port
+# 0 reads words 0 and 1, port 1 words 2 and 3, so the upper bit of each index
+# is fixed by the port. The spine decodes the whole index.
+[[allow]]
+what = "constant_output"
+names = ["rd_req_word[1]", "rd_req_word[3]"]
+reason = "the upper bit of each read port's word index is fixed by the port: port 0 reads words 0 and 1, port 1 words 2 and 3"
 
 [[mode]]
 name = "func"

@@ -2,8 +2,6 @@
 
 source $::env(FLOW_SCRIPTS)/corners.tcl
 read_db $::env(INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 set reports $::env(REPORT_DIR)
 file mkdir $reports
 
@@ -13,8 +11,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(SPEF_FILE)
 puts "extract: wrote $::env(SPEF_FILE)"
+# The timer reads the written SPEF, as sign-off does
+read_spef $::env(SPEF_FILE)
 
 # Time the routed engine at SS and FF
+# The SDC is read after extraction, so that the port budgets count from the
+# mean register arrival of the routed tree, as sign-off reads them.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 report_corners "extract: routed"
 tee -file $reports/summary_route.rpt report_tns
 tee -append -file $reports/summary_route.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}

@@ -20,7 +20,7 @@ write_timing_model -library_name rdoq_engine_$corner_name -cell_name rdoq_engine
 puts "views: wrote $views/rdoq_engine_$corner_name.lib"
 
 # Write the abstract once
-if {[info exists ::env(ABSTRACT)]} {
+if {[info exists ::env(ABSTRACT)] && $::env(ABSTRACT) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT)
   puts "views: wrote $::env(ABSTRACT)"
 }

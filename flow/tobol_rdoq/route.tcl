@@ -2,6 +2,7 @@
 
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source flow/tobol_rdoq/engine_libs.tcl
+source $::env(FLOW_SCRIPTS)/eco_nets.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -102,6 +103,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -max_buffer_percent 8
+# Register clock pins at the end of long tree wires get a buffer of their own.
+# Sign-off allows 60 ps at TT; the estimate here is taken at SS from 45 ps,
+# since the clock wires are estimated on M5 and route partly below it.
+sharpen_clock_pins $block 45 route_clock
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -117,11 +122,14 @@ detailed_route \
   -output_maze $reports/maze.log \
   -drc_report_iter_step 5 \
   -verbose 1
+write_db [file dirname $::env(INPUT)]/5_route.odb
 
 # Fill every row
-# Decap cells are left out, because placed after routing they can break
-# spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each flavor needs its own filler, because a filler takes the implant of the
+# cells beside it. Decap cells are left out, because placed after routing
+# they can break spacing to the wires.
+filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
@@ -137,8 +145,13 @@ write_verilog $final/6_final.v
 puts "route: wrote $final/6_final.odb, .def and .v"
 
 # Time on extracted parasitics
+# The SDC is read again after the SPEF, so that the port budgets count from
+# the mean register arrival of the routed trees.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/6_final.spef
+read_spef $final/6_final.spef
+read_sdc $::env(SDC_FILE)
 report_corners "route: extracted"
 tee -file $reports/summary_route.rpt report_tns
 tee -append -file $reports/summary_route.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}

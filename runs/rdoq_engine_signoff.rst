@@ -1,0 +1,92 @@
+rdoq_engine: first sign-off run
+===============================
+
+Run engine-10 is the first whole ``signoff run`` of the engine, on the routed
+and filled database of run engine-9 (``build/rdoq_engine/final``), before any
+ECO. You can repeat it with::
+
+   signoff run signoff/rdoq_engine.toml -j 6 --out build/signoff/rdoq_engine
+
+It took 27 minutes on 6 jobs. The tool's lines, shortened where marked:
+
+.. code-block:: text
+
+   signoff 1.6d: rdoq_engine (block, asap7)
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   OPEN  size         1 of 2 items passed, 47 s
+           fail cells: 76739 cells (at most 36000), buffers and ties aside; 48000 planned [open: ...]
+   PASS  placement    4 of 4 items passed, 51 s
+   FAIL  structure    6 of 7 items passed, 54 s
+           fail constant_output: 2 constant outputs not listed under [[allow]] what = "constant_output": rd_req_word[1], rd_req_word[3]
+   PASS  design       14 of 14 items passed, 100 s
+   PASS  equiv        6 of 6 items passed, 182 s
+   PASS  crossings    2 of 2 items passed, 233 s
+   PASS  lvs          7 of 7 items passed, 273 s
+   PASS  grid         7 of 7 items passed, 541 s
+   PASS  parasitics   3 of 3 items passed, 605 s
+   FAIL  electrical   11 of 13 items passed, 605 s
+           fail slew/func/SS: 69 pins over; worst u_ctx_unit.g_context[61].context_cost_n[18]$_DFF_P_/SI 0.3587 ns (at most 0.32), ...
+   PASS  corners      11 of 11 items passed, 608 s
+   FAIL  slack        31 of 36 items passed, 609 s
+           fail setup/func/SS: -0.062712 ns (at least 0), u_result_writer.lane[0]$_SDFFE_PP0P_/QN to u_cost_store.u_ram/wd_in[67]; 18 of 32298 endpoints miss, by 0.3379 ns in all
+           fail hold/func/TT: -0.001646 ns (at least 0), ...; 1 of 32298 endpoints miss
+           fail hold/func/FF: -0.010687 ns (at least 0), u_ctx_unit.g_context[44].context_cost_n[7]$_DFF_P_/QN to u_ctx_unit.g_context[44].context_cost_n[0]$_DFF_P_/SI; 43 of 32298 endpoints miss, by 0.1057 ns in all
+           (the same two hold lines in shift)
+   PASS  coverage     3 of 3 items passed, 689 s
+   PASS  bench        15 of 15 items passed, 861 s
+   PASS  macros       11 of 11 items passed, 925 s
+   PASS  power        3 of 3 items passed, 1148 s
+   PASS  exceptions   3 of 3 items passed, 1234 s
+   PASS  constrained  19 of 19 items passed, 1235 s
+   FAIL  clocks       8 of 10 items passed, 1235 s
+           fail slew/func/TT: 210.25 ps (at most 60), u_info.write_pointer[2]$_SDFFE_PP0P_/CLK; 114 of 15808 pins over
+           (the same line in shift)
+   PASS  sdc          20 of 20 items passed, 1235 s
+   PASS  routing      6 of 6 items passed, 1300 s
+   PASS  gatesim      24 of 24 items passed, 1359 s
+   PASS  rtl          6 of 6 items passed, 1371 s
+   PASS  drc          3 of 3 items passed, 1394 s
+   PASS  ir           2 of 2 items passed, 1399 s
+   PASS  mutants      2 of 2 items passed, 1616 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for rdoq_engine: run once with --record, and commit it
+   figures: ... die_area_um2=27519 core_area_um2=26807 cell_area_um2=14139 wire_length_um=6.1171e+05
+            power_mw=35.863 period_ns=1.111 setup_slack_ns=-0.062712 hold_slack_ns=-0.010687 ...
+   SIGNOFF FAIL rdoq_engine (not signed off): 22 passed; failed: structure, slack, clocks, electrical, record; open: size
+
+Paths that touch the SRAMs are estimates, since their timing views are
+typical only.
+
+What failed, and what was done
+------------------------------
+
+structure
+   Each read port's two-bit word index has a fixed upper bit (port 0 reads
+   words 0 and 1, port 1 words 2 and 3). This is the interface as written, so
+   the two bits are listed under ``[[allow]]`` with that reason.
+
+slack
+   The setup miss is the cost store's write data, whose path carries eight
+   hold buffers that the SRAM's 50 ps hold time at FF called for at global
+   route. The hold misses at FF are short scan paths inside the context unit.
+   The timing ECO (``flow/rdoq_engine/eco.tcl``) repairs both on the routed
+   parasitics.
+
+clocks
+   114 register clock pins are over 60 ps at TT. They hang at the far end of
+   long tree wires: one flop sits 63 um from the upper-level buffer that
+   drives it (210 ps), and several lane level and context clock leaves have
+   wires that reach 90 to 155 ps with 8 to 10 sinks. The ECO gives each group
+   of such pins a buffer of its own.
+
+electrical
+   69 data pins at SS are over the library's 320 ps, most of them scan inputs
+   in the context unit. The ECO's design repair handles them.
+
+record
+   A run with ``--record`` comes once the ECO's run is clean of the rest.
+
+The extraction stage's own report (``flow/rdoq_engine/extract.tcl``) read the
+same worst slacks as this run: -62.7 ps setup at SS, -12.1 ps hold at FF
+(sign-off: -62.7 and -10.7).
