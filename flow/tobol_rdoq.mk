@@ -160,7 +160,7 @@ TOP_FINAL := $(TOP_BUILD)/final
 TOP_SCAN_DIR := $(TOP_BUILD)/scan
 TOP_ROUTED := $(TOP_FINAL)/6_final.odb
 TOP_ASAP7 := $(FLOW_HOME)/platforms/asap7
-TOP_ENGINE_GDS := build/rdoq_engine/eco/6_final.gds
+TOP_ENGINE_GDS := build/rdoq_engine/final/6_final.gds
 TOP_ENGINE_CHAINS := build/rdoq_engine/scan/chains.txt
 # The engine's tree report gives its latency while its view has no tree.
 TOP_ENGINE_CTS_LOG := build/rdoq_engine/logs/pnr/cts.log
@@ -184,6 +184,14 @@ TOP_ROUTE_INPUTS = $(TOP_PNR)/4_cts.odb $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) flow/s
   flow/tobol_rdoq/engine_libs.tcl flow/scripts/eco_nets.tcl flow/tobol_rdoq/route.tcl
 TOP_ROUTE_COMMAND = INPUT=$(TOP_PNR)/4_cts.odb FINAL_DIR=$(TOP_FINAL) REPORT_DIR=$(TOP_REPORTS) \
   SDC_FILE=$(TOP_FLOW_SDC) PASS_LAYERS=M6-M7 $(TOP_CORNER_OPENROAD) flow/tobol_rdoq/route.tcl
+
+# Unique names on the routed top
+# insert_buffer gives a buffer and its net the same name, which the netlist
+# that sign-off writes cannot hold. Only names change, so the GDS streamed
+# from the routed DEF stands.
+TOP_NAMED := $(TOP_FINAL)/6_1_names.odb
+TOP_NAMES_INPUTS = $(TOP_ROUTED) flow/tobol_rdoq/names.tcl
+TOP_NAMES_COMMAND = INPUT=$(TOP_ROUTED) OUTPUT=$(TOP_NAMED) openroad -no_init -no_splash -exit flow/tobol_rdoq/names.tcl
 
 # Timing ECO on the routed top, on sign-off's parasitics when a run left them
 TOP_ECO_DIR := $(TOP_BUILD)/eco
@@ -215,7 +223,7 @@ TOP_GDS_COMMAND = python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
   -rd tech_file=$(TOP_FINAL)/klayout.lyt -rd layer_map="" \
   -r $(FLOW_HOME)/util/def2stream.py
 
-.PHONY: tobol_rdoq-stitch tobol_rdoq-cts tobol_rdoq-route tobol_rdoq-eco tobol_rdoq-gds tobol_rdoq-image \
+.PHONY: tobol_rdoq-stitch tobol_rdoq-cts tobol_rdoq-route tobol_rdoq-names tobol_rdoq-eco tobol_rdoq-gds tobol_rdoq-image \
   tobol_rdoq-signoff
 
 # Top chains by location
@@ -230,14 +238,18 @@ tobol_rdoq-cts: tobol_rdoq-stitch
 tobol_rdoq-route: tobol_rdoq-cts
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_ROUTED),$(TOP_ROUTE_COMMAND))
 
+# Unique names
+tobol_rdoq-names: tobol_rdoq-route
+	$(call top_stage,names,$(TOP_NAMES_INPUTS),$(TOP_NAMED),$(TOP_NAMES_COMMAND))
+
 # GDS
-tobol_rdoq-gds: tobol_rdoq-route
+tobol_rdoq-gds: tobol_rdoq-names
 	$(call top_stage,gds,$(TOP_GDS_INPUTS),$(TOP_FINAL)/6_final.gds,$(TOP_GDS_COMMAND))
 
 # Routed layout picture, reduced to 64 colours to stay small
 TOP_ROUTE_PICTURE := $(TOP_REPORTS)/tobol_rdoq_route.png
 tobol_rdoq-image: tobol_rdoq-route
-	$(call top_stage,image,$(TOP_ROUTED) flow/tobol_rdoq/image.tcl,$(TOP_ROUTE_PICTURE),INPUT=$(TOP_ROUTED) OUTPUT=$(TOP_ROUTE_PICTURE) IMAGE_WIDTH=1400 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/tobol_rdoq/image.tcl && convert $(TOP_ROUTE_PICTURE) -colors 64 PNG8:$(TOP_ROUTE_PICTURE))
+	$(call top_stage,image,$(TOP_ROUTED) flow/tobol_rdoq/route_image.tcl,$(TOP_ROUTE_PICTURE),INPUT=$(TOP_ROUTED) OUTPUT=$(TOP_ROUTE_PICTURE) IMAGE_WIDTH=1400 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/tobol_rdoq/route_image.tcl && convert $(TOP_ROUTE_PICTURE) -colors 64 PNG8:$(TOP_ROUTE_PICTURE))
 	cp $(TOP_ROUTE_PICTURE) runs/tobol_rdoq_route.png
 
 # Timing ECO

@@ -70,22 +70,28 @@ slack
    The setup miss is the cost store's write data, whose path carries eight
    hold buffers that the SRAM's 50 ps hold time at FF called for at global
    route. The hold misses at FF are short scan paths inside the context unit.
-   The timing ECO (``flow/rdoq_engine/eco.tcl``) repairs both on the routed
-   parasitics.
+   The timing ECO of run engine-11 repaired both on the routed parasitics
+   (-17.6 ps setup, +8.0 ps hold before its route), but its patch route did
+   not finish (``runs/rdoq_engine_eco.rst``), so both misses stand.
 
 clocks
    114 register clock pins are over 60 ps at TT. They hang at the far end of
    long tree wires: one flop sits 63 um from the upper-level buffer that
    drives it (210 ps), and several lane level and context clock leaves have
-   wires that reach 90 to 155 ps with 8 to 10 sinks. The ECO gives each group
-   of such pins a buffer of its own.
+   wires that reach 90 to 155 ps with 8 to 10 sinks. 112 of the 114 pins lie
+   more than 20 um from their driver, while the placement estimate of their
+   slew (18 to 33 ps at TT) shows nothing, so the fix belongs in the clock
+   tree's clustering or in buffers added by distance before routing. The
+   miss stands.
 
 electrical
    69 data pins at SS are over the library's 320 ps, most of them scan inputs
-   in the context unit. The ECO's design repair handles them.
+   in the context unit. The ECO's design repair found 26 nets over the limit
+   on the routed parasitics; the miss stands with the ECO.
 
 record
-   A run with ``--record`` comes once the ECO's run is clean of the rest.
+   Run engine-12 repeats this run on the same database with ``--record`` and
+   the constant outputs listed.
 
 The extraction stage's own report (``flow/rdoq_engine/extract.tcl``) read the
 same worst slacks as this run: -62.7 ps setup at SS, -12.1 ps hold at FF

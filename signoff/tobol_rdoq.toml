@@ -15,7 +15,7 @@ engine_views = "build/rdoq_engine/views"
 
 [files]
 synth = "build/tobol_rdoq/results/1_synth.v"
-odb = "build/tobol_rdoq/final/6_final.odb"
+odb = "build/tobol_rdoq/final/6_1_names.odb"
 gds = "build/tobol_rdoq/final/6_final.gds"
 
 # The top's own chains are stitched after placement. Synthesis leaves their
@@ -26,6 +26,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in[16]", "scan_in[17]", "scan_in[18]", "scan_out[16]", "scan_out[17]", "scan_out[18]"]
 stage = "layout"
 reason = "two clk chains and one pclk chain are stitched by location after placement"
+
+# Every writable register field lies in bits 15 to 0 (the register map in the
+# interface document), so write data bits 31 to 16 are read by nothing.
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every writable APB register field lies in bits 15 to 0, so write data bits 31 to 16 are ignored, as the register map states"
 
 [[mode]]
 name = "func"
@@ -50,7 +57,7 @@ model = ["macros/fakeram_256x128.v"]
 [[macro]]
 name = "rdoq_engine"
 lef = "$engine_views/rdoq_engine.lef"
-gds = "build/rdoq_engine/eco/6_final.gds"
+gds = "build/rdoq_engine/final/6_final.gds"
 lib = { slow = "$engine_views/rdoq_engine_ss.lib", fast = "$engine_views/rdoq_engine_ff.lib", typical = "$engine_views/rdoq_engine_tt.lib" }
 
 # Flip-chip bumps on the M9 straps
