@@ -1,10 +1,11 @@
 tobol_rdoq: first routing attempts of the top
 =============================================
 
-The top was stitched, clocked and sent to routing with the engines read
-through views of the placed engine (see *tobol_rdoq: H-tree, register trees
-and bank offset*). Neither routing run finished, so there is no routed
-database, GDS or picture yet. You can repeat the runs with::
+Runs top-9 and top-10 sent the top to routing with the engines read through
+views of the placed engine (see *tobol_rdoq: H-tree, register trees and bank
+offset*); neither finished. Run top-11 rebuilt the top from synthesis on the
+views of the routed engine (run engine-9) and routed it to 0 markers. You can
+repeat the runs with::
 
    make tobol_rdoq-route
 
@@ -70,12 +71,57 @@ Markers after optimization iteration 2     760              614
 Markers at the end                         54 (stopped)     614 (killed)
 =========================================  ===============  ===============
 
-Not checked
------------
+Run top-11
+----------
 
-* Nothing after the detailed route ran: fill, extraction, the GDS, the
-  layout picture and a sign-off run of the routed top.
-* An early sign-off run on the clocked database (``4_cts.odb``, engine
-  views from the run-time copies) passed lock, placement (taps), sdc,
-  constrained and exceptions.
+The engine's views were written from the routed engine of run engine-9, one
+session a corner, from an SDC without a driving cell, and copied into the
+top's build when the run started. The top was then synthesized, placed,
+stitched, clocked and routed again on them.
+
+The clock tree stage gave these estimates at SS (``build/tobol_rdoq/logs/pnr/cts.log``)::
+
+   htree: final: SS taps 193.1 to 194.8 ps (spread 1.6 ps), engine registers about 635.1 ps
+   htree: final: SS top registers 625.3 to 667.8 ps, mean 639.3 ps, spread 42.4 ps, over 5881 registers
+   htree: final: SS banks 567.3 to 583.0 ps, 63.9 ps ahead of the top's mean on average
+   htree: 2157 hold buffers, 157.2 um2 of 4794.2 um2 cell area (3.3%)
+
+The global route had no overflow (9.1% of the resources on M2 to M7 used).
+Before detailed routing, the repair at global route added 2 hold buffers, and
+10 register clock pins whose estimated slew at SS was over 45 ps got a
+buffer of their own. The detailed route took 14 minutes on 8 threads and
+peaked at 15.3 GB::
+
+   [INFO DRT-0199]   Number of violations = 11330.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 1305.
+   [INFO DRT-0199]   Number of violations = 645.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+
+1,489,193 fillers of all three flavors were placed. On the route stage's own
+extraction:
+
+=====================  =========  =========
+Worst slack (ps)       SS         FF
+=====================  =========  =========
+Setup, global route    -96.1      +103.9
+Hold, global route     +19.2      -4.3
+Setup, extracted       +9.6       +191.8
+Hold, extracted        -3.2       -11.8
+=====================  =========  =========
+
+The layout netlist then could not be read: ``insert_buffer`` had given the
+bank clock buffers the same names as their nets (``bank_clock_011701``).
+A names stage (``flow/tobol_rdoq/names.tcl``) renames the 34 buffers and
+writes ``final/6_1_names.odb``, which sign-off reads; the GDS, streamed from
+the routed DEF, does not change with names.
+
+.. image:: tobol_rdoq_route.png
+
+Not checked here
+----------------
+
+* The sign-off run of this database is recorded in
+  ``runs/tobol_rdoq_signoff.rst``.
 * The pass-through guides were read, not the routed wires.

@@ -34,6 +34,47 @@ what = "unread_input"
 names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "every writable APB register field lies in bits 15 to 0, so write data bits 31 to 16 are ignored, as the register map states"
 
+# Clock-domain crossings between the APB side (pclk) and the core (clk)
+# Configuration and status cross by four-phase handshakes (the interface
+# document, resets and clocking): the request and the acknowledge each pass a
+# two-stage synchronizer, and the data held on the sending side is taken on
+# the receiving side only when the synchronized request has arrived.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.config_request", "u_apb_regs.status_acknowledge", "u_config_sync.config_acknowledge", "u_config_sync.config_loaded", "u_status_counters.status_request"]
+reason = "requests and acknowledges of the configuration and status handshakes, and the core-ready level for the STATUS register, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
+reason = "the APB reset is asserted asynchronously and released through a two-stage synchronizer on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.config_copy"]
+to = ["u_config_sync.count_enable", "u_config_sync.lambda_scale_chroma", "u_config_sync.lambda_scale_luma"]
+reason = "the configuration copy is held while config_request is up and is loaded on clk only after the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_counters.status_copy"]
+to = ["u_apb_regs.ctu_count", "u_apb_regs.tu_count", "u_apb_regs.zero_tu_count"]
+reason = "the counter snapshot is held while status_request is up and is loaded on pclk only after the synchronized request arrives"
+
+# The engines tie the upper bit of each read port's word index, so those
+# outputs have no clock in the engine's timing view.
+[[crossing]]
+scheme = "static"
+from = ["u_engine*.rd_req_word[1]", "u_engine*.rd_req_word[3]"]
+reason = "constant outputs of each engine: port 0 reads words 0 and 1, port 1 words 2 and 3"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/tobol_rdoq_func.sdc"]
