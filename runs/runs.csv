@@ -20,3 +20,4 @@ top-10,tobol_rdoq,detailed route (killed out of memory),-0.0082,,0.0067,0,614,,,
 engine-9,rdoq_engine,detailed route and fill,-0.040,-1.364,-0.014,0,0,,,,rdoq_engine_route.rst
 engine-10,rdoq_engine,sign-off run (routed engine-9),-0.0627,,-0.0107,0,0,14139,,,rdoq_engine_signoff.rst
 engine-11,rdoq_engine,timing ECO (discarded),-0.2559,,-0.0312,,2813,,,,rdoq_engine_eco.rst
+engine-12,rdoq_engine,sign-off run recorded (routed engine-9),-0.0627,-0.3379,-0.0107,0,0,14139,,,rdoq_engine_signoff.rst

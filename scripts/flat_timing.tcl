@@ -8,12 +8,19 @@ source [file dirname [info script]]/flat_load.tcl
 # session, because this sta applies only the default mode's constraints.
 # Keep the clocks ideal (CLOCKS=ideal) only for levels placed without a tree,
 # whose unbuffered clock nets would otherwise dominate every path.
+# With built trees, ::clock_tree_built is set before the SDC is read, so that
+# the port budgets count from the mean register arrival of the propagated
+# clocks, as sign-off reads them; with it unset they would count from an
+# ideal 0 and miss every port path by the insertion delay.
 set mode $::env(MODE)
-read_sdc $::env(SDC)
 set clocks propagated
 if {[info exists ::env(CLOCKS)] && $::env(CLOCKS) eq "ideal"} {
   set clocks ideal
 } else {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 puts "flat_timing: $mode mode from $::env(SDC), $clocks clocks"

@@ -1,0 +1,87 @@
+tobol_rdoq: first sign-off runs
+===============================
+
+Run top-12 is the first ``signoff run`` of the routed top (run top-11, read
+through ``final/6_1_names.odb``), with the engines as hardened blocks: their
+LEF and timing views from the routed engine of run engine-9, and its GDS.
+The run was stopped after 47 minutes while DRC was still running, once the
+crossing entries were written; every other check had finished. Run top-13
+repeats it whole with ``--record``. You can repeat it with::
+
+   signoff run signoff/tobol_rdoq.toml -j 6 --record --out build/signoff/tobol_rdoq
+
+Run top-12
+----------
+
+.. code-block:: text
+
+   signoff 1.6d: tobol_rdoq (block, asap7)
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 30 s
+           fail cells: 24427 cells (at most 21000), buffers and ties aside; 28000 planned [open: ...]
+   PASS  structure    7 of 7 items passed, 37 s
+   PASS  design       14 of 14 items passed, 46 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 73 s
+   PASS  rtl          6 of 6 items passed, 96 s
+   FAIL  crossings    1 of 2 items passed, 206 s
+           fail unlisted/func: 154 crossings with no [[crossing]] entry: presetn (asynchronous) to u_apb_reset_sync.second_stage (pclk), ...
+   PASS  bench        16 of 16 items passed, 247 s
+   PASS  placement    4 of 4 items passed, 248 s
+   PASS  coverage     3 of 3 items passed, 311 s
+   PASS  gatesim      24 of 24 items passed, 371 s
+   PASS  mutants      2 of 2 items passed, 1061 s
+   PASS  grid         7 of 7 items passed, 1367 s
+   PASS  parasitics   3 of 3 items passed, 1403 s
+   FAIL  electrical   7 of 13 items passed, 1440 s
+           fail slew/func/SS: 49 pins over; worst _25074_/A 0.4064 ns (at most 0.32), _26316_/A 0.3802 ns (at most 0.32)
+           fail slew/func/TT: 27 pins over; worst _41474_/A2 0.3474 ns (at most 0.32), ...
+           fail slew/func/FF: 67 pins over; worst _41474_/A2 0.3729 ns (at most 0.32), ...
+           (the same three lines in shift)
+   FAIL  slack        36 of 42 items passed, 1460 s
+           fail hold/func/SS: -0.005925 ns (at least 0), coef_data[178] to u_write_path.u_input_skid.spare_data[178]$_DFFE_PP_/D; 12 of 13909 endpoints miss, by 0.02568 ns in all
+           fail hold/func/TT: -0.007147 ns (at least 0), coef_data[53] to u_write_path.u_input_skid.spare_data[53]$_DFFE_PP_/D; 19 of 13909 endpoints miss, by 0.0424 ns in all
+           fail hold/func/FF: -0.012051 ns (at least 0), coef_data[53] to u_write_path.u_input_skid.spare_data[53]$_DFFE_PP_/D; 39 of 13909 endpoints miss, by 0.1543 ns in all
+           (the same three lines in shift)
+   PASS  corners      11 of 11 items passed, 1462 s
+   PASS  lvs          7 of 7 items passed, 1898 s
+   PASS  constrained  19 of 19 items passed, 1971 s
+   PASS  clocks       16 of 16 items passed, 1971 s
+   PASS  exceptions   3 of 3 items passed, 1971 s
+   PASS  sdc          23 of 23 items passed, 1972 s
+   PASS  power        4 of 4 items passed, 2220 s
+   PASS  macros       11 of 11 items passed, 2248 s
+   FAIL  ir           0 of 2 items passed, 2673 s
+           fail drop/VSS: 5.9089 % (at most 2.5), 41.4 mV at gen_bank[1].u_bank.u_macro (227.524, 195.984)
+           fail drop/VDD: 6.4247 % (at most 2.5), 45 mV at gen_bank[6].u_bank.u_macro (247.676, 160.368)
+   PASS  routing      5 of 5 items passed, 2844 s
+   (stopped here; drc had not ended)
+
+Setup passes at every corner in both modes. Paths and powers that touch the
+banks and the engines' SRAMs are estimates, since the fakeram views are
+typical only, and so are the IR drop figures.
+
+What failed
+-----------
+
+crossings
+   No crossing was listed. The two handshakes between pclk and clk, the two
+   reset synchronizers and the engines' constant word-index bits are now
+   listed with their schemes; a crossings-only run passed 8 of 8.
+
+slack
+   Hold at the coefficient input ports into the write path's input skid,
+   by 6 to 12 ps. The route stage repaired hold on global-route estimates
+   (+19.2 ps at SS, -4.3 ps at FF after repair), and the routed wires took
+   the rest. The top's ECO stage is scripted but has not run.
+
+electrical
+   Slew over the library's 320 ps on 27 to 67 pins. No design repair has
+   run on the routed top's parasitics.
+
+ir
+   6.4% static drop on VDD and 5.9% on VSS against 2.5%, at banks in the
+   middle of the spine. The bumps over the bank columns do not hold the
+   drop there; the spine's straps and bumps need another plan.
+
+Each miss stands in ``signoff/pending`` with its figure.
