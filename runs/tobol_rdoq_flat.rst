@@ -1,0 +1,70 @@
+tobol_rdoq: flat timing and clock targets on the routed levels
+==============================================================
+
+The project's own scripts read both levels flat in ``sta``: the top's layout
+netlist and SPEF from the sign-off run of the routed top (run top-13) and the
+engine's from the recorded run of the routed engine (run engine-12), the
+engine's SPEF read under each of the four instances with ``read_spef
+-path``. Each mode and corner is a session of its own, with the 5% derates
+of the mode's SDC and propagated clocks. You can repeat them with::
+
+   make check-flat-timing
+   make check-clocks
+
+Both checks first ran on a copy whose ``u_engine1`` is clocked 300 ps late
+through added buffers, and failed on it as they must.
+
+Flat timing
+-----------
+
+A first pass read the SDC before the clocks were propagated, so its port
+budgets counted from 0 and every port path missed by the insertion delay
+(-604 ps setup, -586 ps hold at SS). ``scripts/flat_timing.tcl`` now sets
+``::clock_tree_built`` before the SDC, as sign-off does. The figures below
+are from that corrected script.
+
+======  ======  ============  ===========  ============================
+Mode    Corner  Setup WNS     Hold WNS     Worst hold across partitions
+======  ======  ============  ===========  ============================
+func    SS      -104.7 ps     -19.9 ps     +23.7 ps (u_engine0 to spine)
+shift   SS      +893.1 ps     -14.1 ps     +50.9 ps (u_engine1 to spine)
+func    FF      +83.6 ps      -10.7 ps     +6.2 ps (spine to u_engine1)
+shift   FF      +1003.1 ps    +0.3 ps      +44.2 ps (spine to u_engine1)
+======  ======  ============  ===========  ============================
+
+Hold closes on every path between the engines and the spine, in both modes
+at both corners. What fails lies inside one level:
+
+* setup at SS in func, -104.7 ps at ``u_engine1/u_fetch.latched_luma[14]``
+  ``/SI``: the path from the top's scan input into the first scan flop of an
+  engine chain, a test-mode path that the func SDC times with half the
+  period, and the engine's own -62.7 ps at its cost store's write data;
+* hold at SS, -19.9 ps, at the write path's input skid from the
+  coefficient inputs, as in the top's sign-off run (-5.9 ps there, with the
+  top alone);
+* hold at FF, -10.7 ps, the engine's own scan paths in the context unit.
+
+Clock targets
+-------------
+
+.. code-block:: text
+
+   clock: u_engine0 tap 168.1 ps (2 cells on the port net)
+   clock: u_engine3 tap 170.6 ps (2 cells on the port net)
+   pass tap arrivals within 2.5 ps at SS, at most 15
+   clock: clk u_engine0 sinks 371.3 to 513.6 ps after the tap
+   clock: clk 69129 sinks, earliest 539.4 ps at u_engine0/g_lane[3].u_lane.buffer_level[112]$_DFF_P_/CLK, latest 684.2 ps at u_engine3/u_ctx_unit.g_context[72].context_cost_n[4]$_DFF_P_/CLK
+   FAIL clk insertion delay 684.2 ps at SS, at most 595
+   FAIL clk skew 144.8 ps at SS, at most 100
+   pass pclk insertion delay 98.5 ps at SS, at most 595
+   pass pclk skew 3.8 ps at SS, at most 100
+   CLOCK TARGETS FAIL (SS, 2)
+   clock: tap arrivals within 2.0 ps at FF, judged at SS only
+   pass clk insertion delay 476.0 ps at FF, at most 595
+   FAIL clk skew 141.8 ps at FF, at most 100
+   CLOCK TARGETS FAIL (FF, 1)
+
+The taps meet their target. Insertion delay and skew miss, and both come from
+the engine's tree, which adds 371 to 514 ps after the taps through its clock
+gates; sign-off reads the engine's own skew as 142 ps (run engine-12). These
+stand in ``signoff/pending``.
