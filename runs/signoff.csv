@@ -13,3 +13,18 @@ rdoq_engine,setup_slack_ns,-0.062712
 rdoq_engine,synth_cells,82150
 rdoq_engine,timed_endpoints,64964
 rdoq_engine,wire_length_um,611708
+tobol_rdoq,bench_coefs_per_cycle,11.02
+tobol_rdoq,bench_cycles,33149
+tobol_rdoq,cell_area_um2,4799.25
+tobol_rdoq,core_area_um2,167570
+tobol_rdoq,die_area_um2,169361
+tobol_rdoq,excepted_endpoints,586
+tobol_rdoq,exceptions,18
+tobol_rdoq,hold_slack_ns,-0.012051
+tobol_rdoq,max_delays_ns,1.111
+tobol_rdoq,period_ns,1.111
+tobol_rdoq,power_mw,244.25
+tobol_rdoq,setup_slack_ns,0.002299
+tobol_rdoq,synth_cells,26803
+tobol_rdoq,timed_endpoints,29019
+tobol_rdoq,wire_length_um,595233

@@ -85,3 +85,42 @@ ir
    drop there; the spine's straps and bumps need another plan.
 
 Each miss stands in ``signoff/pending`` with its figure.
+
+Run top-13
+----------
+
+The same database, with the crossings listed and the misses of run top-12
+in ``signoff/pending``, whole and with ``--record`` (78 minutes on 6 jobs,
+72 of them in DRC):
+
+.. code-block:: text
+
+   OPEN  size         1 of 2 items passed
+   PASS  structure, design, equiv, rtl, bench, coverage, crossings, placement,
+         gatesim, grid, mutants, lvs, macros, parasitics, corners, power,
+         clocks, constrained, exceptions, sdc, routing
+   OPEN  electrical   7 of 13 items passed, 1506 s
+           fail slew/func/SS: 49 pins over; worst _25074_/A 0.4064 ns (at most 0.32), ... [open: ...]
+   OPEN  slack        36 of 42 items passed, 1507 s
+           fail hold/func/FF: -0.012051 ns (at least 0), coef_data[53] to u_write_path.u_input_skid.spare_data[53]$_DFFE_PP_/D; 39 of 13909 endpoints miss, by 0.1543 ns in all [open: ...]
+   OPEN  ir           0 of 2 items passed, 2390 s
+           fail drop/VSS: 5.9367 % (at most 2.5), 41.6 mV at gen_bank[1].u_bank.u_macro (227.524, 195.984) [open: ...]
+           fail drop/VDD: 6.4934 % (at most 2.5), 45.5 mV at gen_bank[6].u_bank.u_macro (247.676, 160.368) [open: ...]
+   PASS  drc          3 of 3 items passed, 4315 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rdoq_engine: build/signoff/rdoq_engine/report.json says FAIL
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail bench_coefs_per_cycle: 11.02 (at least 13) [open: ...]
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... die_area_um2=1.6936e+05 core_area_um2=1.6757e+05 cell_area_um2=4799.3 wire_length_um=5.9523e+05
+            power_mw=244.25 period_ns=1.111 setup_slack_ns=0.002299 hold_slack_ns=-0.012051 ...
+   SIGNOFF FAIL tobol_rdoq (not signed off): 23 passed; failed: levels; open: size, ir, slack, electrical, goals
+
+The worst setup slack over every corner and mode is +2.3 ps. The top's own
+clock tree passes the sign-off clock checks: 41.7 ps of clock-pin slew at
+TT, 65.6 ps of skew and 623 ps of mean latency at SS over the top's
+registers. Mutants 86.7% (80.0% in control), lines 99.7%, branches 98.8%.
+
+``levels`` fails because the engine's report, from run engine-12, says
+FAIL: that run came before its misses were listed in ``signoff/pending``.
+The misses are the same; only the engine's verdict line changes.

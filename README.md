@@ -9,39 +9,53 @@ entropy coder. The block is built in ASAP7 for 900 MHz at SS (0.63 V, 100 C)
 with OpenROAD-flow-scripts for synthesis and the project's own OpenROAD stages
 after it.
 
-![Placed top level](runs/tobol_rdoq_place.png)
+![Routed top level: the four engines as hardened blocks, the spine's banks and the M7 pass-through wires](runs/tobol_rdoq_route.png)
 
-The design is **not signed off**: no whole `signoff run` is on record yet, and the routed databases, GDS and views are not complete. The table gives each target of the block
-specification against what has been measured, and the run that measured it.
-Open items stand in `signoff/pending` with their figures.
+The design is **not signed off**. Both levels are routed to 0 markers and
+streamed to GDS, and each has a whole `signoff run` on record: run engine-12
+(SIGNOFF FAIL on slack, clocks and electrical, since listed as open) and run
+top-13 (SIGNOFF FAIL on levels, which reads the engine's verdict; open on
+slack, electrical, IR drop, size and the throughput goal). DRC and LVS pass
+at both levels. The table gives each target of the block specification
+against what has been measured, and the run that measured it. Open items
+stand in `signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | at least 13 coefficients a cycle | 11.02 | bench `workload` (`make bench`) |
 | Bench runs against the reference model | all pass | 12 of 12 | `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | sign-off `mutants` (`make mutants`) |
-| Coverage of lines and branches | 90% each | 99.7% and 98.8% | sign-off `coverage` |
-| Engine size | 24,000 cells (estimate) | 76,739 logic cells | sign-off `size`, engine |
-| Top's own size | 14,000 cells (estimate) | 26,803 cells at synthesis | run top-7 |
-| Placed worst slack at SS, engine | no worse than -0.055 ns | +0.003 ns | run engine-5 |
-| Placed worst slack at SS, top | no worse than -0.055 ns | +0.064 ns | run top-7 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (engine-12); 86.7%, 80.0% in control (top-13) | sign-off `mutants` |
+| Coverage of lines and branches | 90% each | 99.7% and 98.5% | sign-off `coverage`, run engine-12 |
+| Engine size | 24,000 cells (estimate) | 76,739 logic cells | sign-off `size`, run engine-12 |
+| Top's own size | 14,000 cells (estimate) | 24,427 cells | sign-off `size`, run top-13 |
+| Routed worst setup slack at SS, engine | 0 | -62.7 ps (SRAM write data) | sign-off `slack`, run engine-12 |
+| Routed worst hold slack, engine | 0 | -10.7 ps at FF | sign-off `slack`, run engine-12 |
+| Routed worst setup slack, top | 0 | +2.3 ps | sign-off `slack`, run top-13 |
+| Routed worst hold slack, top | 0 | -12.1 ps at FF (coefficient inputs) | sign-off `slack`, run top-13 |
+| Flat setup and hold across both levels | closed | hold between partitions and the spine met in both modes at SS and FF (worst +6.2 ps); whole design -104.7 ps setup and -19.9 ps hold at SS | `make check-flat-timing` on the recorded runs' netlists and SPEF |
+| Clock-pin slew at TT | at most 60 ps | engine 210 ps (114 pins over); top 41.7 ps | sign-off `clocks`, runs engine-12, top-13 |
 | Start utilization of a partition | 54% | 54.2% | `make check-floorplan` |
 | Channels between partitions | at most 12 um | 10 um | `make check-top-floorplan` |
-| Tap arrivals at SS | within 15 ps | 1.4 ps (estimate) | `runs/tobol_rdoq_clock_tree.rst` |
-| Insertion delay | at most 595 ps | about 761 ps at SS (estimate) | `runs/tobol_rdoq_clock_tree.rst` |
-| Clock skew | at most 100 ps | about 148 ps at SS (estimate) | `runs/tobol_rdoq_clock_tree.rst` |
-| Hold buffers | under 10% of cell area | 3.2% in the engine | run engine-7 (`make check-hold-buffers`) |
-| SLVT cells | at most 35% | 15.6% engine, 11.0% top | `make check-slvt` |
+| Tap arrivals at SS | within 15 ps | 2.5 ps | `make check-clocks`, routed |
+| Insertion delay | at most 595 ps | 684.2 ps at SS (476.0 ps at FF) | `make check-clocks`, routed |
+| Clock skew | at most 100 ps | 144.8 ps at SS, 141.8 ps at FF | `make check-clocks`, routed |
+| Hold buffers | under 10% of cell area | 3.54% engine, 3.30% top, routed | `make check-hold-buffers` |
+| SLVT cells | at most 35% | 15.7% engine, 12.5% top, routed | `make check-slvt` |
 | No unknown control output after reset | none | none | `make check-four-state` |
-| Scan shift through every chain | all 19 chains | all 19 pass (stitched, before routing) | `make check-scan-shift` |
-| Detailed routing | no marker | engine 0, routed and filled (run engine-9); top 614 when stopped (run top-10) | `runs/runs.csv` |
-| Hold at SS and FF across partitions | closed | not yet run on routed databases | `make check-flat-timing` |
-| Static IR drop | 0.5% partition, 2.5% top | not yet run | sign-off `ir` |
-| DRC and LVS | clean | not yet run | sign-off `drc`, `lvs` |
+| Scan shift through every chain | all 19 chains | all 19 pass on the routed layout netlists | `make check-scan-shift` |
+| Detailed routing | no marker | 0 engine (run engine-9), 0 top (run top-11) | `runs/runs.csv` |
+| Static IR drop | 0.5% partition, 2.5% top | 0.30% engine; 6.5% top (estimates) | sign-off `ir`, runs engine-12, top-13 |
+| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs`, runs engine-12, top-13 |
 
 Figures that rest on the fakeram models, which have an abstract layout and a
 typical timing view only, are estimates: every bank, cost-store and
-level-store path, and the SRAM powers.
+level-store path, the SRAM powers and the IR drop.
+
+The top of run top-11 was built on views of the engine of run engine-9. The
+engine's timing ECO (run engine-11) was discarded, so the GDS, the views and
+sign-off of both levels read the routed databases. `runs/` holds the record
+of each run, with the tool's lines; `runs/signoff.csv` holds the recorded
+sign-off figures.
 
 ## RTL freeze
 
@@ -75,6 +89,10 @@ with a turned SRAM.
 | `make bench` | the twelve bench runs through `signoff` |
 | `make rdoq_engine-place` | engine synthesis, floorplan, scan flops, power grid, placement |
 | `make tobol_rdoq-place` | engine views, top synthesis, floorplan, scan flops, power grid, placement |
+| `make rdoq_engine-gds rdoq_engine-views` | engine scan chains, clock tree, routing, extraction, GDS, and its LEF and Liberty views, one session a corner |
+| `make tobol_rdoq-gds` | top scan chains, H-tree and register trees, routing, unique names, GDS |
+| `make rdoq_engine-eco`, `make tobol_rdoq-eco` | the timing ECO stages on the routed databases (not read by later stages) |
+| `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks (`make check-floorplan check-all`), each verdict printed |
 | `make tables` | `rtl/pkg/rdoq_tables_pkg.sv`, generated by `tools/gen_tables.py` |
 | `make designs` | `designs/*.json`, generated by `tools/gen_designs.py` |
 
