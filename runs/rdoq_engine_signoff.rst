@@ -124,3 +124,19 @@ Every other check passed, as in run engine-10. The figures are in
 ``runs/signoff.csv``. The three misses now stand in ``signoff/pending``
 with these figures, so the next run of this database reads SIGNOFF OPEN;
 none of them is closed.
+
+Run engine-14
+-------------
+
+The same database once more, after the misses were listed, on 8 jobs (27
+minutes), without ``--record``, so that the record check compares the
+figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  electrical, slack, clocks (the lines of run engine-12, with their pending rows)
+   PASS  record
+   SIGNOFF OPEN rdoq_engine (not signed off): 24 passed; open: size, slack, clocks, electrical
+
+Nothing changed in the design; the verdict reads OPEN because every failing
+item stands in ``signoff/pending``.

@@ -24,3 +24,4 @@ engine-12,rdoq_engine,sign-off run recorded (routed engine-9),-0.0627,-0.3379,-0
 top-11,tobol_rdoq,detailed route and fill (routed engine views),0.0096,,-0.0118,0,0,,,,tobol_rdoq_route.rst
 top-12,tobol_rdoq,sign-off run (stopped in drc),0.0023,,-0.0121,0,0,4799,,,tobol_rdoq_signoff.rst
 top-13,tobol_rdoq,sign-off run recorded,0.0023,,-0.0121,0,0,4799,70.1,32400,tobol_rdoq_signoff.rst
+engine-14,rdoq_engine,sign-off run (misses listed),-0.0627,-0.3379,-0.0107,0,0,14139,60.9,92223,rdoq_engine_signoff.rst

@@ -124,3 +124,13 @@ registers. Mutants 86.7% (80.0% in control), lines 99.7%, branches 98.8%.
 ``levels`` fails because the engine's report, from run engine-12, says
 FAIL: that run came before its misses were listed in ``signoff/pending``.
 The misses are the same; only the engine's verdict line changes.
+
+After run engine-14 the engine's report reads SIGNOFF OPEN. A run of the
+top's ``levels`` check alone (``--only levels``, its own ``--out``) then
+read::
+
+   OPEN  levels       0 of 1 items passed, 20 s
+           fail rdoq_engine: build/signoff/rdoq_engine/report.json says OPEN [open: listed at the block's level]
+
+So the top's FAIL of run top-13 comes from the engine's verdict line alone;
+a whole run of the top has not been repeated since.

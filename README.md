@@ -12,10 +12,11 @@ after it.
 ![Routed top level: the four engines as hardened blocks, the spine's banks and the M7 pass-through wires](runs/tobol_rdoq_route.png)
 
 The design is **not signed off**. Both levels are routed to 0 markers and
-streamed to GDS, and each has a whole `signoff run` on record: run engine-12
-(SIGNOFF FAIL on slack, clocks and electrical, since listed as open) and run
-top-13 (SIGNOFF FAIL on levels, which reads the engine's verdict; open on
-slack, electrical, IR drop, size and the throughput goal). DRC and LVS pass
+streamed to GDS, and each has a whole `signoff run` on record: the engine
+reads SIGNOFF OPEN (run engine-14; open on slack, clocks, electrical and
+size), and the top SIGNOFF FAIL (run top-13) on `levels` alone, which read
+the engine's earlier FAIL verdict, and open on slack, electrical, IR drop,
+size and the throughput goal. DRC and LVS pass
 at both levels. The table gives each target of the block specification
 against what has been measured, and the run that measured it. Open items
 stand in `signoff/pending` with their figures.
