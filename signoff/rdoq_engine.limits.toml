@@ -1,7 +1,10 @@
 # Tobol-RDOQ engine partition: limits from the block specification
 kind = "block"
 kit = "asap7"
-cells = 48000
+# The planned size is corrected from the first synthesis: four lanes, the
+# fewest whose peak rate is above the sustained rate, make about 77,000
+# cells. The figure below is twice that estimate.
+cells = 154000
 
 [limits]
 ir_drop_pct = 0.5
@@ -26,3 +29,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.035]
+
+# The partition's outline at 54% start utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27519

@@ -1,7 +1,9 @@
 # Tobol-RDOQ top level: limits from the block specification
 kind = "block"
 kit = "asap7"
-cells = 28000
+# The planned size of the top's own logic is corrected from the first
+# synthesis to about 25,000 cells. The figure below is twice that estimate.
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.5
@@ -78,3 +80,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_coefs_per_cycle"
 min = 13.0
+
+# The 4:3 outline that the partitions at 54% start utilization, the spine and
+# the channels give
+[[goal]]
+figure = "die_area_um2"
+max = 169362
