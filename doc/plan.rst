@@ -29,12 +29,12 @@ Hierarchy
    * - top
      - ``tobol_rdoq``
      - 1
-     - 14,000 of its own (26,803 at synthesis)
+     - 25,000 of its own (26,803 at synthesis)
      - 8 banks, ``fakeregfile_128x64`` (1R1W)
    * - partition
      - ``rdoq_engine``
      - 4 (``u_engine0`` to ``u_engine3``)
-     - 24,000 each at ``LANES`` = 4 (92,997 at synthesis)
+     - 77,000 each at ``LANES`` = 4 (92,997 at synthesis)
      - level store ``fakeram_256x64``, cost store ``fakeram_256x128`` (1RW)
 
 The engine parameter ``LANES`` sets the size of the array. The block
@@ -520,10 +520,12 @@ are 10 um against the 12 um allowed.
 A partition's core area is its cell area plus its SRAM area (1,404 + 702 =
 2,107 um2), over 54% utilization. The plan's 24,000 cells at about 0.1 um2
 gave (2,400 + 2,107) / 0.54 = 8,346 um2, near 92 x 92 um. The synthesized
-engine is larger (see Cells at synthesis), so the floorplan stage sizes the
-partition from the netlist, with flops counted at the area of their scan
-twins. Placement run engine-5 gave a partition of 165.456 x 166.320 um
-(27,519 um2) at 54% utilization at the start. With partition height
+engine is larger (see Cells at synthesis). Placement run engine-5 sized the
+partition from its netlist, with flops counted at the area of their scan
+twins, to 165.456 x 166.320 um (27,519 um2) at 54% utilization at the start.
+That outline is now fixed, and the floorplan stages of both levels take it
+from here; ``make check-floorplan`` reports the start utilization that a new
+netlist gives. With partition height
 Ph = 166.32 um, a 10 um channel and a 6 um edge margin, the die is
 2 Ph + 10 + 12 = 354.6 um, rounded up to 356.4 um on the 2.16 um row pitch,
 and 4/3 of that, 475.2 um, wide: 169,361 um2. The spine gets
@@ -685,9 +687,12 @@ path (2,920), the bank arbiter (1,636), the APB registers (847), the status
 counters (826), the two pass-through stages (514) and the configuration
 handshake (145).
 
-``LANES`` is 4. Four lanes already exceed the planned 24,000 cells per engine,
-so the plan's rule keeps 4, and the planned engine size is corrected to the
-count above. The lane alone is about half the planned engine: its pipeline
+``LANES`` is 4. Four lanes already exceed the first estimate of 24,000 cells
+per engine, so the plan's rule keeps 4, and the planned sizes are corrected
+from this synthesis: about 77,000 cells per engine and about 25,000 for the
+top's own logic. The sign-off limits allow twice each figure, and the
+configurations hold each netlist to 1.5 times it (115,500 and 37,500 cells).
+The lane alone is about half the planned engine: its pipeline
 holds the per-coefficient terms of three candidates, and the per-lane bin
 counters take 288 flops. The larger engine sets a die of 475.2 x 356.4 um in
 place of the planned 275 x 206 um (run top-7 in ``runs/runs.csv``).

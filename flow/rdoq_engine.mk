@@ -70,8 +70,11 @@ ENGINE_UNITS_COMMAND = $(ENGINE_ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SY
   clean_synth synth
 
 ENGINE_FLOORPLAN_INPUTS = $(ENGINE_NETLIST) $(ENGINE_FLOW_SDC) flow/scripts/load.tcl flow/rdoq_engine/floorplan.tcl
+# The partition's outline from the plan (Floorplan)
+ENGINE_DIE_WIDTH := 165.456
+ENGINE_DIE_HEIGHT := 166.320
 ENGINE_FLOORPLAN_COMMAND = NETLIST=$(ENGINE_NETLIST) SDC_FILE=$(ENGINE_FLOW_SDC) \
-  OUTPUT=$(ENGINE_PNR)/2_1_floorplan.odb $(ENGINE_OPENROAD) flow/rdoq_engine/floorplan.tcl
+  DIE_WIDTH=$(ENGINE_DIE_WIDTH) DIE_HEIGHT=$(ENGINE_DIE_HEIGHT) OUTPUT=$(ENGINE_PNR)/2_1_floorplan.odb $(ENGINE_OPENROAD) flow/rdoq_engine/floorplan.tcl
 
 ENGINE_SCAN_INPUTS = $(ENGINE_PNR)/2_1_floorplan.odb flow/scripts/load.tcl flow/scripts/scan_replace.tcl
 ENGINE_SCAN_COMMAND = INPUT=$(ENGINE_PNR)/2_1_floorplan.odb OUTPUT=$(ENGINE_PNR)/2_2_scan.odb \

@@ -101,8 +101,11 @@ TOP_SYNTH_COMMAND = $(TOP_ORFS) clean_synth $(abspath $(TOP_YOSYS_NETLIST)) && \
 
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_VIEW_FILES) flow/scripts/load.tcl \
   flow/tobol_rdoq/floorplan.tcl
+# The die from the plan (Floorplan)
+TOP_DIE_WIDTH := 475.200
+TOP_DIE_HEIGHT := 356.400
 TOP_FLOORPLAN_COMMAND = NETLIST=$(TOP_NETLIST) SDC_FILE=$(TOP_FUNC_SDC) \
-  OUTPUT=$(TOP_PNR)/2_1_floorplan.odb $(TOP_OPENROAD) flow/tobol_rdoq/floorplan.tcl
+  DIE_WIDTH=$(TOP_DIE_WIDTH) DIE_HEIGHT=$(TOP_DIE_HEIGHT) OUTPUT=$(TOP_PNR)/2_1_floorplan.odb $(TOP_OPENROAD) flow/tobol_rdoq/floorplan.tcl
 
 # The synchronizers' first stages and the reset synchronizers stay plain flops.
 TOP_SCAN_INPUTS = $(TOP_PNR)/2_1_floorplan.odb flow/scripts/load.tcl flow/scripts/scan_replace.tcl

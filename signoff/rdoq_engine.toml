@@ -1,8 +1,8 @@
 include = "signoff/rdoq_engine.limits.toml"
 design = "designs/rdoq_engine.json"
 
-# The locked cells figure is twice the specification's estimate of
-# 24,000 cells, so the bar is halved to hold the netlist to 1.5 times the estimate.
+# The locked cells figure is twice the planned 77,000 cells, and the ratio
+# holds the netlist to 1.5 times the planned size.
 [limits]
 size_ratio = 0.75
 

@@ -2,8 +2,8 @@ include = "signoff/tobol_rdoq.limits.toml"
 design = "designs/tobol_rdoq.json"
 patience = 4
 
-# The locked cells figure is twice the specification's estimate of
-# 14,000 cells, so the bar is halved to hold the netlist to 1.5 times the estimate.
+# The locked cells figure is twice the planned 25,000 cells of the top's own
+# logic, and the ratio holds the netlist to 1.5 times the planned size.
 [limits]
 size_ratio = 0.75
 

@@ -54,18 +54,22 @@ set level_store [find_macro fakeram_256x64]
 set cost_height [expr {double([[$cost_store getMaster] getHeight]) / $dbu}]
 set cost_width [expr {double([[$cost_store getMaster] getWidth]) / $dbu}]
 
-# Size the core at 54% utilization
-# The core is square unless the cost store and its halos need more height.
-# Widths snap to 0.432 um and heights to 2.16 um, so that the outline is a
-# whole number of sites and rows and of M5 and M4 pitches.
-set utilization 0.54
+# Take the outline from the plan
+# The plan sized the partition at 54% start utilization from the first
+# synthesis, and the top is built around it, so the outline is fixed and the
+# utilization follows from the netlist. Widths are whole sites and M5 pitches,
+# heights whole rows and M4 pitches.
 set margin 1.08
 set halo 2.0
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
-set core_height [expr {max(sqrt($core_area), $cost_height + 2 * $halo + 2.0)}]
-set die_height [expr {ceil(($core_height + 2 * $margin) / 2.16) * 2.16}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set core_height [expr {$die_height - 2 * $margin}]
-set die_width [expr {ceil(($core_area / $core_height + 2 * $margin) / 0.432) * 0.432}]
+set core_area [expr {($die_width - 2 * $margin) * $core_height}]
+if {$core_height < $cost_height + 2 * $halo + 2.0} {
+  error "floorplan: the core is $core_height um tall, too short for the cost store and its halos"
+}
+puts [format "floorplan: start utilization %.1f%% (cells as scan flops and SRAMs over the core)" \
+  [expr {100.0 * ($cell_area + $sram_area) / $core_area}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

@@ -60,28 +60,27 @@ if {[llength $engines] != 4 || [llength $banks] != 8} {
 puts [format "floorplan: %d own cells, %.1f um2 (flops as scan flops), banks %.1f um2" \
   $cell_count $cell_area $bank_area]
 
-# Size the die
+# Take the die from the plan
 # Engines stand in the four corners with a channel between each pair and
 # between them and the spine, inside an edge margin. The spine takes the
-# width that is left, and the outline grows in 4:3 steps until the spine
-# holds the banks and the top's cells at 50% utilization. Heights snap to
-# 2.16 um (rows and M4 tracks) and widths to 0.864 um, so that the mirrored
-# engines and banks land on the same grid as the others.
+# width that is left and must hold the banks and the top's cells at 50%
+# utilization.
 set engine_master [[lindex $engines 0] getMaster]
 set engine_width [expr {double([$engine_master getWidth]) / $dbu}]
 set engine_height [expr {double([$engine_master getHeight]) / $dbu}]
 set channel 10.0
 set margin 6.0
 set spine_utilization 0.50
-set die_height [expr {ceil((2 * $engine_height + $channel + 2 * $margin) / 2.16) * 2.16}]
-while {1} {
-  set die_width [expr {round($die_height * 4.0 / 3.0 / 0.864) * 0.864}]
-  set spine_width [expr {$die_width - 2 * $engine_width - 2 * $channel - 2 * $margin}]
-  set spine_area [expr {$spine_width * ($die_height - 2 * $margin)}]
-  if {$spine_area * $spine_utilization >= $cell_area + $bank_area} {
-    break
-  }
-  set die_height [expr {$die_height + 2.16}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set spine_width [expr {$die_width - 2 * $engine_width - 2 * $channel - 2 * $margin}]
+set spine_area [expr {$spine_width * ($die_height - 2 * $margin)}]
+if {2 * $engine_height + $channel + 2 * $margin > $die_height} {
+  error "floorplan: two engines of $engine_height um do not fit the die's height"
+}
+if {$spine_area * $spine_utilization < $cell_area + $bank_area} {
+  error [format "floorplan: the spine of %.1f um2 cannot hold %.1f um2 at %.0f%%" \
+    $spine_area [expr {$cell_area + $bank_area}] [expr {100 * $spine_utilization}]]
 }
 set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t \

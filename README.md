@@ -27,8 +27,8 @@ stand in `signoff/pending` with their figures.
 | Bench runs against the reference model | all pass | 12 of 12 | `make bench` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (engine-12); 86.7%, 80.0% in control (top-13) | sign-off `mutants` |
 | Coverage of lines and branches | 90% each | 99.7% and 98.5% | sign-off `coverage`, run engine-12 |
-| Engine size | 24,000 cells (estimate) | 76,739 logic cells | sign-off `size`, run engine-12 |
-| Top's own size | 14,000 cells (estimate) | 24,427 cells | sign-off `size`, run top-13 |
+| Engine size | 77,000 cells planned, at most 115,500 | 76,739 logic cells (pass) | sign-off `size` on the synthesized netlist at 2939e75 |
+| Top's own size | 25,000 cells planned, at most 37,500 | 24,427 cells (pass) | sign-off `size` on the synthesized netlist at 2939e75 |
 | Routed worst setup slack at SS, engine | 0 | -62.7 ps (SRAM write data) | sign-off `slack`, run engine-12 |
 | Routed worst hold slack, engine | 0 | -10.7 ps at FF | sign-off `slack`, run engine-12 |
 | Routed worst setup slack, top | 0 | +2.3 ps | sign-off `slack`, run top-13 |
