@@ -6,7 +6,7 @@ CHECK_STA = sta -no_init -no_splash -threads 4 -exit
 CHECK_SCAN_EXCLUDE := *_sync.first_stage* u_core_reset_sync.* u_apb_reset_sync.*
 
 # Databases of each level, the furthest stage first
-ENGINE_CHECK_DB ?= $(firstword $(wildcard build/rdoq_engine/final/6_final.odb build/rdoq_engine/pnr/4_cts.odb \
+ENGINE_CHECK_DB ?= $(firstword $(wildcard build/rdoq_engine/eco/6_final.odb build/rdoq_engine/final/6_final.odb build/rdoq_engine/pnr/4_cts.odb \
   build/rdoq_engine/pnr/3_1_stitch.odb build/rdoq_engine/pnr/3_place.odb))
 TOP_CHECK_DB ?= $(firstword $(wildcard build/tobol_rdoq/final/6_1_names.odb build/tobol_rdoq/final/6_final.odb build/tobol_rdoq/pnr/4_cts.odb \
   build/tobol_rdoq/pnr/3_1_stitch.odb build/tobol_rdoq/pnr/3_place.odb))
@@ -79,6 +79,12 @@ check-flat-timing: check-flat-views
 	  > $(FLAT_DIR)/tobol_rdoq_late_tap.sdc
 	$(call must_fail,flat-timing-late-tap,FLAT TIMING,$(FLAT_ENV) TOP_NETLIST=$(FLAT_DIR)/tobol_rdoq_late_tap.v \
 	  CORNER=SS MODE=func CLOCKS=$(FLAT_CLOCKS) SDC=$(FLAT_DIR)/tobol_rdoq_late_tap.sdc $(CHECK_STA) scripts/flat_timing.tcl)
+	@grep -v "^set_case_analysis 0 \[get_ports scan_en\]" flow/constraints/tobol_rdoq_func.sdc \
+	  > $(FLAT_DIR)/tobol_rdoq_scan_free.sdc
+	$(call must_fail,flat-timing-scan-free,FLAT TIMING,$(FLAT_ENV) \
+	  CORNER=SS MODE=func CLOCKS=$(FLAT_CLOCKS) SDC=$(FLAT_DIR)/tobol_rdoq_scan_free.sdc $(CHECK_STA) scripts/flat_timing.tcl)
+	@grep -q "scan flops not held at SE = 0" $(CHECK_DIR)/flat-timing-scan-free.log || \
+	  { echo "flat-timing-scan-free: failed for another reason than the scan enable"; exit 1; }
 	@failed=0; \
 	for corner in SS FF; do \
 	  for mode in func shift; do \

@@ -56,6 +56,33 @@ proc ps {value} {
 set failures 0
 set rows {}
 
+# Check that func holds every scan flop in capture
+# The func constraints cut the setup of scan data on the ground that scan_en
+# is 0 at every scan flop, since the kit's scan flops check SI without a
+# condition. The cut stands only if the case value reaches each SE pin.
+if {$mode eq "func"} {
+  set scan_flops 0
+  set open_flops {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {![string match SDF* [get_name [[$pin instance] cell]]]} {
+      continue
+    }
+    incr scan_flops
+    if {[sta::pin_sim_logic_value $pin] ne "0"} {
+      lappend open_flops [get_full_name $pin]
+    }
+  }
+  if {$scan_flops == 0} {
+    puts "FAIL no scan flop found"
+    incr failures
+  } elseif {[llength $open_flops] > 0} {
+    puts "FAIL [llength $open_flops] of $scan_flops scan flops not held at SE = 0 in func, first [lindex $open_flops 0]"
+    incr failures
+  } else {
+    puts "flat_timing: SE held at 0 on all $scan_flops scan flops in func"
+  }
+}
+
 # Report setup and hold over the whole design
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]

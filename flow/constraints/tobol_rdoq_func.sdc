@@ -63,6 +63,14 @@ set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
 set_output_delay {*}$core -max 556 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
+# Cut the setup of scan data in the functional mode
+# Scan data is captured only while scan_en is 1, and this mode holds scan_en
+# at 0 on every scan flop, which flat timing checks pin by pin. The kit's scan
+# flops check SI setup without a condition, so the case value alone leaves
+# the path from these ports across the die to an engine's first scan flop
+# timed at the core period. Its setup is timed in shift; hold stays checked.
+set_false_path -setup -from [get_ports $core_scan_in]
+
 # Core reset
 # The pin is bounded by a maximum delay that ignores clock latency, so its
 # input delay counts from the clock edge itself. Against the mean register
