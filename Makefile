@@ -4,7 +4,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all tables designs lint bench mutants ci early check-floorplan signoff clean
+.PHONY: all tables designs lint bench lost-cycles mutants ci early check-floorplan signoff clean
 all: rdoq_engine-place tobol_rdoq-place
 
 include flow/rdoq_engine.mk
@@ -27,6 +27,10 @@ lint:
 # Bench and mutants through signoff
 bench:
 	signoff run signoff/tobol_rdoq.toml --only lock,design,bench --out build/signoff-bench
+
+# Workload with the lost-cycle probes, which sign-off does not build
+lost-cycles:
+	tests/lost_cycles/run.sh
 
 mutants:
 	signoff run signoff/tobol_rdoq.toml --only lock,design,bench,mutants,coverage --out build/signoff-mutants

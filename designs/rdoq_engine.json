@@ -63,6 +63,7 @@
       "rtl/top/rdoq_write_path.sv",
       "rtl/top/tobol_rdoq.sv",
       "model/rdoq_model_pkg.sv",
+      "tb/rdoq_lost_cycles.sv",
       "tb/rdoq_random.sv",
       "tb/rdoq_stimulus.sv",
       "tb/rdoq_scoreboard.sv",

@@ -75,6 +75,7 @@
     "top": "tobol_rdoq_tb",
     "files": [
       "model/rdoq_model_pkg.sv",
+      "tb/rdoq_lost_cycles.sv",
       "tb/rdoq_random.sv",
       "tb/rdoq_stimulus.sv",
       "tb/rdoq_scoreboard.sv",

@@ -181,5 +181,7 @@ testbench ``tobol_rdoq_tb``, checked against the reference model.
      - Open. TUs below 32x32 take their slots in read order so that each slot
        frees as its CG is read, which recovers part of the loss. Closing the
        rest needs more CG storage per engine or another placement of 32x32
-       TUs. The miss stands in the open items with its figure.
+       TUs. The miss stands in the open items with its figure. The run record
+       *tobol_rdoq: lost cycles of the workload* charges 1.92 coefficients a
+       cycle to starved engines and 96% of the input stalls to full rings.
      - workload

@@ -4,6 +4,7 @@
 
 module tobol_rdoq_tb;
   import rdoq_model_pkg::*;
+  import rdoq_lost_cycles_pkg::rdoq_lost_cycles;
 
   localparam logic [7:0] CTRL = 8'h00;
   localparam logic [7:0] LAMBDA_SCALE_LUMA = 8'h04;
@@ -140,6 +141,8 @@ module tobol_rdoq_tb;
   int gap_percent = 0;
   int level_stall_percent = 0;
   bit hold_levels = 0;
+  bit reverse_cgs = 0;
+  rdoq_lost_cycles lost_cycles;
 
   // Level stream and transfer statistics
   longint beats_in = 0;
@@ -296,6 +299,8 @@ module tobol_rdoq_tb;
           if (coef_valid && !coef_ready) window_stalls++;
         end
       end
+
+      if (lost_cycles != null) lost_cycles.step(window_source != null && window_source.active_rows() == 4, coef_valid && !coef_ready);
     end
   end
 
@@ -369,9 +374,9 @@ module tobol_rdoq_tb;
     {coef_slice_qp, coef_init_type} = 8'(noise.next());
   endtask
 
-  task automatic drive_beat(model_tu_t tu, int k);
+  task automatic drive_beat(model_tu_t tu, int cg);
     coef_valid = 1;
-    for (int i = 0; i < 16; i++) coef_data[16 * i +: 16] = tu.coef[k][i];
+    for (int i = 0; i < 16; i++) coef_data[16 * i +: 16] = tu.coef[cg][i];
     coef_size = tu.size;
     coef_comp = tu.comp;
     coef_qp = tu.qp;
@@ -400,7 +405,7 @@ module tobol_rdoq_tb;
           drive_idle();
           @(negedge clk);
         end
-        drive_beat(tu, k);
+        drive_beat(tu, reverse_cgs ? beats - 1 - k : k);
         forever begin
           @(posedge clk);
           if (abort_source) break;
@@ -571,7 +576,19 @@ module tobol_rdoq_tb;
     $display("%0d coefficients in %0d cycles overall, %0d in the %0d cycles with four rows open, coef_ready low in %0d of them",
              coefs_in, cycle, window_coefs, window_cycles, window_stalls);
     $display("FIGURE coefs_per_cycle %0.2f", window_cycles > 0 ? real'(window_coefs) / real'(window_cycles) : 0.0);
+    if (lost_cycles != null) report_lost_cycles();
   endtask
+
+  // Print the lost cycles and check that they fill the capacity
+  function automatic void report_lost_cycles();
+    string complaint;
+    if (lost_cycles.cycles != window_cycles)
+      fail($sformatf("lost cycles: %0d cycles accounted, %0d in the window", lost_cycles.cycles, window_cycles));
+    lost_cycles.report();
+    complaint = lost_cycles.check();
+    assert (complaint == "") else fail({"lost cycles do not add up:", complaint});
+    $display("lost cycles: busy and lost lane-cycles fill the capacity of every engine");
+  endfunction
 
   task automatic test_sizes();
     rdoq_stimulus stimulus = new(seed);
@@ -941,14 +958,28 @@ module tobol_rdoq_tb;
     void'($value$plusargs("test=%s", test_name));
     apb_trace = $test$plusargs("apb_trace");
     input_trace = $test$plusargs("input_trace");
+
+    // Send a TU's CGs from k = 0 up (scan), or from k = N-1 down (reverse).
+    // The write path takes CG k from the k-th beat, so the RTL needs scan.
+    begin
+      string order = "scan";
+      void'($value$plusargs("cg_order=%s", order));
+      if (order == "reverse") reverse_cgs = 1;
+      else if (order != "scan") fail({"+cg_order takes scan or reverse, not ", order});
+    end
+
+    // Account lost cycles only with the probes bound (tests/lost_cycles/run.sh)
+    if ($test$plusargs("lost_cycles")) lost_cycles = new();
+
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
       foreach (test_name[i]) seed = seed * 31 + int'(test_name[i]);
     end
     noise = new(seed ^ 32'h5EED_0001);
     scoreboard = new(4);
-    $display("%s: seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    $display("%s: seed %0d, clk period %0.3f ns, CGs in %s order", test_name, seed, period_ns, reverse_cgs ? "reverse" : "scan");
     start_resets();
+    if (lost_cycles != null && lost_cycles.missing() != "") fail({"+lost_cycles, but no probe is bound for the", lost_cycles.missing()});
     case (test_name)
       "workload": test_workload();
       "sizes": test_sizes();

@@ -19,7 +19,7 @@ rtl_engine = sources("rtl/engine")
 rtl_top = sources("rtl/top")
 model = sources("model")
 # Compile the bench in dependency order
-bench_files = ["tb/rdoq_random.sv", "tb/rdoq_stimulus.sv", "tb/rdoq_scoreboard.sv", "tb/tobol_rdoq_tb.sv"]
+bench_files = ["tb/rdoq_lost_cycles.sv", "tb/rdoq_random.sv", "tb/rdoq_stimulus.sv", "tb/rdoq_scoreboard.sv", "tb/tobol_rdoq_tb.sv"]
 
 runs = [
     "+test=workload",

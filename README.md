@@ -83,11 +83,73 @@ flow through placement, `signoff run --early` on both levels, and the
 floorplan and scan check of the placed engine, which must also fail on a copy
 with a turned SRAM.
 
+### Testbench options
+
+The testbench `tobol_rdoq_tb` takes these plusargs. Sign-off runs each test
+of `designs/tobol_rdoq.json` with its default options.
+
+| Plusarg | Default | Effect |
+|---|---|---|
+| `+test=NAME` | `workload` | the run, one of the twelve in `designs/tobol_rdoq.json` |
+| `+seed=N` | from the test's name | seed of the stimulus and of the idle noise |
+| `+cg_order=scan` or `reverse` | `scan` | order in which the source sends a TU's CGs: k = 0 up to N-1, or N-1 down to 0 |
+| `+apb_trace` | off | print every APB cycle |
+| `+input_trace` | off | print every TU as its last beat is taken |
+| `+lost_cycles` | off | account the engines' lost cycles (needs the probes, see below) |
+
+The present RTL takes CG k from the k-th beat of a TU, so every run fails with
+`+cg_order=reverse`. The default is set where the plusarg is read in
+`tb/tobol_rdoq_tb.sv`.
+
+### Lost cycles
+
+You can see where the workload loses its rate with
+
+    make lost-cycles
+
+which builds the testbench with Verilator, adds `tb/rdoq_probes.sv` and runs
+`+test=workload +lost_cycles`. The probes are bound into `rdoq_sequencer`
+and `rdoq_write_path`, and every RTL name that they read is in the two bind
+statements at the end of that file. They are kept out of the sign-off bench,
+because sign-off fails a bench that binds into the design or refers inside
+`dut`. A netlist or a flattened design has no instance of either module, so
+the probes could not be bound there anyway.
+
+The accounting covers the cycles in which four rows are open, the window of
+`FIGURE coefs_per_cycle`. An engine's capacity is 4 lanes in every cycle, and
+a lane is busy in each of the 16 cycles in which it issues a coefficient of a
+CG. Every other lane-cycle is lost, and is given the first of these causes that
+holds. A lane whose issue stage is empty is judged on the cycle before, in
+which it could have taken a CG.
+
+| Cause | The lane, or the engine in the cycle before |
+|---|---|
+| `result_wait` | the lane holds a CG, or is next in turn, but its last result has not been taken by the result writer |
+| `ctu_end` | the sequencer drains the lanes, updates the contexts or waits for the export, or takes an empty-CTU beat |
+| `row_start` | the sequencer initializes or loads the contexts, or waits for the import |
+| `decision_full` | the TU header queue to the decision is full |
+| `level_port` | a store is full and the engine's level port is held by `lvl_ready` |
+| `cost_store_full` | the cost store has no free entry |
+| `level_store_full` | the level store has no room for the CG |
+| `lane_turn` | a CG waits for another lane, whose turn it is |
+| `bank_conflict` | no CG is ready and a read request of the engine waits for its bank |
+| `fetch` | no CG is ready, and a complete TU is in the queue or being fetched |
+| `tu_unwritten` | no complete TU, and the engine's next TU is partly written or its descriptor is on the way |
+| `input_held` | no TU for the engine, and `coef_ready` is low because of another engine |
+| `input` | no TU for the engine from the source |
+
+The run fails unless busy and lost lane-cycles add up to the capacity of each
+engine, and every cycle with `coef_ready` low is charged to a full ring or a
+full TU queue of one engine. It also prints the use of each engine's level
+store port, in accesses a cycle, as a mean and as the peak over 256-cycle
+blocks.
+
 ## Build
 
 | Target | What it builds |
 |---|---|
 | `make bench` | the twelve bench runs through `signoff` |
+| `make lost-cycles` | the workload with the lost-cycle probes bound, outside `signoff` |
 | `make rdoq_engine-place` | engine synthesis, floorplan, scan flops, power grid, placement |
 | `make tobol_rdoq-place` | engine views, top synthesis, floorplan, scan flops, power grid, placement |
 | `make rdoq_engine-gds rdoq_engine-views` | engine scan chains, clock tree, routing, extraction, GDS, and its LEF and Liberty views, one session a corner |
