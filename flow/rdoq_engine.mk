@@ -152,38 +152,42 @@ ENGINE_EXTRACT_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_fina
   sed -i "s/^\*DATE .*/*DATE \"\"/" $(ENGINE_FINAL)/6_final.spef
 
 # Timing ECO on the routed engine, with the routed parasitics
-# It writes a patched database, DEF, netlist and SPEF under eco/. Its patch
-# route stopped at pins without access (DRT-1231), so the GDS, the views and
-# sign-off read the routed database, not this one.
+# The repair session writes a legalized database with the changed nets'
+# wires dropped, a fresh session routes the patch and fills, and the result
+# is extracted again. GDS, views and sign-off read the ECO's database.
 ENGINE_ECO_INPUTS = $(ENGINE_ROUTED) $(ENGINE_FINAL)/6_final.spef $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl \
-  flow/scripts/eco_nets.tcl flow/rdoq_engine/eco.tcl
+  flow/scripts/eco_nets.tcl flow/rdoq_engine/eco.tcl flow/scripts/eco_route.tcl flow/rdoq_engine/extract.tcl
 ENGINE_ECO_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.spef ECO_DIR=$(ENGINE_ECO) \
   REPORT_DIR=$(ENGINE_REPORTS) SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/eco.tcl && \
+  INPUT=$(ENGINE_ECO)/6_1_repair.odb ECO_DIR=$(ENGINE_ECO) REPORT_DIR=$(ENGINE_REPORTS) THREADS=8 \
+  ECO_ROUTE_ITERATIONS=20 $(ENGINE_OPENROAD) flow/scripts/eco_route.tcl && \
+  INPUT=$(ENGINE_SIGNED) SPEF_FILE=$(ENGINE_ECO)/6_final.spef REPORT_DIR=$(ENGINE_REPORTS)/eco \
+  SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/extract.tcl && \
   sed -i "s/^\*DATE .*/*DATE \"\"/" $(ENGINE_ECO)/6_final.spef
 
-# Stream the routed DEF with the kit's cells
+# Stream the signed DEF with the kit's cells
 # The .lyt names its LEFs relative to the DEF's folder, as ORFS writes it, so
 # it is made there. The fakerams have no layout and stay empty.
-ENGINE_GDS_INPUTS = $(ENGINE_FINAL)/6_final.def
+ENGINE_GDS_INPUTS = $(ENGINE_ECO)/6_final.def
 ENGINE_GDS_COMMAND = python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-  --template $(ENGINE_ASAP7)/KLayout/asap7.lyt --output $(ENGINE_FINAL)/klayout.lyt \
+  --template $(ENGINE_ASAP7)/KLayout/asap7.lyt --output $(ENGINE_ECO)/klayout.lyt \
   --lef-files $(ENGINE_ASAP7)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(ENGINE_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(ENGINE_ASAP7)/lef/fakeram_256x64.lef $(ENGINE_ASAP7)/lef/fakeram_256x128.lef \
-  --reference-dir $(ENGINE_FINAL) && \
+  --reference-dir $(ENGINE_ECO) && \
   GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=rdoq_engine \
-  -rd in_def=$(ENGINE_FINAL)/6_final.def \
+  -rd in_def=$(ENGINE_ECO)/6_final.def \
   -rd in_files="$(foreach vt,R L SL,$(ENGINE_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-  -rd seal_file="" -rd out_file=$(ENGINE_FINAL)/6_final.gds \
-  -rd tech_file=$(ENGINE_FINAL)/klayout.lyt -rd layer_map="" \
+  -rd seal_file="" -rd out_file=$(ENGINE_ECO)/6_final.gds \
+  -rd tech_file=$(ENGINE_ECO)/klayout.lyt -rd layer_map="" \
   -r $(FLOW_HOME)/util/def2stream.py
 
 # Write each timing view in a session with its corner alone
-ENGINE_VIEWS_INPUTS = $(ENGINE_ROUTED) $(ENGINE_FINAL)/6_final.spef flow/scripts/load.tcl \
+ENGINE_VIEWS_INPUTS = $(ENGINE_SIGNED) $(ENGINE_ECO)/6_final.spef flow/scripts/load.tcl \
   flow/rdoq_engine/views.tcl flow/rdoq_engine/views.sdc
 ENGINE_VIEWS_COMMAND = for corner in SS FF TT; do abstract=; \
   [ $$corner = SS ] && abstract=$(ENGINE_VIEWS)/rdoq_engine.lef; \
-  CORNER_TAG=$$corner INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.spef \
+  CORNER_TAG=$$corner INPUT=$(ENGINE_SIGNED) SPEF_FILE=$(ENGINE_ECO)/6_final.spef \
   VIEWS_SDC=flow/rdoq_engine/views.sdc VIEWS_DIR=$(ENGINE_VIEWS) ABSTRACT=$$abstract \
   $(ENGINE_OPENROAD) flow/rdoq_engine/views.tcl || exit 1; done
 
@@ -212,11 +216,11 @@ rdoq_engine-eco: rdoq_engine-extract
 	$(call engine_stage,eco,$(ENGINE_ECO_INPUTS),$(ENGINE_SIGNED),$(ENGINE_ECO_COMMAND))
 
 # GDS
-rdoq_engine-gds: rdoq_engine-route
-	$(call engine_stage,gds,$(ENGINE_GDS_INPUTS),$(ENGINE_FINAL)/6_final.gds,$(ENGINE_GDS_COMMAND))
+rdoq_engine-gds: rdoq_engine-eco
+	$(call engine_stage,gds,$(ENGINE_GDS_INPUTS),$(ENGINE_ECO)/6_final.gds,$(ENGINE_GDS_COMMAND))
 
 # Abstract and Liberty views for the top
-rdoq_engine-views: rdoq_engine-extract
+rdoq_engine-views: rdoq_engine-eco
 	$(call engine_stage,views,$(ENGINE_VIEWS_INPUTS),$(ENGINE_VIEWS)/rdoq_engine_tt.lib,$(ENGINE_VIEWS_COMMAND))
 
 # Sign-off of the partition
@@ -225,11 +229,11 @@ rdoq_engine-signoff: rdoq_engine-gds rdoq_engine-views
 
 # Routed layout picture
 ENGINE_ROUTE_PICTURE := $(ENGINE_REPORTS)/rdoq_engine_route.png
-rdoq_engine-image: rdoq_engine-route
-	$(call engine_stage,image,$(ENGINE_ROUTED) flow/rdoq_engine/image.tcl,$(ENGINE_ROUTE_PICTURE),INPUT=$(ENGINE_ROUTED) OUTPUT=$(ENGINE_ROUTE_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/rdoq_engine/image.tcl)
+rdoq_engine-image: rdoq_engine-eco
+	$(call engine_stage,image,$(ENGINE_SIGNED) flow/rdoq_engine/image.tcl,$(ENGINE_ROUTE_PICTURE),INPUT=$(ENGINE_SIGNED) OUTPUT=$(ENGINE_ROUTE_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/rdoq_engine/image.tcl)
 
 # Cells, area, SLVT share and hold buffers of the latest database
-ENGINE_LATEST = $(firstword $(wildcard $(ENGINE_ROUTED) $(ENGINE_PNR)/4_cts.odb $(ENGINE_PNR)/3_place.odb))
+ENGINE_LATEST = $(firstword $(wildcard $(ENGINE_SIGNED) $(ENGINE_ROUTED) $(ENGINE_PNR)/4_cts.odb $(ENGINE_PNR)/3_place.odb))
 .PHONY: rdoq_engine-figures
 rdoq_engine-figures:
 	INPUT=$(ENGINE_LATEST) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit flow/rdoq_engine/figures.tcl | grep '^figures:'

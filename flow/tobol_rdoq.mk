@@ -163,7 +163,7 @@ TOP_FINAL := $(TOP_BUILD)/final
 TOP_SCAN_DIR := $(TOP_BUILD)/scan
 TOP_ROUTED := $(TOP_FINAL)/6_final.odb
 TOP_ASAP7 := $(FLOW_HOME)/platforms/asap7
-TOP_ENGINE_GDS := build/rdoq_engine/final/6_final.gds
+TOP_ENGINE_GDS := build/rdoq_engine/eco/6_final.gds
 TOP_ENGINE_CHAINS := build/rdoq_engine/scan/chains.txt
 # The engine's tree report gives its latency while its view has no tree.
 TOP_ENGINE_CTS_LOG := build/rdoq_engine/logs/pnr/cts.log
@@ -188,42 +188,45 @@ TOP_ROUTE_INPUTS = $(TOP_PNR)/4_cts.odb $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) flow/s
 TOP_ROUTE_COMMAND = INPUT=$(TOP_PNR)/4_cts.odb FINAL_DIR=$(TOP_FINAL) REPORT_DIR=$(TOP_REPORTS) \
   SDC_FILE=$(TOP_FLOW_SDC) PASS_LAYERS=M6-M7 $(TOP_CORNER_OPENROAD) flow/tobol_rdoq/route.tcl
 
-# Unique names on the routed top
+# Timing ECO on the routed top, on its extracted wires
+# The repair session writes a legalized database with the changed nets'
+# wires dropped, and a fresh session routes the patch and fills.
+TOP_ECO_DIR := $(TOP_BUILD)/eco
+TOP_SIGNED := $(TOP_ECO_DIR)/6_final.odb
+TOP_ECO_INPUTS = $(TOP_ROUTED) $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) flow/scripts/corners.tcl \
+  flow/tobol_rdoq/engine_libs.tcl flow/scripts/eco_nets.tcl flow/tobol_rdoq/eco.tcl flow/scripts/eco_route.tcl
+TOP_ECO_COMMAND = INPUT=$(TOP_ROUTED) ECO_DIR=$(TOP_ECO_DIR) REPORT_DIR=$(TOP_REPORTS) \
+  SDC_FILE=$(TOP_FLOW_SDC) PASS_LAYERS=M6-M7 $(TOP_CORNER_OPENROAD) flow/tobol_rdoq/eco.tcl && \
+  INPUT=$(TOP_ECO_DIR)/6_1_repair.odb ECO_DIR=$(TOP_ECO_DIR) REPORT_DIR=$(TOP_REPORTS) THREADS=8 \
+  ECO_ROUTE_ITERATIONS=20 $(TOP_CORNER_OPENROAD) flow/scripts/eco_route.tcl
+
+# Unique names on the signed top
 # insert_buffer gives a buffer and its net the same name, which the netlist
 # that sign-off writes cannot hold. Only names change, so the GDS streamed
-# from the routed DEF stands.
+# from the ECO's DEF stands.
 TOP_NAMED := $(TOP_FINAL)/6_1_names.odb
-TOP_NAMES_INPUTS = $(TOP_ROUTED) flow/tobol_rdoq/names.tcl
-TOP_NAMES_COMMAND = INPUT=$(TOP_ROUTED) OUTPUT=$(TOP_NAMED) openroad -no_init -no_splash -exit flow/tobol_rdoq/names.tcl
+TOP_NAMES_INPUTS = $(TOP_SIGNED) flow/tobol_rdoq/names.tcl
+TOP_NAMES_COMMAND = INPUT=$(TOP_SIGNED) OUTPUT=$(TOP_NAMED) openroad -no_init -no_splash -exit flow/tobol_rdoq/names.tcl
 
-# Timing ECO on the routed top, on sign-off's parasitics when a run left them
-TOP_ECO_DIR := $(TOP_BUILD)/eco
-TOP_SIGNOFF_OUT ?= build/signoff/tobol_rdoq
-TOP_ECO_INPUTS = $(TOP_ROUTED) $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) flow/scripts/corners.tcl \
-  flow/tobol_rdoq/engine_libs.tcl flow/scripts/eco_nets.tcl flow/tobol_rdoq/eco.tcl
-TOP_ECO_COMMAND = INPUT=$(TOP_ROUTED) ECO_DIR=$(TOP_ECO_DIR) REPORT_DIR=$(TOP_REPORTS) \
-  SDC_FILE=$(TOP_FLOW_SDC) SPEF_DIR=$(TOP_SIGNOFF_OUT)/parasitics PASS_LAYERS=M6-M7 \
-  $(TOP_CORNER_OPENROAD) flow/tobol_rdoq/eco.tcl
-
-# Stream the routed DEF with the kit's cells and the engine's GDS
+# Stream the ECO's DEF with the kit's cells and the engine's GDS
 # The .lyt names its LEFs relative to the DEF's folder, as ORFS writes it, so
 # it is made there. The fakeregfiles have no layout and stay empty. Without
 # the engine's GDS the engines stay empty too, and the run says so.
-TOP_GDS_INPUTS = $(TOP_FINAL)/6_final.def $(wildcard $(TOP_ENGINE_GDS)) $(TOP_VIEWS)/rdoq_engine.lef
+TOP_GDS_INPUTS = $(TOP_ECO_DIR)/6_final.def $(wildcard $(TOP_ENGINE_GDS)) $(TOP_VIEWS)/rdoq_engine.lef
 TOP_GDS_COMMAND = python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-  --template $(TOP_ASAP7)/KLayout/asap7.lyt --output $(TOP_FINAL)/klayout.lyt \
+  --template $(TOP_ASAP7)/KLayout/asap7.lyt --output $(TOP_ECO_DIR)/klayout.lyt \
   --lef-files $(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(TOP_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(TOP_ASAP7)/lef/fakeregfile_128x64.lef $(abspath $(TOP_VIEWS)/rdoq_engine.lef) \
-  --reference-dir $(TOP_FINAL) && \
+  --reference-dir $(TOP_ECO_DIR) && \
   allow="fake.*"; engine_gds=""; \
   if [ -f $(TOP_ENGINE_GDS) ]; then engine_gds=$(TOP_ENGINE_GDS); \
   else allow="fake.*|rdoq_engine"; echo "gds: no engine GDS at $(TOP_ENGINE_GDS), the engines stay empty"; fi; \
   GDS_ALLOW_EMPTY="$$allow" klayout -zz -rd design_name=tobol_rdoq \
-  -rd in_def=$(TOP_FINAL)/6_final.def \
+  -rd in_def=$(TOP_ECO_DIR)/6_final.def \
   -rd in_files="$(foreach vt,R L SL,$(TOP_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $$engine_gds" \
   -rd seal_file="" -rd out_file=$(TOP_FINAL)/6_final.gds \
-  -rd tech_file=$(TOP_FINAL)/klayout.lyt -rd layer_map="" \
+  -rd tech_file=$(TOP_ECO_DIR)/klayout.lyt -rd layer_map="" \
   -r $(FLOW_HOME)/util/def2stream.py
 
 .PHONY: tobol_rdoq-stitch tobol_rdoq-cts tobol_rdoq-route tobol_rdoq-names tobol_rdoq-eco tobol_rdoq-gds tobol_rdoq-image \
@@ -241,8 +244,12 @@ tobol_rdoq-cts: tobol_rdoq-stitch
 tobol_rdoq-route: tobol_rdoq-cts
 	$(call top_stage,route,$(TOP_ROUTE_INPUTS),$(TOP_ROUTED),$(TOP_ROUTE_COMMAND))
 
+# Timing ECO
+tobol_rdoq-eco: tobol_rdoq-route
+	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_SIGNED),$(TOP_ECO_COMMAND))
+
 # Unique names
-tobol_rdoq-names: tobol_rdoq-route
+tobol_rdoq-names: tobol_rdoq-eco
 	$(call top_stage,names,$(TOP_NAMES_INPUTS),$(TOP_NAMED),$(TOP_NAMES_COMMAND))
 
 # GDS
@@ -251,13 +258,9 @@ tobol_rdoq-gds: tobol_rdoq-names
 
 # Routed layout picture, reduced to 64 colours to stay small
 TOP_ROUTE_PICTURE := $(TOP_REPORTS)/tobol_rdoq_route.png
-tobol_rdoq-image: tobol_rdoq-route
-	$(call top_stage,image,$(TOP_ROUTED) flow/tobol_rdoq/route_image.tcl,$(TOP_ROUTE_PICTURE),INPUT=$(TOP_ROUTED) OUTPUT=$(TOP_ROUTE_PICTURE) IMAGE_WIDTH=1400 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/tobol_rdoq/route_image.tcl && convert $(TOP_ROUTE_PICTURE) -colors 64 PNG8:$(TOP_ROUTE_PICTURE))
+tobol_rdoq-image: tobol_rdoq-names
+	$(call top_stage,image,$(TOP_NAMED) flow/tobol_rdoq/route_image.tcl,$(TOP_ROUTE_PICTURE),INPUT=$(TOP_NAMED) OUTPUT=$(TOP_ROUTE_PICTURE) IMAGE_WIDTH=1400 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/tobol_rdoq/route_image.tcl && convert $(TOP_ROUTE_PICTURE) -colors 64 PNG8:$(TOP_ROUTE_PICTURE))
 	cp $(TOP_ROUTE_PICTURE) runs/tobol_rdoq_route.png
-
-# Timing ECO
-tobol_rdoq-eco: tobol_rdoq-route
-	$(call top_stage,eco,$(TOP_ECO_INPUTS),$(TOP_ECO_DIR)/6_final.odb,$(TOP_ECO_COMMAND))
 
 # Sign-off of the top, once the engine's own run exists
 tobol_rdoq-signoff: tobol_rdoq-gds

@@ -1,0 +1,38 @@
+# Patch route after a timing ECO
+
+read_db $::env(INPUT)
+set_thread_count $::env(THREADS)
+set out $::env(ECO_DIR)
+set reports $::env(REPORT_DIR)
+set block [ord::get_db_block]
+
+# Count the nets left without wires
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr open_nets
+  }
+}
+puts "eco route: $open_nets nets to route"
+
+# Route the patch
+# Every other net keeps its wires, and the router only repairs around them.
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+detailed_route \
+  -output_drc $reports/eco_drc.rpt \
+  -drc_report_iter_step 5 \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+  -verbose 1
+
+# Fill every row again
+filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog $out/6_final.v
+puts "eco route: wrote $out/6_final.odb, .def and .v"
