@@ -234,9 +234,11 @@ registers.
 Coefficient beats
 ~~~~~~~~~~~~~~~~~
 
-A TU with N CGs (N = 1, 4, 16 or 64) is sent as N consecutive beats in CG
-scan order k = 0 to N-1, with its side signals constant over the TU. The block
-counts the beats, so it has no first or last flag. Beats of different TUs never
+A TU with N CGs (N = 1, 4, 16 or 64) is sent as N consecutive beats in
+reverse CG scan order, k = N-1 down to 0, with its side signals constant over
+the TU. This is the order in which the engine reads the CGs, and the block
+keeps no index, so the j-th beat of a TU is taken as CG N-1-j. The block counts
+the beats, so it has no first or last flag. Beats of different TUs never
 interleave.
 
 An empty-CTU beat (``coef_empty`` = 1) stands for a CTU without TUs, for
@@ -384,11 +386,13 @@ Where requests meet
    * - Bank slot
      - a write path write and an engine read
      - They never meet on one address, because a slot is written only after it
-       is freed and read only after its TU's descriptor was sent.
+       is freed and read only after ``slot_written`` has reported it.
    * - Slot ring or descriptor queue
      - a beat for an engine whose ring or queue is full
      - ``coef_ready`` is low and the beat waits, which also holds beats for the
-       other engines. An empty-CTU beat waits only for the queue.
+       other engines. The first beat of a TU waits for a free slot and a free
+       queue entry, its later beats for a free slot, and an empty-CTU beat for
+       a free queue entry.
    * - Level merge
      - complete beats of several engines
      - Round robin over complete beats. The beats of one TU, and of one engine,
@@ -482,8 +486,9 @@ reset.
      - port p at [6p+5:6p], ring index 0 to 63
    * - ``rd_req_word``
      - out
-     - 4
-     - port p at [2p+1:2p]
+     - 2
+     - port p at bit p, the lower bit of the word index (port p reads words 2p
+       and 2p+1)
    * - ``rd_rsp_valid``
      - in
      - 2
@@ -492,6 +497,10 @@ reset.
      - in
      - 128
      - port p at [64p+63:64p]
+   * - ``slot_written``
+     - in
+     - 1
+     - a CG was written into the next slot of the ring
    * - ``slot_free``
      - out
      - 1
@@ -533,17 +542,27 @@ reset.
        CTU-end beat sent
 
 The write path holds one credit for each free entry of an engine's 16-entry
-descriptor queue, sends a descriptor only against a credit, and gets the credit
-back with ``tu_credit``.
+descriptor queue and sends a descriptor only against a credit. It raises
+``tu_valid`` for one cycle after it has taken the first beat of a TU, or an
+empty-CTU beat, from its skid, and gets the credit back with ``tu_credit``. A
+descriptor can therefore reach the engine before the TU's CGs.
 
-A read request names a ring index and a word. The spine adds 64e to the ring
-index. Responses carry no ready, so an engine requests only what it has room
-for. They return in request order per port, with the latency given in
-*Tobol-RDOQ specification and plan*, Timing budgets. The engine pulses
-``slot_free`` in ring order, once all four words of the slot's CG have
-returned. A TU below 32x32 keeps CG k in ring index base + N-1-k, where base is
-the index taken by its first beat, and a 32x32 TU keeps CG k in base + k. Both
-sides derive the placement from the TU size alone.
+The write path also keeps a count of the free slots of each ring, which it
+decrements with each CG and increments with ``slot_free``, and takes no beat
+for a full ring. A TU takes the slots that follow the previous TU of the same
+engine, one per beat, so CG k lands in ring index base + N-1-k, where base is
+the index after the previous TU's last CG. ``slot_written`` pulses for one
+cycle from a register loaded at the same edge at which the banks take the CG,
+so the write is complete before the engine can see the pulse. The engine
+counts the pulses and requests no slot that has not been reported.
+
+A read request names a ring index and the lower bit of a word index. The spine
+forms the word index 2p + ``rd_req_word[p]`` for port p and adds 64e to the
+ring index. Responses carry no ready, so an engine requests only what it has
+room for. They return in request order per port, with the latency given in
+*Tobol-RDOQ specification and plan*, Timing budgets. The engine reads the slots
+in ring order and pulses ``slot_free`` for each, in the same order, once all
+four words of its CG have returned.
 
 A level beat crosses the level port as four transfers, quarters 0 to 3 in
 order.

@@ -53,21 +53,23 @@ Data flow and pipeline
 ----------------------
 
 Each input beat carries one 4x4 coefficient group (CG). It passes a two-entry
-skid buffer, so ``coef_ready`` comes from a register. The write path places
-each beat in a slot of the ring that belongs to the TU's engine and writes the
-CG's four 64-bit words into four banks in one cycle. A TU of N < 64 CGs takes
-its N slots with its first beat and puts CG k in the (N-1-k)-th of them, so
-that the order of the ring is the order in which the engine reads the CGs. A
-32x32 TU fills the whole ring and takes the next slot with each beat, CG k in
-the k-th. After the last beat of a TU it
-sends one descriptor to the engine's TU queue (16 entries), against a credit
-count that the engine returns with ``tu_credit``. The stream waits when the
-engine's ring or queue is full.
+skid buffer, so ``coef_ready`` comes from a register. The source sends the CGs
+of a TU in the order in which the engine reads them, from k = N-1 down to 0.
+The write path places each beat in the next slot of the ring that belongs to
+the TU's engine and writes the CG's four 64-bit words into four banks in one
+cycle. Every TU, whatever its size, therefore lies in its ring in read order.
+With the first beat of a TU, or with an empty-CTU beat, the write path sends
+one descriptor to the engine's TU queue (16 entries), against a credit count
+that the engine returns with ``tu_credit``. After each CG it pulses
+``slot_written`` to the engine, which reads no slot that has not been reported
+written. An engine starts on a TU while the TU's later CGs are still arriving,
+and a 32x32 TU streams through the ring instead of filling it. The stream waits
+when the engine's ring is full, and at a TU's first beat when its queue is full.
 
 An engine works in these steps:
 
 * Fetch reads a TU's CGs from k = N-1 down to 0, four words each, over both
-  read ports. Its prequantizer computes the rounded level, error and sign of
+  read ports, each CG as soon as it has been reported written. Its prequantizer computes the rounded level, error and sign of
   8 coefficients a cycle, keeps bitmaps of the rounded levels of the current
   TU, forms the flags of each CG and hands complete CGs to dispatch.
 * Dispatch sends CGs to the lanes in strict round robin and allocates a
@@ -137,9 +139,10 @@ Global slot s of engine e is 64e plus its ring index. Word w of a slot holds
 coefficients 4w to 4w+3, with coefficient 4w+j at bits [16j+15:16j], and lives
 in bank 4(s & 1) + w at address s >> 1. Every ring is striped over all eight
 banks, so reads of different engines meet in banks. Reads and writes use
-separate bank ports. A slot is freed in ring order once all four words of its
-CG have been read. The slots of a 32x32 TU are therefore freed together after
-its CG 0.
+separate bank ports. A slot is freed once all four words of its CG have been
+read. Because every TU is read in ring order, slots are freed one at a time in
+ring order for every TU size, and a slot can be written again while later CGs
+of the same TU are still being read.
 
 In the level store, a short CG keeps positions 0 to 7 in word 0 and 8 to 15 in
 word 1, position i at bits [8i+7:8i] of its word as an 8-bit two's complement
