@@ -27,14 +27,6 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the engine has no synchronizer that test mode bypasses; the port keeps the engines' test interface uniform"
 
-# Each read port has a two-bit word index into the slot's four words, and port
-# 0 reads words 0 and 1, port 1 words 2 and 3, so the upper bit of each index
-# is fixed by the port. The spine decodes the whole index.
-[[allow]]
-what = "constant_output"
-names = ["rd_req_word[1]", "rd_req_word[3]"]
-reason = "the upper bit of each read port's word index is fixed by the port: port 0 reads words 0 and 1, port 1 words 2 and 3"
-
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/rdoq_engine_func.sdc"]

@@ -68,13 +68,6 @@ from = ["u_status_counters.status_copy"]
 to = ["u_apb_regs.ctu_count", "u_apb_regs.tu_count", "u_apb_regs.zero_tu_count"]
 reason = "the counter snapshot is held while status_request is up and is loaded on pclk only after the synchronized request arrives"
 
-# The engines tie the upper bit of each read port's word index, so those
-# outputs have no clock in the engine's timing view.
-[[crossing]]
-scheme = "static"
-from = ["u_engine*.rd_req_word[1]", "u_engine*.rd_req_word[3]"]
-reason = "constant outputs of each engine: port 0 reads words 0 and 1, port 1 words 2 and 3"
-
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/tobol_rdoq_func.sdc"]

@@ -45,9 +45,9 @@ set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" tu_*]
 set_output_delay {*}$outside -max 300 [get_ports tu_credit]
 set_output_delay {*}$outside -min 0 [get_ports tu_credit]
 
-# Bank read ports and slot release
-set_input_delay {*}$outside -max 300 [get_ports -filter "direction == input" rd_*]
-set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" rd_*]
+# Bank read ports, slot writes and slot release
+set_input_delay {*}$outside -max 300 [get_ports -filter "direction == input" {rd_* slot_written}]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" {rd_* slot_written}]
 set_output_delay {*}$outside -max 300 [get_ports -filter "direction == output" {rd_* slot_free}]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" {rd_* slot_free}]
 

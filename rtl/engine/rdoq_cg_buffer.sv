@@ -23,7 +23,6 @@ module rdoq_cg_buffer
   input  logic [1:0]                 word_long,
 
   output logic                       release_valid,
-  output logic [6:0]                 release_count,
 
   output logic                       head_valid,
   output item_t                      head_item,
@@ -158,12 +157,8 @@ module rdoq_cg_buffer
     .flags  (flag_result)
   );
 
-  // Free a descending TU's slot with each CG, an ascending TU's slots with its CG 0
-  logic flag_descending;
-
-  assign flag_descending = descending_slots(item[flag_entry].size);
-  assign release_valid   = flag_step && !item[flag_entry].empty && (flag_descending || item[flag_entry].index == 6'd0);
-  assign release_count   = flag_descending ? 7'd1 : {1'b0, last_cg_index(item[flag_entry].size)} + 7'd1;
+  // Free each CG's slot once its words are in
+  assign release_valid = flag_step && !item[flag_entry].empty;
 
   // Advance pointers
   always_ff @(posedge clk) begin

@@ -29,9 +29,10 @@ module rdoq_engine
   output logic [1:0]   rd_req_valid,
   input  logic [1:0]   rd_req_ready,
   output logic [11:0]  rd_req_slot,
-  output logic [3:0]   rd_req_word,
+  output logic [1:0]   rd_req_word,
   input  logic [1:0]   rd_rsp_valid,
   input  logic [127:0] rd_rsp_data,
+  input  logic         slot_written,
   output logic         slot_free,
 
   output logic         lvl_valid,
@@ -129,7 +130,6 @@ module rdoq_engine
   logic [1:0]                 word_greater;
   logic [1:0]                 word_long;
   logic                       release_valid;
-  logic [6:0]                 release_count;
 
   rdoq_fetch u_fetch (
     .clk                    (clk),
@@ -147,6 +147,7 @@ module rdoq_engine
     .rd_req_word            (rd_req_word),
     .rd_rsp_valid           (rd_rsp_valid),
     .rd_rsp_data            (rd_rsp_data),
+    .slot_written           (slot_written),
     .slot_free              (slot_free),
     .alloc_valid            (alloc_valid),
     .alloc_ready            (alloc_ready),
@@ -161,8 +162,7 @@ module rdoq_engine
     .word_nonzero           (word_nonzero),
     .word_greater           (word_greater),
     .word_long              (word_long),
-    .release_valid          (release_valid),
-    .release_count          (release_count)
+    .release_valid          (release_valid)
   );
 
   // Buffer CGs and form neighbour flags
@@ -193,7 +193,6 @@ module rdoq_engine
     .word_greater (word_greater),
     .word_long    (word_long),
     .release_valid(release_valid),
-    .release_count(release_count),
     .head_valid   (head_valid),
     .head_item    (head_item),
     .head_context (head_context),

@@ -71,9 +71,4 @@ package rdoq_engine_pkg;
     return {{2{size == 2'd3}}, {2{size[1]}}, {2{size != 2'd0}}};
   endfunction
 
-  // TUs below 32x32 sit in the slot ring in descending CG order
-  function automatic logic descending_slots(logic [1:0] size);
-    return size != 2'd3;
-  endfunction
-
 endpackage

@@ -18,9 +18,10 @@ module rdoq_fetch
   output logic [1:0]                        rd_req_valid,
   input  logic [1:0]                        rd_req_ready,
   output logic [11:0]                       rd_req_slot,
-  output logic [3:0]                        rd_req_word,
+  output logic [1:0]                        rd_req_word,
   input  logic [1:0]                        rd_rsp_valid,
   input  logic [127:0]                      rd_rsp_data,
+  input  logic                              slot_written,
   output logic                              slot_free,
 
   output logic                              alloc_valid,
@@ -38,8 +39,7 @@ module rdoq_fetch
   output logic [1:0]                        word_greater,
   output logic [1:0]                        word_long,
 
-  input  logic                              release_valid,
-  input  logic [6:0]                        release_count
+  input  logic                              release_valid
 );
 
   // Stage the descriptor with its scale
@@ -105,7 +105,6 @@ module rdoq_fetch
   logic [23:0] active_product_high;
   logic [23:0] active_product;
   logic [5:0]  active_index;
-  logic [5:0]  slot_base;
   logic        launch;
   logic        active_finish;
   logic [15:0] active_rl;
@@ -122,16 +121,10 @@ module rdoq_fetch
   always_ff @(posedge clk) begin
     if (rst) begin
       active_valid <= 1'b0;
-      slot_base    <= 6'd0;
-    end else begin
-      if (active_load) begin
-        active_valid <= 1'b1;
-      end else if (active_finish) begin
-        active_valid <= 1'b0;
-      end
-      if (active_finish && !active.empty) begin
-        slot_base <= slot_base + last_cg_index(active.size) + 6'd1;
-      end
+    end else if (active_load) begin
+      active_valid <= 1'b1;
+    end else if (active_finish) begin
+      active_valid <= 1'b0;
     end
   end
 
@@ -159,7 +152,27 @@ module rdoq_fetch
     end
   end
 
-  // Launch one CG into the buffer and both ports, k descending
+  // Count the CGs that the spine has written and fetch has not yet launched
+  logic       written_arrival;
+  logic [6:0] written_count;
+  logic       written_available;
+  logic       slot_launch;
+
+  assign written_available = written_count != 7'd0;
+  assign slot_launch       = launch && !active.empty;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_arrival <= 1'b0;
+      written_count   <= 7'd0;
+    end else begin
+      written_arrival <= slot_written;
+      written_count   <= written_count + 7'(written_arrival) - 7'(slot_launch);
+    end
+  end
+
+  // Launch one CG into the buffer and both ports, k descending and slots in ring order
+  logic [5:0]      read_slot;
   logic [1:0]      pending_valid;
   logic [1:0][5:0] pending_slot;
   logic [1:0]      pending_half;
@@ -174,7 +187,7 @@ module rdoq_fetch
     end
   end
 
-  assign alloc_valid = active_valid && (active.empty || (&port_free));
+  assign alloc_valid = active_valid && (active.empty || (written_available && (&port_free)));
   assign launch      = alloc_valid && alloc_ready;
 
   always_comb begin
@@ -188,18 +201,25 @@ module rdoq_fetch
   logic [1:0]      request_half;
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      read_slot <= 6'd0;
+    end else if (slot_launch) begin
+      read_slot <= read_slot + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (rst) begin
         pending_valid[p] <= 1'b0;
-      end else if (launch && !active.empty) begin
+      end else if (slot_launch) begin
         pending_valid[p] <= 1'b1;
       end else if (request_load[p] && pending_half[p]) begin
         pending_valid[p] <= 1'b0;
       end
 
-      if (launch && !active.empty) begin
-        pending_slot[p] <= slot_base + (descending_slots(active.size) ? last_cg_index(active.size) - active_index
-                                                                      : active_index);
+      if (slot_launch) begin
+        pending_slot[p] <= read_slot;
         pending_half[p] <= 1'b0;
       end else if (request_load[p] && pending_valid[p]) begin
         pending_half[p] <= 1'b1;
@@ -223,7 +243,7 @@ module rdoq_fetch
   end
 
   assign rd_req_slot = request_slot;
-  assign rd_req_word = {1'b1, request_half[1], 1'b0, request_half[0]};
+  assign rd_req_word = request_half;
 
   // Register the returning words
   logic [1:0]       return_valid;
@@ -261,7 +281,7 @@ module rdoq_fetch
       .clk      (clk),
       .rst      (rst),
       .scan_en  (scan_en),
-      .push     (launch && !active.empty),
+      .push     (slot_launch),
       .push_data({alloc_entry, active_scale_index, active_shift}),
       .pop      (return_valid[p] && return_half[p]),
       .empty    (outstanding_empty_unused),
@@ -302,24 +322,11 @@ module rdoq_fetch
   end
 
   // Free slots in ring order as the CG buffer releases them
-  logic [6:0] free_pending;
-  logic       free_now;
-
-  assign free_now = free_pending != 7'd0;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      free_pending <= 7'd0;
-    end else begin
-      free_pending <= free_pending + (release_valid ? release_count : 7'd0) - {6'd0, free_now};
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (port_reset) begin
       slot_free <= 1'b0;
     end else begin
-      slot_free <= free_now;
+      slot_free <= release_valid;
     end
   end
 

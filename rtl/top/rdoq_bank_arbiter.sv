@@ -7,7 +7,7 @@ module rdoq_bank_arbiter (
   input  logic [7:0]      request_valid,
   output logic [7:0]      request_ready,
   input  logic [7:0][5:0] request_slot,
-  input  logic [7:0][1:0] request_word,
+  input  logic [7:0]      request_half,
 
   output logic [7:0]      bank_read_enable,
   output logic [7:0][6:0] bank_read_address,
@@ -16,30 +16,30 @@ module rdoq_bank_arbiter (
 
   logic [7:0]      head_valid;
   logic [7:0]      head_taken;
-  logic [7:0][7:0] head;
+  logic [7:0][6:0] head;
   logic [7:0][2:0] head_bank;
   logic [7:0][6:0] head_address;
   logic [7:0][7:0] bank_request;
   logic [7:0][7:0] grant;
   logic [7:0][6:0] winner_address;
 
-  // Register each port's requests, global slot 64e + s
+  // Register each port's requests, global slot 64e + s and word 2 (p % 2) + half
   for (genvar p = 0; p < 8; p++) begin : gen_port
     rdoq_skid #(
-      .WIDTH(8)
+      .WIDTH(7)
     ) u_request_skid (
       .clk      (clk),
       .rst      (rst),
       .in_valid (request_valid[p]),
       .in_ready (request_ready[p]),
-      .in_data  ({request_slot[p], request_word[p]}),
+      .in_data  ({request_slot[p], request_half[p]}),
       .out_valid(head_valid[p]),
       .out_ready(head_taken[p]),
       .out_data (head[p])
     );
 
-    assign head_bank[p]    = {head[p][2], head[p][1:0]};
-    assign head_address[p] = {2'(p / 2), head[p][7:3]};
+    assign head_bank[p]    = {head[p][1], 1'(p % 2), head[p][0]};
+    assign head_address[p] = {2'(p / 2), head[p][6:2]};
   end
 
   // Sort the heads by bank

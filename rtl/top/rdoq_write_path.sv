@@ -38,6 +38,7 @@ module rdoq_write_path (
   output logic [5:0]   tu_slice_qp,
   output logic [1:0]   tu_init_type,
   input  logic [3:0]   tu_credit,
+  output logic [3:0]   slot_written,
   input  logic [3:0]   slot_free
 );
 
@@ -64,25 +65,22 @@ module rdoq_write_path (
 
   logic [5:0]            beat_index;
   logic [5:0]            last_index;
+  logic                  tu_first_beat;
   logic                  tu_last_beat;
   logic                  slot_available;
   logic                  credit_available;
   logic [3:0]            allocate;
   logic [3:0]            send;
-  logic [6:0]            allocate_count;
-  logic                  descending;
   logic [5:0]            beat_slot;
-  logic [5:0]            next_slot;
-  logic                  reserve_blocked;
 
   logic [3:0][5:0]       slot_pointer;
   logic [3:0][6:0]       slot_count;
   logic [3:0][4:0]       credit_count;
-  logic [5:0]            row_slot_pointer;
   logic [3:0]            ring_full;
   logic                  write_even;
   logic                  write_odd;
   logic [3:0]            descriptor_valid;
+  logic [3:0]            written_valid;
 
   // Hold the stream until the core has its configuration
   assign coef_ready = skid_ready && config_loaded;
@@ -106,24 +104,16 @@ module rdoq_write_path (
           beat_last_row, beat_first_row, beat_row, beat_lambda_inv, beat_qp,
           beat_comp, beat_size, beat_data} = beat;
 
-  // Find the last beat of the TU
-  assign last_index   = {{2{beat_size == 2'd3}}, {2{beat_size[1]}}, {2{beat_size != 2'd0}}};
-  assign tu_last_beat = beat_empty || (beat_index == last_index);
+  // Find the first and last beats of the TU
+  assign last_index    = {{2{beat_size == 2'd3}}, {2{beat_size[1]}}, {2{beat_size != 2'd0}}};
+  assign tu_first_beat = beat_index == 6'd0;
+  assign tu_last_beat  = beat_empty || (beat_index == last_index);
 
-  // Place the CGs of a TU below 32x32 in descending slot order, so that the
-  // engine, which reads CG N-1 first, frees their slots one by one in ring
-  // order. Such a TU takes all its slots with its first beat. A 32x32 TU
-  // fills the whole ring and takes one slot per beat in ascending order, so
-  // that it can follow the slots freed by the TUs ahead of it.
-  assign descending       = beat_size != 2'd3;
-  assign row_slot_pointer = slot_pointer[beat_row];
-  assign reserve_blocked  = slot_count[beat_row] + {1'b0, last_index} > 7'd63;
-  assign slot_available   = descending ? (beat_index != 6'd0 || !reserve_blocked) : !ring_full[beat_row];
-  assign allocate_count   = (!descending) ? 7'd1 : (beat_index == 6'd0) ? {1'b0, last_index} + 7'd1 : 7'd0;
-  assign beat_slot        = (descending && beat_index != 6'd0) ? next_slot
-                          : row_slot_pointer + (descending ? last_index : 6'd0);
+  // Take the next slot of the engine's ring with every beat, and a credit with the first
+  assign beat_slot        = slot_pointer[beat_row];
+  assign slot_available   = !ring_full[beat_row];
   assign credit_available = credit_count[beat_row] != 5'd0;
-  assign beat_accept      = beat_valid && (beat_empty || slot_available) && (!tu_last_beat || credit_available);
+  assign beat_accept      = beat_valid && (beat_empty || slot_available) && (!tu_first_beat || credit_available);
 
   for (genvar e = 0; e < 4; e++) begin : gen_ring_full
     assign ring_full[e] = slot_count[e][6];
@@ -132,7 +122,7 @@ module rdoq_write_path (
   always_comb begin
     for (int e = 0; e < 4; e++) begin
       allocate[e] = beat_accept && !beat_empty && (beat_row == 2'(e));
-      send[e]     = beat_accept && tu_last_beat && (beat_row == 2'(e));
+      send[e]     = beat_accept && tu_first_beat && (beat_row == 2'(e));
     end
   end
 
@@ -149,12 +139,6 @@ module rdoq_write_path (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_accept) begin
-      next_slot <= beat_slot - 6'd1;
-    end
-  end
-
   // Track slot rings and descriptor credits per engine
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
@@ -163,8 +147,8 @@ module rdoq_write_path (
         slot_count[e]   <= 7'd0;
         credit_count[e] <= 5'd16;
       end else begin
-        slot_pointer[e] <= slot_pointer[e] + (allocate[e] ? allocate_count[5:0] : 6'd0);
-        slot_count[e]   <= slot_count[e] + (allocate[e] ? allocate_count : 7'd0) - 7'(slot_free[e]);
+        slot_pointer[e] <= slot_pointer[e] + 6'(allocate[e]);
+        slot_count[e]   <= slot_count[e] + 7'(allocate[e]) - 7'(slot_free[e]);
         credit_count[e] <= credit_count[e] - 5'(send[e]) + 5'(tu_credit[e]);
       end
     end
@@ -178,17 +162,20 @@ module rdoq_write_path (
   assign bank_write_address = {beat_row, beat_slot[5:1]};
   assign bank_write_data    = beat_data;
 
-  // Send the descriptor with the TU's last beat
+  // Send the descriptor with the TU's first beat, and report each CG once the banks hold it
   always_ff @(posedge clk) begin
     if (rst) begin
       descriptor_valid <= 4'd0;
+      written_valid    <= 4'd0;
     end else begin
       descriptor_valid <= send;
+      written_valid    <= allocate;
     end
   end
 
   // Drop valid as soon as reset asserts, ahead of the first clock edge
-  assign tu_valid = rst ? 4'd0 : descriptor_valid;
+  assign tu_valid     = rst ? 4'd0 : descriptor_valid;
+  assign slot_written = rst ? 4'd0 : written_valid;
 
   always_ff @(posedge clk) begin
     tu_size       <= beat_size;

@@ -98,12 +98,13 @@ module tobol_rdoq (
   logic [5:0]  tu_slice_qp;
   logic [1:0]  tu_init_type;
   logic [3:0]  tu_credit;
+  logic [3:0]  slot_written;
   logic [3:0]  slot_free;
 
   logic [7:0]       rd_req_valid;
   logic [7:0]       rd_req_ready;
   logic [7:0][5:0]  rd_req_slot;
-  logic [7:0][1:0]  rd_req_word;
+  logic [7:0]       rd_req_half;
   logic [7:0]       rd_rsp_valid;
   logic [7:0][63:0] rd_rsp_data;
 
@@ -236,6 +237,7 @@ module tobol_rdoq (
     .tu_slice_qp       (tu_slice_qp),
     .tu_init_type      (tu_init_type),
     .tu_credit         (tu_credit),
+    .slot_written      (slot_written),
     .slot_free         (slot_free)
   );
 
@@ -259,7 +261,7 @@ module tobol_rdoq (
     .request_valid    (rd_req_valid),
     .request_ready    (rd_req_ready),
     .request_slot     (rd_req_slot),
-    .request_word     (rd_req_word),
+    .request_half     (rd_req_half),
     .bank_read_enable (bank_read_enable),
     .bank_read_address(bank_read_address),
     .bank_grant       (bank_grant)
@@ -353,9 +355,10 @@ module tobol_rdoq (
     .rd_req_valid           (rd_req_valid[1:0]),
     .rd_req_ready           (rd_req_ready[1:0]),
     .rd_req_slot            (rd_req_slot[1:0]),
-    .rd_req_word            (rd_req_word[1:0]),
+    .rd_req_word            (rd_req_half[1:0]),
     .rd_rsp_valid           (rd_rsp_valid[1:0]),
     .rd_rsp_data            (rd_rsp_data[1:0]),
+    .slot_written           (slot_written[0]),
     .slot_free              (slot_free[0]),
     .lvl_valid              (lvl_valid[0]),
     .lvl_ready              (lvl_ready[0]),
@@ -408,9 +411,10 @@ module tobol_rdoq (
     .rd_req_valid           (rd_req_valid[3:2]),
     .rd_req_ready           (rd_req_ready[3:2]),
     .rd_req_slot            (rd_req_slot[3:2]),
-    .rd_req_word            (rd_req_word[3:2]),
+    .rd_req_word            (rd_req_half[3:2]),
     .rd_rsp_valid           (rd_rsp_valid[3:2]),
     .rd_rsp_data            (rd_rsp_data[3:2]),
+    .slot_written           (slot_written[1]),
     .slot_free              (slot_free[1]),
     .lvl_valid              (lvl_valid[1]),
     .lvl_ready              (lvl_ready[1]),
@@ -463,9 +467,10 @@ module tobol_rdoq (
     .rd_req_valid           (rd_req_valid[5:4]),
     .rd_req_ready           (rd_req_ready[5:4]),
     .rd_req_slot            (rd_req_slot[5:4]),
-    .rd_req_word            (rd_req_word[5:4]),
+    .rd_req_word            (rd_req_half[5:4]),
     .rd_rsp_valid           (rd_rsp_valid[5:4]),
     .rd_rsp_data            (rd_rsp_data[5:4]),
+    .slot_written           (slot_written[2]),
     .slot_free              (slot_free[2]),
     .lvl_valid              (lvl_valid[2]),
     .lvl_ready              (lvl_ready[2]),
@@ -518,9 +523,10 @@ module tobol_rdoq (
     .rd_req_valid           (rd_req_valid[7:6]),
     .rd_req_ready           (rd_req_ready[7:6]),
     .rd_req_slot            (rd_req_slot[7:6]),
-    .rd_req_word            (rd_req_word[7:6]),
+    .rd_req_word            (rd_req_half[7:6]),
     .rd_rsp_valid           (rd_rsp_valid[7:6]),
     .rd_rsp_data            (rd_rsp_data[7:6]),
+    .slot_written           (slot_written[3]),
     .slot_free              (slot_free[3]),
     .lvl_valid              (lvl_valid[3]),
     .lvl_ready              (lvl_ready[3]),
