@@ -400,7 +400,7 @@ module tobol_rdoq_tb;
           drive_idle();
           @(negedge clk);
         end
-        drive_beat(tu, k);
+        drive_beat(tu, beats - 1 - k);
         forever begin
           @(posedge clk);
           if (abort_source) break;
