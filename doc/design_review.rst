@@ -178,8 +178,11 @@ testbench ``tobol_rdoq_tb``, checked against the reference model.
        the single input stream stalls behind the full ring. The workload
        sustains 11.02 coefficients a cycle against 13.
      - serious
-     - Open. TUs below 32x32 take their slots in read order so that each slot
-       frees as its CG is read, which recovers part of the loss. Closing the
-       rest needs more CG storage per engine or another placement of 32x32
-       TUs. The miss stands in the open items with its figure.
+     - Partly fixed. The source sends each TU's CGs in read order, every beat
+       takes the next slot of its engine's ring, and fetch reads each CG once
+       it is written, so a 32x32 TU streams through the ring. The workload
+       rises to 11.33. The rest is head-of-line blocking on the single stream
+       behind one engine's full ring or queue, which needs per-engine space on
+       a sideband of the input interface. The miss stands in the open items
+       with its figure.
      - workload
