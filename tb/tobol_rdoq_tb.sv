@@ -959,10 +959,10 @@ module tobol_rdoq_tb;
     apb_trace = $test$plusargs("apb_trace");
     input_trace = $test$plusargs("input_trace");
 
-    // Send a TU's CGs from k = 0 up (scan), or from k = N-1 down (reverse).
-    // The write path takes CG k from the k-th beat, so the RTL needs scan.
+    // Send a TU's CGs from k = N-1 down (reverse), the interface's order, or
+    // from k = 0 up (scan), which the write path takes as the wrong CGs.
     begin
-      string order = "scan";
+      string order = "reverse";
       void'($value$plusargs("cg_order=%s", order));
       if (order == "reverse") reverse_cgs = 1;
       else if (order != "scan") fail({"+cg_order takes scan or reverse, not ", order});

@@ -23,7 +23,7 @@ stand in `signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 13 coefficients a cycle | 11.02 | bench `workload` (`make bench`) |
+| Sustained throughput | at least 13 coefficients a cycle | 11.33 | bench `workload` (`make bench`) |
 | Bench runs against the reference model | all pass | 12 of 12 | `make bench` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (engine-12); 86.7%, 80.0% in control (top-13) | sign-off `mutants` |
 | Coverage of lines and branches | 90% each | 99.7% and 98.5% | sign-off `coverage`, run engine-12 |
@@ -92,14 +92,13 @@ of `designs/tobol_rdoq.json` with its default options.
 |---|---|---|
 | `+test=NAME` | `workload` | the run, one of the twelve in `designs/tobol_rdoq.json` |
 | `+seed=N` | from the test's name | seed of the stimulus and of the idle noise |
-| `+cg_order=scan` or `reverse` | `scan` | order in which the source sends a TU's CGs: k = 0 up to N-1, or N-1 down to 0 |
+| `+cg_order=scan` or `reverse` | `reverse` | order in which the source sends a TU's CGs: k = 0 up to N-1, or N-1 down to 0 |
 | `+apb_trace` | off | print every APB cycle |
 | `+input_trace` | off | print every TU as its last beat is taken |
 | `+lost_cycles` | off | account the engines' lost cycles (needs the probes, see below) |
 
-The present RTL takes CG k from the k-th beat of a TU, so every run fails with
-`+cg_order=reverse`. The default is set where the plusarg is read in
-`tb/tobol_rdoq_tb.sv`.
+The source sends a TU's CGs from k = N-1 down to 0 (the interface's rule), so
+every run fails with `+cg_order=scan`.
 
 ### Lost cycles
 
