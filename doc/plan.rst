@@ -557,10 +557,76 @@ fifth branch from the centre feeds the top's own tree, whose insertion delay is
 set to match the partitions' tap-to-register latency. Partitions build their
 own trees below their taps.
 
-The banks are clocked about 60 ps ahead of the registers that drive them
-(estimate). This covers most of their hold requirement without hold buffers.
-The offset counts in the skew target, which leaves 40 ps of skew for the rest
-of the tree on paths to and from the banks.
+Every SRAM is clocked ahead of the registers that drive it, so that its
+50 ps hold (estimate) is met without hold buffers on its inputs. The offsets
+count in the skew target.
+
+Clock budget
+~~~~~~~~~~~~
+
+The budget below shares the insertion and skew targets between the H-tree,
+the engines' own trees, the top's register tree and the SRAM offsets. Times
+are at SS unless FF is named, and count from the core clock port of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - SS
+     - FF
+   * - H-tree to a tap (routed, run top-11)
+     - 171 ps
+     - 121 ps
+   * - Engine tree, tap to the mean register arrival
+     - at most 365 ps
+     - at most 240 ps
+   * - Engine register spread about that mean
+     - +/- 25 ps
+     - +/- 17 ps
+   * - Top's register tree, matched to the engines' mean
+     - +/- 25 ps
+     - +/- 17 ps
+   * - Bank offset ahead of the mean
+     - 50 ps
+     - 35 ps
+   * - Engine SRAM offset ahead of the mean
+     - 40 ps
+     - 28 ps
+   * - Margin for routing, insertion
+     - 30 ps
+     - 20 ps
+   * - Margin for routing, skew
+     - 15 ps
+     - 10 ps
+
+The latest register then arrives at 171 + 365 + 25 + 30 = 591 ps, within the
+595 ps insertion target. The earliest sink is a bank, so the skew is
+25 + 50 + 15 = 90 ps at SS and 17 + 35 + 10 = 62 ps at FF, within 100 ps.
+The margins cover the difference between the estimated and the routed tree,
+which came out tens of ps slower after routing. Offsets built from buffer
+delays shrink with them at FF, to about 0.7 of their SS value.
+
+The bank offset is 50 ps, not the 60 ps of the first top tree (run top-11),
+because 60 ps would leave 15 ps of skew for the engines' spread. An engine
+SRAM needs less than a bank, because its write data come from registers a few
+cells away.
+
+The engine's clock tree stage counts from the engine's ``clk`` port with the
+constraints' ``BUFx2`` driving cell, which adds about 60 ps to every arrival
+against the flat figures from the tap (run engine-9: earliest register
+429.0 ps at the stage, 371.3 ps after the tap). The stage therefore aims at a
+mean register arrival of at most 425 ps at SS, a spread of at most 50 ps, and
+SRAM clocks 40 ps ahead of the mean.
+
+Clock-pin slew is at most 60 ps at TT. Leaf nets, which drive registers, are
+left by the global router on the signal layers, and two thirds of their length
+went to M2 and M3 in run engine-9, where they extracted at 51.9 ohm/um and
+0.182 fF/um against the 19.3 ohm/um of M5. A leaf may add 40 ps of slew to the
+20 ps of its buffer, which keeps a sink near 45 ps before routing. With the
+Elmore delay of a wire of length D that carries n register clock pins of
+0.67 fF at its end, t = r D (c D / 2 + 0.67 n), and a slew of 2.2 t, a leaf
+of 16 sinks may span 26 um. These are the tree builder's cluster size and
+diameter.
 
 .. list-table::
    :header-rows: 1
