@@ -28,7 +28,7 @@ ENGINE_ORFS = env -u MAKEFLAGS -u MAKEOVERRIDES -u MFLAGS $(MAKE) -C $(FLOW_HOME
 ENGINE_OPENROAD = env FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS=flow/scripts \
   MACROS="fakeram_256x64 fakeram_256x128" \
   ROUTING_LAYERS=M2-M5 CLOCK_ROUTING_LAYERS=M4-M5 \
-  openroad -no_init -no_splash -threads 8 -exit
+  openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
 ENGINE_PLACE_DENSITY := 0.60
 ENGINE_PLACE_REPAIR_TIMING := 1
@@ -133,7 +133,8 @@ ENGINE_STITCH_COMMAND = mkdir -p $(dir $(ENGINE_CHAINS)) && \
   SCAN_CHAINS=4 SCAN_IN=scan_in SCAN_OUT=scan_out CHAIN_FILE=$(ENGINE_CHAINS) \
   $(ENGINE_OPENROAD) flow/scripts/scan_stitch.tcl
 
-ENGINE_CTS_INPUTS = $(ENGINE_PNR)/3_1_stitch.odb $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl flow/rdoq_engine/cts.tcl
+ENGINE_CTS_INPUTS = $(ENGINE_PNR)/3_1_stitch.odb $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
+  flow/rdoq_engine/cts.tcl
 ENGINE_CTS_COMMAND = INPUT=$(ENGINE_PNR)/3_1_stitch.odb OUTPUT=$(ENGINE_PNR)/4_cts.odb \
   SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/cts.tcl
 

@@ -1,6 +1,10 @@
 # Session setup with the slow and fast corners
 
-set_thread_count 8
+set threads 8
+if {[info exists ::env(NUM_CORES)]} {
+  set threads $::env(NUM_CORES)
+}
+set_thread_count $threads
 
 # Name the corners
 # The timer then checks setup and hold at each corner, and repair sees both.
@@ -32,12 +36,13 @@ foreach corner $corners {
 }
 
 # Estimate wires once the technology is read
-# Clock nets are estimated on M5, where the tree is routed, because the
-# platform's clock figure (51 ohm/um) is far above M5's 19 ohm/um.
+# Clock nets are estimated on M4 and M5, the layers they are routed on. The
+# estimator and the global router both leave the leaf nets, which drive
+# registers, to the signal layers and the signal figure.
 proc set_wire_parasitics {} {
   global platform
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layers {M4 M5}
 }
 
 # Keep repair to the cells that synthesis may use, scan flops and clock gates aside

@@ -1,6 +1,10 @@
 # Session setup for every stage
 
-set_thread_count 8
+set threads 8
+if {[info exists ::env(NUM_CORES)]} {
+  set threads $::env(NUM_CORES)
+}
+set_thread_count $threads
 
 # Select the corner
 set platform $::env(FLOW_HOME)/platforms/asap7
