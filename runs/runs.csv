@@ -25,3 +25,5 @@ top-11,tobol_rdoq,detailed route and fill (routed engine views),0.0096,,-0.0118,
 top-12,tobol_rdoq,sign-off run (stopped in drc),0.0023,,-0.0121,0,0,4799,,,tobol_rdoq_signoff.rst
 top-13,tobol_rdoq,sign-off run recorded,0.0023,,-0.0121,0,0,4799,70.1,32400,tobol_rdoq_signoff.rst
 engine-14,rdoq_engine,sign-off run (misses listed),-0.0627,-0.3379,-0.0107,0,0,14139,60.9,92223,rdoq_engine_signoff.rst
+clk-1,rdoq_engine,clock tree and repair (gates moved; SRAM branches),-0.0236,-0.2695,0.0049,,not run,,,,rdoq_engine_clock_tree.rst
+clk-2,rdoq_engine,clock tree and repair (derived clusters; SRAM branches),-0.0112,-0.0335,0.0077,,not run,,,,rdoq_engine_clock_tree.rst
