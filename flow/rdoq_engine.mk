@@ -141,7 +141,8 @@ ENGINE_CTS_INPUTS = $(ENGINE_PNR)/3_1_stitch.odb $(ENGINE_FLOW_SDC) flow/scripts
 ENGINE_CTS_COMMAND = INPUT=$(ENGINE_PNR)/3_1_stitch.odb OUTPUT=$(ENGINE_PNR)/4_cts.odb \
   SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/cts.tcl
 
-ENGINE_ROUTE_INPUTS = $(ENGINE_PNR)/4_cts.odb $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl flow/rdoq_engine/route.tcl
+ENGINE_ROUTE_INPUTS = $(ENGINE_PNR)/4_cts.odb $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl flow/scripts/eco_nets.tcl \
+  flow/rdoq_engine/route.tcl
 ENGINE_ROUTE_COMMAND = INPUT=$(ENGINE_PNR)/4_cts.odb FINAL_DIR=$(ENGINE_FINAL) REPORT_DIR=$(ENGINE_REPORTS) \
   SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/route.tcl
 
@@ -157,11 +158,12 @@ ENGINE_EXTRACT_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_fina
 # wires dropped, a fresh session routes the patch and fills, and the result
 # is extracted again. GDS, views and sign-off read the ECO's database.
 ENGINE_ECO_INPUTS = $(ENGINE_ROUTED) $(ENGINE_FINAL)/6_final.spef $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl \
-  flow/scripts/eco_nets.tcl flow/rdoq_engine/eco.tcl flow/scripts/eco_route.tcl flow/rdoq_engine/extract.tcl
+  flow/scripts/eco_nets.tcl flow/rdoq_engine/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route.sh \
+  flow/scripts/eco_unblock.tcl flow/rdoq_engine/extract.tcl
 ENGINE_ECO_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.spef ECO_DIR=$(ENGINE_ECO) \
   REPORT_DIR=$(ENGINE_REPORTS) SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/eco.tcl && \
   INPUT=$(ENGINE_ECO)/6_1_repair.odb ECO_DIR=$(ENGINE_ECO) REPORT_DIR=$(ENGINE_REPORTS) THREADS=8 \
-  ECO_ROUTE_ITERATIONS=20 $(ENGINE_OPENROAD) flow/scripts/eco_route.tcl && \
+  ECO_ROUTE_ITERATIONS=20 flow/scripts/eco_route.sh $(ENGINE_OPENROAD) && \
   INPUT=$(ENGINE_SIGNED) SPEF_FILE=$(ENGINE_ECO)/6_final.spef REPORT_DIR=$(ENGINE_REPORTS)/eco \
   SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/extract.tcl && \
   sed -i "s/^\*DATE .*/*DATE \"\"/" $(ENGINE_ECO)/6_final.spef

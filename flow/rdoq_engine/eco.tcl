@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-drop_neighbour_wires $block $changed 0.5
+drop_neighbour_wires $block $changed 0.0
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # Hand the patch to a fresh session

@@ -1,6 +1,7 @@
 # rdoq_engine routing
 
 source $::env(FLOW_SCRIPTS)/corners.tcl
+source $::env(FLOW_SCRIPTS)/eco_nets.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -18,11 +19,17 @@ estimate_parasitics -global_routing
 report_corners "route: global route"
 
 # Repair what the global route shows
-# Only the nets of moved or new cells are routed again.
+# Only the nets of moved or new cells are routed again. The margins cover
+# what detailed routing adds to the global route's estimate: about 20 ps of
+# hold at FF on short scan paths and the slew of long nets (run engine-9
+# against its extraction), so that the ECO on extracted wires stays small.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 75
-repair_timing -hold -hold_margin 10 -max_utilization 75
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
+repair_timing -hold -hold_margin 15 -max_utilization 75
+# Register clock pins at the end of long tree wires get a buffer of their own.
+# Sign-off allows 60 ps at TT; the estimate is taken at SS from 45 ps.
+sharpen_clock_pins [ord::get_db_block] 45 route_clock
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-drop_neighbour_wires $block $changed 0.5
+drop_neighbour_wires $block $changed 0.0
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 report_corners "eco: after repair, routed parasitics on untouched nets"
 
