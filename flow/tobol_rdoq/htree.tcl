@@ -246,14 +246,14 @@ pad_top_tree
 detailed_placement
 estimate_parasitics -placement
 
-# Hang the banks about 60 ps ahead of the registers
+# Hang the banks 50 ps ahead of the registers
 # All bank clock pins hang from one BUFx12f root beside the chain, with a
 # BUFx4 leaf beside each bank's clock pins (insert_buffer -load_pins), so the
 # pad chain sees one light load. The root's input then moves along the chain,
 # whose stages are about 18 ps apart, until the banks' mean is within half a
 # stage of the target.
 set top_mean [ps [dict get [register_means] SS]]
-set bank_target [expr {$top_mean - 60.0}]
+set bank_target [expr {$top_mean - 50.0}]
 set chain {}
 set net [[$own findITerm Y] getNet]
 while {$net ne "NULL"} {
