@@ -99,10 +99,12 @@ puts "route: H-tree guides [guide_layers $tree_nets]"
 
 # Repair what the global route shows
 # Only the nets of moved or new cells are routed again.
+# The margins cover what detailed routing added to the estimate in run top-11:
+# 17 ps of hold at FF at the coefficient inputs and the slew of long nets.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 8
+repair_timing -hold -hold_margin 15 -max_buffer_percent 8
 # Register clock pins at the end of long tree wires get a buffer of their own.
 # Sign-off allows 60 ps at TT; the estimate here is taken at SS from 45 ps,
 # since the clock wires are estimated on M5 and route partly below it.
