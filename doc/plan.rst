@@ -586,15 +586,131 @@ Power grid
 
 The top has M1 and M2 rails in the spine, M5 straps over the spine rows, dense
 M5 to M7 straps over the bank columns, M6 and M7 straps at a coarse pitch
-elsewhere, and the main mesh on M8 and M9. Partitions have M1 and M2 rails and
-M5 straps, which are their supply pins, and the top reaches them from M6. The
-top is fed at flip-chip bumps on its M9 straps. Each bump is entered as power
-sources spread across its pad, and a row of bumps sits over the bank columns.
+elsewhere, and a mesh on M8 and M9, which carry supply only. Partitions have
+M1 and M2 rails and M5 straps, which are their supply pins. The top reaches
+them with M6 straps at 5.4 um over each partition, which land on the core's
+M7. The top is fed at flip-chip bumps on its M9 straps. The grid is built by
+``flow/tobol_rdoq/pdn.tcl``, and ``make tobol_rdoq-bumps`` writes the bumps
+into the top's sign-off configuration as feed points on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Where
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Share of the layer per rail
+   * - M1, M2
+     - spine rows
+     - 0.018
+     - 0.54
+     - rails
+   * - M5
+     - spine
+     - 0.12
+     - 5.4
+     - 2.2%
+   * - M6
+     - core
+     - 0.288
+     - 10.8
+     - 2.7%
+   * - M7
+     - core
+     - 0.544
+     - 21.6
+     - 2.5%
+   * - M5, M6, M7
+     - bank columns
+     - 0.12, 0.288, 0.544
+     - 1.2, 2.16, 2.4
+     - 10%, 13%, 23%
+   * - M6
+     - partitions
+     - 0.288
+     - 5.4
+     - 5.3%
+   * - M8, M9
+     - core
+     - 1.8
+     - 7.2
+     - 25%
 
 Static IR drop is held to 3% per rail, shared as 0.5% in a partition and 2.5%
-at the top, because the drops of the two levels add. The analysis assumes
-5 mW per bank, 4 mW per level store and 7 mW per cost store (estimates). The
-banks alone put 40 mW on about 2,250 um2, so the top takes the larger share.
+at the top, because the drops of the two levels add. At the top that is
+17.5 mV of the 0.7 V typical supply at which the drop is checked, and the
+grid is planned for 2% (14 mV). The specification assumes 5 mW per bank,
+4 mW per level store and 7 mW per cost store (estimates). The sign-off check
+adds the limits' 5 mW per bank to the bank's own Liberty figure, which is also
+5 mW, so every bank counts at 10 mW. The grid is sized for the currents that
+the check applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current per rail
+     - Area
+   * - Partition, each of 4 (its own run's power)
+     - 35.9 mW
+     - 51 mA
+     - 165 x 166 um
+   * - Bank, each of 8
+     - 10.0 mW
+     - 14.3 mA
+     - 8.4 x 33.6 um
+   * - Top's own cells
+     - 20.6 mW
+     - 29 mA
+     - spine
+   * - Total
+     - 244 mW
+     - 349 mA
+     -
+
+The banks put 115 mA on two columns of 8.4 x 142 um, 27 times the
+current density of a partition, so the spine sets the mesh and the bumps. A
+bank's current reaches its M4 bars through the bank's own M5 to M7 straps,
+which take it from every M8 strap that crosses the column. The drop in that
+via stack is small (about 1 mV), and nearly all of the drop is spread in the
+mesh between a bump and the bank. The mesh's sheet resistance per rail
+follows from M8 and M9 at 0.4 ohm a square. With 1.8 um straps on a 7.2 um
+pair pitch it is 0.4 x 7.2 / 1.8 = 1.6 ohm a square on each layer. The
+straps are 1.8 um wide because M8 allows at most 2.0 um and a wire of
+1.805 um or more needs two cuts. The 1.8 um gap between the rails keeps the
+1.0 um spacing of wide metal on M8 and M9.
+
+The bumps are 16 um pads on a 25 um grid of sites centred on the die, with
+columns 12.5 um either side of its centre line. Over the partitions every
+other row is used, which gives each rail a bump every 50 um with the rails in
+alternate columns. Over the spine every site has a bump and the rails
+alternate along each column as well, so a bump of each rail stands over or
+beside each bank column every 50 um along it. Each pad is placed
+midway between two straps of its net and feeds both of them at five points
+along the pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bumps
+     - Per rail
+   * - Over the partitions and channels
+     - 49
+   * - Over the spine
+     - 26
+   * - Feed points
+     - 750
+
+The spine's 144 mA per rail is shared by 26 bumps, about 5.5 mA each.
+
+With this grid the sign-off check reads 1.31% on both rails at the top (run
+ir-5 in *tobol_rdoq: static IR drop, grid and bumps re-planned*, an
+estimate). The worst nodes are a partition's pins and the spine's centre, and
+the banks read at most 0.7%. The partition adds its own 0.30% (run
+engine-12). The signal layers keep their room, since the grid below M8 is
+the same as before.
 
 Test
 ----

@@ -259,3 +259,32 @@ tobol_rdoq-eco: tobol_rdoq-route
 # Sign-off of the top, once the engine's own run exists
 tobol_rdoq-signoff: tobol_rdoq-gds
 	signoff run signoff/tobol_rdoq.toml -j 8 --out build/signoff/tobol_rdoq
+
+# Bump feed points of the sign-off configuration
+# The list is generated from the grid of the pdn stage and replaces every line
+# after [power], which is the configuration's last table.
+TOP_BUMPS := $(TOP_BUILD)/bumps.toml
+TOP_SIGNOFF_CONFIG := signoff/tobol_rdoq.toml
+.PHONY: tobol_rdoq-bumps tobol_rdoq-ir-map
+tobol_rdoq-bumps: tobol_rdoq-floorplan
+	INPUT=$(TOP_PNR)/2_3_pdn.odb OUTPUT=$(TOP_BUMPS) openroad -no_init -no_splash -threads 1 -exit flow/tobol_rdoq/bumps.tcl
+	awk '{print} /^\[power\]$$/ {exit}' $(TOP_SIGNOFF_CONFIG) > $(TOP_BUMPS).config
+	grep -qx '\[power\]' $(TOP_BUMPS).config
+	cat $(TOP_BUMPS) >> $(TOP_BUMPS).config
+	mv $(TOP_BUMPS).config $(TOP_SIGNOFF_CONFIG)
+	signoff validate $(TOP_SIGNOFF_CONFIG)
+
+# Drop map by layer from a sign-off run's power report
+# analyze_power_grid draws the map only. The drop that counts is the sign-off
+# ir check's. Banks add power.macro_mw to their Liberty power, as that check
+# does, and each engine counts with its own run's power.
+TOP_IR_MAP_DB ?= $(TOP_NAMED)
+TOP_IR_MAP := $(TOP_REPORTS)/ir_map
+TOP_ENGINE_MW = $$(python3 -c 'import json; print(json.load(open("build/signoff/rdoq_engine/report.json"))["figures"]["power_mw"])')
+tobol_rdoq-ir-map:
+	INPUT=$(TOP_IR_MAP_DB) SOURCES=$(TOP_SIGNOFF_CONFIG) POWER=$(TOP_SIGNOFF_OUT)/power/instances.tsv \
+	  VOLTS=0.7 MACRO_MW="rdoq_engine $(TOP_ENGINE_MW) fakeregfile_128x64 5.0" OUTPUT=$(TOP_IR_MAP) \
+	  LAYERS="M1 M5 M6 M7 M8 M9" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 8 -gui flow/tobol_rdoq/ir_map.tcl
+	python3 tools/ir_map.py $(TOP_IR_MAP) runs/tobol_rdoq_ir.png --full-scale 10 \
+	  --title "tobol_rdoq static drop by layer (analyze_power_grid)"

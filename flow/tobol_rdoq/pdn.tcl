@@ -10,18 +10,27 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails, spine straps and the main mesh
-# M5 straps run over the spine rows at the engines' pitch. M6 and M7 are
-# coarse and M8 and M9 carry the mesh that the bumps feed. The default via
-# arrays break the V6 and V8 spacing rules, hence the cut pitches.
+# Rails and spine straps
+# M5 straps run over the spine rows at the engines' pitch, and M6 and M7 are
+# coarse, so the spine keeps its signal tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+
+# Main mesh
+# M8 and M9 carry supply only, and each rail takes a quarter of both layers.
+# The 1.8 um straps stay under the 2.0 um maximum width and below the width
+# that needs two cuts, and the 1.8 um gaps clear the 1.0 um wide-metal
+# spacing.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.8 -pitch 7.2 -offset 1.8
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.8 -pitch 7.2 -offset 1.8
+
+# Vias at every crossing
+# The default via arrays break the V6 and V8 spacing rules, hence the cut
+# pitches.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
