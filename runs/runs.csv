@@ -25,3 +25,8 @@ top-11,tobol_rdoq,detailed route and fill (routed engine views),0.0096,,-0.0118,
 top-12,tobol_rdoq,sign-off run (stopped in drc),0.0023,,-0.0121,0,0,4799,,,tobol_rdoq_signoff.rst
 top-13,tobol_rdoq,sign-off run recorded,0.0023,,-0.0121,0,0,4799,70.1,32400,tobol_rdoq_signoff.rst
 engine-14,rdoq_engine,sign-off run (misses listed),-0.0627,-0.3379,-0.0107,0,0,14139,60.9,92223,rdoq_engine_signoff.rst
+ir-1,tobol_rdoq,static IR (sign-off ir; VDD 6.49% VSS 5.94%; old grid),,,,,,,,,tobol_rdoq_ir.rst
+ir-2,tobol_rdoq,static IR (analyze_power_grid on placed top; VDD 6.40% VSS 5.85%; old grid),,,,,,,,,tobol_rdoq_ir.rst
+ir-3,tobol_rdoq,static IR (analyze_power_grid on placed top; VDD 1.31% VSS 1.30%; new grid),,,,,,,,,tobol_rdoq_ir.rst
+ir-4,tobol_rdoq,static IR (sign-off ir on placed top; error: no routed net),,,,,,,,,tobol_rdoq_ir.rst
+ir-5,tobol_rdoq,static IR (sign-off ir on routed top with the grid rebuilt; VDD 1.31% VSS 1.31%),,,,,,,,,tobol_rdoq_ir.rst
