@@ -10,6 +10,7 @@ all: rdoq_engine-place tobol_rdoq-place
 include flow/rdoq_engine.mk
 include flow/tobol_rdoq.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # Generated sources
 tables:
