@@ -37,3 +37,27 @@ foreach engine $engines {
   read_spef -path $engine $engine_spef
 }
 puts "flat: read $top_spef, and $engine_spef for each engine"
+
+# Sort a pin into the spine or its engine
+proc region_of {pin} {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_engine\d)/} $name -> engine]} {
+    return $engine
+  }
+  return spine
+}
+
+# Name the launching clock pin, the last one before the data leaves a register
+proc startpoint_of {path} {
+  set start ""
+  foreach pin [lreverse [$path pins]] {
+    set name [get_full_name $pin]
+    if {[regexp {/(QN|Q|rd_out\[\d+\]|rdata_out\[\d+\])$} $name]} {
+      break
+    }
+    if {[regexp {/(CLK|clk|rclk|wclk)$} $name]} {
+      set start $name
+    }
+  }
+  return $start
+}

@@ -25,30 +25,6 @@ if {$clocks eq "propagated"} {
 }
 puts "flat_timing: $mode mode from $::env(SDC), $clocks clocks"
 
-# Sort a pin into the spine or its engine
-proc region_of {pin} {
-  set name [get_full_name $pin]
-  if {[regexp {^(u_engine\d)/} $name -> engine]} {
-    return $engine
-  }
-  return spine
-}
-
-# Name the launching clock pin, the last one before the data leaves a register
-proc startpoint_of {path} {
-  set start ""
-  foreach pin [lreverse [$path pins]] {
-    set name [get_full_name $pin]
-    if {[regexp {/(QN|Q|rd_out\[\d+\]|rdata_out\[\d+\])$} $name]} {
-      break
-    }
-    if {[regexp {/(CLK|clk|rclk|wclk)$} $name]} {
-      set start $name
-    }
-  }
-  return $start
-}
-
 proc ps {value} {
   return [format "%.1f" $value]
 }
