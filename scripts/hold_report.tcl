@@ -24,27 +24,33 @@ proc region_of_name {name} {
 }
 
 # Name a path's start, its launching clock pin or its input port
+# A path lists its pins from the endpoint back, so the port is the last.
 proc start_of {path} {
   set start [startpoint_of $path]
   if {$start eq ""} {
-    set start [get_full_name [lindex [$path pins] 0]]
+    set start [get_full_name [lindex [$path pins] end]]
   }
   return $start
 }
 
+# Group the engine's ports by interface
+# scan_en and test_mode are left out. Both modes hold them constant, and a
+# constant pin in a -through list left the whole query without a path.
 set interfaces {
   "read ports"               {rd_* slot_free}
   "descriptors and credits"  {tu_*}
   "level ports"              {lvl_*}
   "context handoff"          {ctx_*}
   "configuration and status" {cfg_* stat_* rst_n}
-  "scan and test"            {scan_* test_mode}
+  "scan chains"              {scan_in* scan_out*}
 }
 
 # Find the worst hold and setup through each interface of every engine
 # Each query takes the worst path to every endpoint through one engine's
-# pins of one interface in one direction, and the path's own ends give the
-# regions it joins. Engines are queried one at a time, because the status
+# pins of one interface in one direction. A path through the outputs leaves
+# that engine for the region of its endpoint, and a path through the inputs
+# enters it from the region of its start, where a port of the top counts as
+# the spine. Engines are queried one at a time, because the status
 # counters and the merge take endpoints that several engines reach. Setup is
 # kept beside hold, so that the report also shows the margin that each port
 # budget leaves.
@@ -84,8 +90,8 @@ dict for {interface patterns} $interfaces {
           set path [$path_end path]
           set start [start_of $path]
           set end [get_full_name [$path_end pin]]
-          set from [region_of_name $start]
-          set to [region_of_name $end]
+          set from [expr {$direction eq "output" ? $engine : [region_of_name $start]}]
+          set to [expr {$direction eq "input" ? $engine : [region_of_name $end]}]
           if {$from eq $to} {
             continue
           }
@@ -142,6 +148,30 @@ foreach region $regions {
   }
 }
 
+# List the worst path of each interface
+proc worst_paths {store title} {
+  global interfaces
+  set lines [list "" $title ""]
+  dict for {interface patterns} $interfaces {
+    set found ""
+    foreach key [dict keys $store] {
+      if {[lindex $key 0] eq $interface} {
+        lassign [dict get $store $key] slack start end
+        if {$found eq "" || $slack < [lindex $found 0]} {
+          set found [list $slack $start $end]
+        }
+      }
+    }
+    if {$found eq ""} {
+      lappend lines "$interface: no timed path in this mode"
+    } else {
+      lassign $found slack start end
+      lappend lines "$interface: [ps $slack] from $start to $end"
+    }
+  }
+  return $lines
+}
+
 # Write the report
 set hold_wns [worst_slack -min]
 set lines {}
@@ -175,26 +205,9 @@ dict for {interface patterns} $interfaces {
     lappend lines [format "%-26s %-10s %-10s %9d %8s %8s" $interface $from $to $paths $hold $setup]
   }
 }
-lappend lines ""
-lappend lines "Worst hold path of each interface"
-lappend lines ""
-dict for {interface patterns} $interfaces {
-  set found ""
-  foreach key [dict keys $worst] {
-    if {[lindex $key 0] eq $interface} {
-      lassign [dict get $worst $key] slack start end
-      if {$found eq "" || $slack < [lindex $found 0]} {
-        set found [list $slack $start $end]
-      }
-    }
-  }
-  if {$found eq ""} {
-    lappend lines "$interface: no timed path in this mode"
-  } else {
-    lassign $found slack start end
-    lappend lines "$interface: [ps $slack] from $start to $end"
-  }
-}
+
+set lines [concat $lines [worst_paths $worst "Worst hold path of each interface"]]
+set lines [concat $lines [worst_paths $worst_setup "Worst setup path of each interface"]]
 lappend lines ""
 lappend lines "Inside each level"
 lappend lines ""

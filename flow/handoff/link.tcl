@@ -34,6 +34,9 @@ foreach name [lrange $missing 0 19] {
 }
 close $output
 puts "link: $engines engines, $leaves leaf instances, [llength $missing] without a Liberty cell"
+foreach name [lrange $missing 0 3] {
+  puts "FAIL $name has no Liberty cell and no contents"
+}
 if {$engines != 4 || $leaves == 0 || [llength $missing] > 0} {
   puts "LINK FAIL"
   exit 1
