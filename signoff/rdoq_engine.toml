@@ -88,3 +88,17 @@ name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Hand-off views, copied into handoff/ by make handoff-commit and compared
+# with those that make handoff has just built
+[[rebuilt]]
+committed = "handoff/rdoq_engine.lef"
+built = "build/handoff/rdoq_engine.lef"
+
+[[rebuilt]]
+committed = "handoff/rdoq_engine_*.lib"
+built = "build/handoff/rdoq_engine_*.lib"
+
+[[rebuilt]]
+committed = "handoff/rdoq_engine_*.sdc"
+built = "build/handoff/rdoq_engine_*.sdc"

@@ -741,3 +741,25 @@ sources.VSS = [
   ["M9", 458.680, 331.700],
   ["M9", 458.680, 335.200],
 ]
+
+# Hand-off views and the flat tap and hold reports, copied into handoff/ by
+# make handoff-commit and compared with those that make handoff has just built
+[[rebuilt]]
+committed = "handoff/tobol_rdoq.lef"
+built = "build/handoff/tobol_rdoq.lef"
+
+[[rebuilt]]
+committed = "handoff/tobol_rdoq_*.lib"
+built = "build/handoff/tobol_rdoq_*.lib"
+
+[[rebuilt]]
+committed = "handoff/tobol_rdoq_*.sdc"
+built = "build/handoff/tobol_rdoq_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/taps_*.rpt"
+built = "build/handoff/taps_*.rpt"
+
+[[rebuilt]]
+committed = "handoff/hold_*.rpt"
+built = "build/handoff/hold_*.rpt"
