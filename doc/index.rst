@@ -7,3 +7,4 @@ encoder, built in ASAP7 for 900 MHz.
 * `Tobol-RDOQ specification and plan <plan.html>`_
 * `Tobol-RDOQ interface <interface.html>`_
 * `Tobol-RDOQ design review <design_review.html>`_
+* `Tobol-RDOQ integration notes <integration.html>`_

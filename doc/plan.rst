@@ -581,6 +581,78 @@ of the tree on paths to and from the banks.
 Hold is closed at SS and FF with 5% OCV on every path between partitions and
 to the spine.
 
+H-tree script
+~~~~~~~~~~~~~
+
+The tree is built by ``flow/tobol_rdoq/htree.tcl`` on the placed and stitched
+top (``make tobol_rdoq-cts``). The script finds everything by query. It takes
+the die centre and the row grid from the block and the ``clk`` port from its
+pin. It then takes every sink off the port's net and sorts it by master: the
+``rdoq_engine`` instances go to the taps, other block masters (the banks) wait
+for their own branch, and every other clock pin goes to the top's register
+tree. The run stops unless it finds 4 engines and 8 banks.
+
+Every H-tree buffer is a ``BUFx16f_ASAP7_75t_SL`` placed FIRM, snapped to the
+site grid and turned to its row's orientation, so that mirrored places give
+mirrored loads and drives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Place
+     - Reason
+   * - ``htree_root``
+     - under the ``clk`` port, six rows below the core's north edge
+     - starts the M7 trunk down the spine's centre line
+   * - ``htree_centre``
+     - on the centre line, 1.62 um north of the die centre
+     - just north of the core reset fence, equally far from all four taps
+   * - ``htree_arm_west``, ``htree_arm_east``
+     - level with the centre, 5 um from the engines' ``clk`` pins
+     - in the channels between the engines and the spine, so the H stays
+       out of the engines
+   * - ``htree_tap_u_engine0`` to ``3``
+     - 2.5 um from each engine's ``clk`` pin, found from the pin
+     - outside the engine's halo, with a short equal wire to every tap
+   * - ``htree_own``
+     - on the centre line, just south of the centre buffer
+     - the fifth branch, which feeds the top's own tree
+
+The top's registers and ``pclk`` are then clustered by
+``clock_tree_synthesis`` on ``htree_own`` and ``pclk`` alone, so the H-tree
+above them is kept. ``BUFx2_ASAP7_75t_L`` stages go in at the root of the
+top's tree until the top's registers meet the engines' mean arrival at SS (the
+tap plus the engine's own latency from its timing view). The banks hang from
+one ``BUFx12f`` root with a ``BUFx4`` leaf beside each bank. That root moves
+along the pad chain, and ``BUFx2`` stages go ahead of it, until the banks'
+mean is about 60 ps ahead of the registers. Setup and hold are repaired last,
+with 10 ps of margin at SS and FF.
+
+The last run is run top-11 (*tobol_rdoq: first routing attempts of the top*,
+in ``runs/``). Its figures at SS on estimated wires, after repair, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run top-11
+   * - Tap arrivals
+     - 193.1 to 194.8 ps (spread 1.6 ps)
+   * - Engine registers, tap plus the engine's latency
+     - about 635.1 ps
+   * - Top registers
+     - 625.3 to 667.8 ps, mean 639.3 ps
+   * - Banks
+     - 567.3 to 583.0 ps, 63.9 ps ahead of the top's mean
+   * - Hold buffers
+     - 2,157, 157.2 um2 of 4,794.2 um2 of cell area (3.3%)
+
+On the routed levels the taps arrive at 168.1 to 170.6 ps at SS, within
+2.5 ps of each other (run handoff-1). The insertion delay (684.2 ps) and the
+skew (144.8 ps) miss their targets because of the engine's own gated tree,
+which adds 371 to 514 ps after the tap.
+
 Power grid
 ----------
 

@@ -25,3 +25,4 @@ top-11,tobol_rdoq,detailed route and fill (routed engine views),0.0096,,-0.0118,
 top-12,tobol_rdoq,sign-off run (stopped in drc),0.0023,,-0.0121,0,0,4799,,,tobol_rdoq_signoff.rst
 top-13,tobol_rdoq,sign-off run recorded,0.0023,,-0.0121,0,0,4799,70.1,32400,tobol_rdoq_signoff.rst
 engine-14,rdoq_engine,sign-off run (misses listed),-0.0627,-0.3379,-0.0107,0,0,14139,60.9,92223,rdoq_engine_signoff.rst
+handoff-1,tobol_rdoq,hand-off views and flat reports (routed engine-9 and top-11),,,-0.0199,,,,,,tobol_rdoq_handoff.rst
