@@ -86,17 +86,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=sizes",
-      "+test=backpressure",
-      "+test=long_levels",
-      "+test=zero_tus",
+      "+test=sizes,backpressure",
+      "+test=zero_tus,long_levels",
       "+test=handoff",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=apb_scale",
-      "+test=empty_ctu",
-      "+test=slice_qp",
-      "+test=order_break"
+      "+test=empty_ctu,slice_qp",
+      "+test=order_break",
+      "+test=ring_full",
+      "+test=reset_mid_tu",
+      "+test=mixed_rows"
     ]
   },
   "spec": "doc/plan.rst",

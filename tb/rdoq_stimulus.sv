@@ -45,6 +45,9 @@ class rdoq_stimulus;
   bit size_cycle = 0;
   bit small_start = 0;
 
+  // Split percent for the rows of each engine, -1 to use split_percent
+  int engine_split_percent[4] = '{-1, -1, -1, -1};
+
   // One row sends burst_cgs CGs in a row once burst_start CGs have been sent
   longint burst_start = -1;
   longint burst_cgs = 0;
@@ -243,7 +246,9 @@ class rdoq_stimulus;
 
   function void add_tree(ref model_tu_t list[$], input int g, input int comp, input int log2_size, input int qp, input int lambda);
     bit coded;
-    if (log2_size > min_log2 && random.chance(split_percent)) begin
+    int split;
+    split = engine_split_percent[rows[g].engine] < 0 ? split_percent : engine_split_percent[rows[g].engine];
+    if (log2_size > min_log2 && random.chance(split)) begin
       for (int quarter = 0; quarter < 4; quarter++) add_tree(list, g, comp, log2_size - 1, qp, lambda);
       return;
     end

@@ -166,6 +166,17 @@ module tobol_rdoq_tb;
   bit waiting_first = 0;
   longint release_cycle = 0;
 
+  // Stream framing and ring watch
+  longint engine_cgs[4] = '{0, 0, 0, 0};
+  int beats_left = 0;
+  int taken_index = -1;
+  int taken_row = -1;
+  bit offered_first = 1;
+  bit ring_held = 0;
+  bit ring_released = 0;
+  longint pclk_edges = 0;
+  string misses[$];
+
   // End the run
 
   function automatic void fail(string message);
@@ -205,6 +216,7 @@ module tobol_rdoq_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge pclk) pclk_edges <= pclk_edges + 1;
 
   // Stop a run that hangs, and report progress
   initial begin
@@ -303,6 +315,31 @@ module tobol_rdoq_tb;
       if (lost_cycles != null) lost_cycles.step(window_source != null && window_source.active_rows() == 4, coef_valid && !coef_ready);
     end
   end
+
+  // Frame the coefficient stream as the block counts it
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (!rst_n) beats_left = 0;
+      offered_first = (beats_left == 0);
+      if (rst_n && coef_valid && coef_ready) begin
+        if (offered_first) begin
+          beats_left = coef_empty ? 0 : (1 << (2 * int'(coef_size))) - 1;
+          taken_index = 0;
+        end else begin
+          beats_left--;
+          taken_index++;
+        end
+        taken_row = int'(coef_row);
+        if (!coef_empty) engine_cgs[coef_row]++;
+      end
+    end
+  end
+
+  // Hold coef_ready low while a full ring waits for level_ready
+  always @(posedge clk)
+    if (ring_held && !level_ready)
+      assert (!coef_ready) else fail($sformatf("coef_ready high at cycle %0d while the full ring can free no slot", cycle));
 
   // Check every level beat against the model
   initial begin
@@ -953,7 +990,155 @@ module tobol_rdoq_tb;
     if (stimulus.burst_sent == 0) fail("the source never broke the order rule");
   endtask
 
+  task automatic test_ring_full();
+    rdoq_stimulus stimulus = new(seed);
+    int stall;
+    longint taken_full;
+    longint released;
+
+    // Lead with one 4x4 TU, then 32x32 luma and 16x16 chroma TUs, a quarter of them long
+    stimulus.split_percent = 0;
+    stimulus.luma_coded_percent = 100;
+    stimulus.chroma_coded_percent = 100;
+    stimulus.long_tu_percent = 25;
+    stimulus.small_start = 1;
+    stimulus.add_picture(2, 2, 30, 1);
+    hold_levels = 1;
+
+    fork
+      begin
+        // Wait for the stream to stop on a later beat of an engine 0 TU
+        stall = 0;
+        while (stall < 256) begin
+          @(posedge clk);
+          if (coef_valid && !coef_ready && coef_row == 0 && !offered_first) stall++;
+          else stall = 0;
+        end
+        taken_full = engine_cgs[0];
+        $display("[%0d] ring 0 full: %0d CGs taken for engine 0, the stream held on a later beat for %0d cycles",
+                 cycle, taken_full, stall);
+        if (taken_full < 64) fail($sformatf("the stream stops after %0d CGs for engine 0, fewer than its 64 slots", taken_full));
+
+        // Keep the ring full, then let the levels go
+        ring_held = 1;
+        repeat (600) @(posedge clk);
+        if (engine_cgs[0] != taken_full) fail("a CG for the full ring was taken while level_ready was low");
+        hold_levels = 0;
+        @(posedge clk);
+        released = cycle;
+        while (!coef_ready) begin
+          @(posedge clk);
+          if (cycle - released > 400) fail("coef_ready stays low 400 cycles after level_ready rose");
+        end
+        ring_held = 0;
+        ring_released = 1;
+        $display("[%0d] coef_ready rose %0d cycles after level_ready", cycle, cycle - released);
+      end
+    join_none
+
+    run_traffic(stimulus);
+    check_counters("after the full ring");
+    $display("%0d CGs through ring 0, index wrapped %0d times", engine_cgs[0], engine_cgs[0] / 64);
+    if (!ring_released) fail("ring 0 was never full and released");
+    if (engine_cgs[0] < 128) fail("ring 0 did not wrap");
+  endtask
+
+  task automatic test_reset_mid_tu();
+    rdoq_stimulus stimulus;
+    logic [31:0] data;
+    bit error;
+    longint edges;
+    longint mark;
+    int waits;
+
+    // Read a register in the first pclk cycle after presetn is released
+    wait_configured();
+    apb_write(LAMBDA_SCALE_LUMA, 32'h0000_0180);
+    wait_configured();
+    @(negedge pclk);
+    presetn = 0;
+    repeat (3) @(negedge pclk);
+    presetn = 1;
+    edges = pclk_edges;
+    apb_access(0, LAMBDA_SCALE_LUMA, 0, data, error);
+    waits = int'(pclk_edges - edges) - 2;
+    $display("[%0d] first APB read after presetn: 0x%h, pslverr %0d, %0d wait states", cycle, data, error, waits);
+    if (error || data !== 32'h0000_0100) fail($sformatf("first read after presetn gives 0x%h, pslverr %0d", data, error));
+    if (waits != 0) begin
+      $display("miss: the first access after presetn has %0d wait states, apb_pready is 1 outside reset", waits);
+      misses.push_back("wait states after presetn");
+    end
+    wait_configured();
+    scoreboard.set_scale(16'h0100, 16'h0100);
+
+    // Send 32x32 TUs until engine 2 has taken beats 0 to 10 of one
+    stimulus = new(seed);
+    stimulus.split_percent = 0;
+    stimulus.luma_coded_percent = 100;
+    stimulus.chroma_coded_percent = 100;
+    stimulus.add_picture(4, 3, 30, 1);
+    fork
+      run_source(stimulus);
+    join_none
+    do @(negedge clk); while (!(taken_row == 2 && taken_index == 10 && coef_size == 3 && beats_left > 0));
+
+    // Reset the core with beat 11 held valid, as the stream rule requires
+    rst_n = 0;
+    abort_source = 1;
+    scoreboard.reset();
+    mark = beats_in;
+    $display("[%0d] rst_n asserted with beat 11 of a 32x32 TU for engine 2 offered", cycle);
+    while (source_running > 0) @(posedge clk);
+    repeat (40) @(negedge clk);
+    if (!coef_valid || coef_row != 2) fail("the source dropped the held beat during reset");
+    if (beats_in != mark) fail("a beat was accepted while rst_n was asserted");
+    tus_out = 0;
+    zero_tus_out = 0;
+    ctus_out = 0;
+
+    // Release and wait for the held beat to be taken
+    rst_n = 1;
+    release_cycle = cycle;
+    waiting_first = 1;
+    while (beats_in == mark) begin
+      @(posedge clk);
+      if (cycle - release_cycle > 2000) fail("the held beat is not taken 2000 cycles after rst_n was released");
+    end
+    $display("[%0d] held beat taken as beat %0d of a %0d-CG TU for engine %0d", cycle, taken_index, 1 << (2 * int'(coef_size)), taken_row);
+
+    // Restart at the first row of a picture
+    @(negedge clk);
+    abort_source = 0;
+    stimulus = new(seed + 1);
+    stimulus.add_picture(4, 3, 27, 2);
+    run_traffic(stimulus);
+    wait_configured();
+    check_counters("after the core reset");
+    if (misses.size() > 0) fail($sformatf("%0d miss(es), first: %s", misses.size(), misses[0]));
+  endtask
+
+  task automatic test_mixed_rows();
+    rdoq_stimulus stimulus = new(seed);
+
+    // Give engine 0's rows only 4x4 TUs and the other rows 32x32 luma with 16x16 chroma
+    stimulus.split_percent = 0;
+    stimulus.engine_split_percent[0] = 100;
+    stimulus.luma_coded_percent = 100;
+    stimulus.chroma_coded_percent = 100;
+    stimulus.add_picture(8, 8, 30, 1);
+    window_source = stimulus;
+    cycle_limit = 120000;
+    run_traffic(stimulus);
+    check_counters("after the mixed rows");
+    $display("%0d coefficients in %0d cycles overall, %0d in the %0d cycles with four rows open, coef_ready low in %0d of them",
+             coefs_in, cycle, window_coefs, window_cycles, window_stalls);
+    $display("FIGURE mixed_coefs_per_cycle %0.2f", window_cycles > 0 ? real'(window_coefs) / real'(window_cycles) : 0.0);
+  endtask
+
   // Select and run the test
+  string chain[$];
+  bit fixed_seed;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     apb_trace = $test$plusargs("apb_trace");
@@ -971,16 +1156,42 @@ module tobol_rdoq_tb;
     // Account lost cycles only with the probes bound (tests/lost_cycles/run.sh)
     if ($test$plusargs("lost_cycles")) lost_cycles = new();
 
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-      foreach (test_name[i]) seed = seed * 31 + int'(test_name[i]);
+    // Split a chain of tests (+test=a,b), which run one after another
+    begin
+      int start = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          chain.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
     end
+    fixed_seed = $value$plusargs("seed=%d", seed);
+    test_name = chain[0];
+    if (!fixed_seed) seed = name_seed(test_name);
     noise = new(seed ^ 32'h5EED_0001);
     scoreboard = new(4);
     $display("%s: seed %0d, clk period %0.3f ns, CGs in %s order", test_name, seed, period_ns, reverse_cgs ? "reverse" : "scan");
     start_resets();
     if (lost_cycles != null && lost_cycles.missing() != "") fail({"+lost_cycles, but no probe is bound for the", lost_cycles.missing()});
-    case (test_name)
+    foreach (chain[t]) begin
+      test_name = chain[t];
+      if (t > 0) begin
+        if (!fixed_seed) seed = name_seed(test_name);
+        $display("[%0d] %s: seed %0d, next in the chain", cycle, test_name, seed);
+      end
+      run_test(test_name);
+    end
+    pass();
+  end
+
+  function automatic int unsigned name_seed(string name);
+    int unsigned value = 1;
+    foreach (name[i]) value = value * 31 + int'(name[i]);
+    return value;
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "sizes": test_sizes();
       "backpressure": test_backpressure();
@@ -993,8 +1204,10 @@ module tobol_rdoq_tb;
       "empty_ctu": test_empty_ctu();
       "slice_qp": test_slice_qp();
       "order_break": test_order_break();
-      default: fail({"unknown test ", test_name});
+      "ring_full": test_ring_full();
+      "reset_mid_tu": test_reset_mid_tu();
+      "mixed_rows": test_mixed_rows();
+      default: fail({"unknown test ", name});
     endcase
-    pass();
-  end
+  endtask
 endmodule

@@ -21,19 +21,20 @@ model = sources("model")
 # Compile the bench in dependency order
 bench_files = ["tb/rdoq_lost_cycles.sv", "tb/rdoq_random.sv", "tb/rdoq_stimulus.sv", "tb/rdoq_scoreboard.sv", "tb/tobol_rdoq_tb.sv"]
 
+# Sign-off takes at most twelve runs, so short traffic tests share a run as a chain
 runs = [
     "+test=workload",
-    "+test=sizes",
-    "+test=backpressure",
-    "+test=long_levels",
-    "+test=zero_tus",
+    "+test=sizes,backpressure",
+    "+test=zero_tus,long_levels",
     "+test=handoff",
     "+test=core_reset",
     "+test=apb_reset",
     "+test=apb_scale",
-    "+test=empty_ctu",
-    "+test=slice_qp",
+    "+test=empty_ctu,slice_qp",
     "+test=order_break",
+    "+test=ring_full",
+    "+test=reset_mid_tu",
+    "+test=mixed_rows",
 ]
 
 macros = ["fakeregfile_128x64", "fakeram_256x64", "fakeram_256x128"]

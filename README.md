@@ -24,7 +24,8 @@ stand in `signoff/pending` with their figures.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | at least 13 coefficients a cycle | 11.33 | bench `workload` (`make bench`) |
-| Bench runs against the reference model | all pass | 12 of 12 | `make bench` |
+| Bench runs against the reference model | all pass | 11 of 12, `reset_mid_tu` fails (see `signoff/pending`) | `make bench` |
+| Throughput with one engine on 4x4 TUs beside three on 32x32 TUs | not a target | 11.88 | bench `mixed_rows` (`make bench`) |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (engine-12); 86.7%, 80.0% in control (top-13) | sign-off `mutants` |
 | Coverage of lines and branches | 90% each | 99.7% and 98.5% | sign-off `coverage`, run engine-12 |
 | Engine size | 77,000 cells planned, at most 115,500 | 76,739 logic cells (pass) | sign-off `size` on the synthesized netlist at 2939e75 |
@@ -90,7 +91,7 @@ of `designs/tobol_rdoq.json` with its default options.
 
 | Plusarg | Default | Effect |
 |---|---|---|
-| `+test=NAME` | `workload` | the run, one of the twelve in `designs/tobol_rdoq.json` |
+| `+test=NAME` or `+test=A,B` | `workload` | the test, or tests run one after another in one simulation, as listed in `designs/tobol_rdoq.json` |
 | `+seed=N` | from the test's name | seed of the stimulus and of the idle noise |
 | `+cg_order=scan` or `reverse` | `reverse` | order in which the source sends a TU's CGs: k = 0 up to N-1, or N-1 down to 0 |
 | `+apb_trace` | off | print every APB cycle |
@@ -99,6 +100,22 @@ of `designs/tobol_rdoq.json` with its default options.
 
 The source sends a TU's CGs from k = N-1 down to 0 (the interface's rule), so
 every run fails with `+cg_order=scan`.
+
+Sign-off takes at most twelve runs, so the short traffic tests share runs as
+chains. Each test in a chain keeps the seed of its own name, and the core is
+idle between tests. The ring and reset tests are these:
+
+| Test | What it checks |
+|---|---|
+| `ring_full` | With `level_ready` low, a 4x4 TU and then 32x32 TUs fill ring 0 until a later beat of a TU is held. `coef_ready` must stay low while the ring is full and must rise within 400 cycles of `level_ready` rising. Every level is checked after the release, and ring 0 wraps at least twice. |
+| `reset_mid_tu` | An APB read in the first `pclk` cycle after `presetn` must complete without wait states. `rst_n` is asserted with beat 11 of a 32x32 TU for engine 2 held valid, no beat may be taken in reset, and after the held beat is taken the source restarts at the first row of a picture, whose levels must match the model. |
+| `mixed_rows` | Rows on engine 0 carry only 4x4 TUs and the other rows 32x32 luma with 16x16 chroma TUs. The levels must match, and `FIGURE mixed_coefs_per_cycle` is printed over the cycles with four rows open. |
+
+The bench sees only ports, so `ring_full` cannot count the slots that engine 0
+has read. Engine 0 absorbs about 117 CGs before it stops reading, and the run
+checks only that at least 64 CGs were taken when the stream stops. All twelve
+runs take 39.3 s in sign-off, close to the 40 s that `designs/tobol_rdoq.json`
+allows.
 
 ### Lost cycles
 
