@@ -19,7 +19,7 @@ kit_seq_lib=$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_2201
 # RTL, the memory models and the kit's ICG model are read as they are.
 engine_files=$(python3 -c 'import json; print(" ".join(f for f in json.load(open("designs/tobol_rdoq.json"))["files"] if not f.startswith("rtl/top/")))')
 echo "four_state: elaborating rdoq_engine with yosys"
-yosys -m slang -q -l "$work/engine_elab.log" -p "
+yosys -q -l "$work/engine_elab.log" -p "
   read_liberty -lib $kit_seq_lib
   read_verilog -lib macros/fakeram_256x64.v macros/fakeram_256x128.v
   read_slang --keep-hierarchy --top rdoq_engine $engine_files
