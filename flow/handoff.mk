@@ -9,9 +9,9 @@ HANDOFF_OPENROAD = env FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -thre
 HANDOFF_STA = env FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 
 # Final databases of both levels
-HANDOFF_ENGINE_DB := $(ENGINE_ROUTED)
+HANDOFF_ENGINE_DB := $(ENGINE_SIGNED)
 HANDOFF_TOP_DB := $(TOP_NAMED)
-HANDOFF_ENGINE_GDS := $(ENGINE_FINAL)/6_final.gds
+HANDOFF_ENGINE_GDS := $(ENGINE_ECO)/6_final.gds
 HANDOFF_TOP_GDS := $(TOP_FINAL)/6_final.gds
 
 # Run one hand-off step with its own log
