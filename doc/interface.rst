@@ -104,6 +104,14 @@ Ports of the top
      - in
      - 1
      - empty-CTU beat, see below
+   * - ``coef_slots_free``
+     - out
+     - 28
+     - free slots of engine e's ring at [7e+6:7e], 0 to 64
+   * - ``coef_queue_free``
+     - out
+     - 4
+     - engine e at bit e, its TU queue has a free entry
 
 .. list-table:: Level stream (``clk``)
    :header-rows: 1
@@ -200,7 +208,8 @@ Ports of the top
    * - ``apb_pready``
      - out
      - 1
-     - 1 outside reset, so every transfer has no wait state
+     - 0 during ``presetn`` and until its release has passed the two-flop
+       synchronizer, then 1, so every later transfer has no wait state
    * - ``apb_pslverr``
      - out
      - 1
@@ -247,19 +256,55 @@ example one coded entirely as skip. It must have ``coef_ctu_end`` = 1, and its
 ``coef_data`` and the TU fields are ignored. It takes no slot, but it does take
 a descriptor, and it is passed on to the level stream.
 
-You must send TUs in this order:
+Engine space
+~~~~~~~~~~~~
 
-* TUs follow wavefront order, and picture rows start at row 0 on engine 0.
-* Rows are interleaved by work. The next TU comes from the eligible row that
-  has been sent the fewest CGs, which keeps the active rows within 64 CGs of
-  each other.
-* Row r+1 becomes eligible once the second CTU of row r has been sent.
+``coef_slots_free`` and ``coef_queue_free`` tell the source how much room
+each engine has, so that it never starts a TU that would stall the shared
+stream behind one engine. Both come from registers in the write path that
+count at the port. A beat transferred at an edge is already counted in the
+values that follow that edge, and a slot or queue entry that the engine frees
+is added back at the edge that samples its ``slot_free`` or ``tu_credit``
+pulse. Every value that you see is therefore a lower bound of the room left
+for your next beat. A TU's descriptor is counted at its first beat. After ``rst_n`` the
+registers read 64 and 1.
+
+The sideband only advises. ``coef_ready`` remains the flow control of the
+stream, and a beat sent without room simply waits.
+
+Source order
+~~~~~~~~~~~~
+
+Rows are sent interleaved by work. The work of a row is the number of CGs
+that the source has sent for it, counted from the start of the picture, and
+an empty-CTU beat counts as one CG. You must send TUs by these rules:
+
+* TUs follow wavefront order within a row, and a picture starts at row 0 on
+  engine 0.
+* Row r+1 becomes eligible once two CTUs of row r have been sent. When
+  r+1 >= 4 it also waits until the last beat of row r-3, which uses the same
+  engine, has been sent.
+* A row that becomes eligible starts with the least work of the rows that
+  are eligible and not yet finished, or with 0 when there is none.
+* A TU of N CGs can be sent to engine e when ``coef_slots_free[7e+6:7e]``
+  is at least N and ``coef_queue_free[e]`` is 1. An empty-CTU beat needs
+  only ``coef_queue_free[e]``.
+* The next TU comes from the eligible row with the least work whose next TU
+  can be sent. Ties go to the lowest row. When no row can be sent, drop
+  ``coef_valid`` and check again in the next cycle.
 * Every CTU has at least one beat, which is an empty-CTU beat if it has no TU.
 
-A source that breaks the order loses nothing, but the stream stalls when one
-engine's ring fills, and the rate drops. A source that leaves out a CTU's beat
-can hang the wavefront, because the next row's engine waits for a context
-export that is made only after a row's second CTU, or after its only CTU.
+Once a TU has started, its beats must follow without a beat of another TU,
+and the room for all of them is already counted. Because a 32x32 TU needs 64
+free slots, it can start only when its engine has fetched every CG of its
+ring. The engine then still holds up to eight CGs in fetch and the lanes.
+
+A source that breaks the order loses no data, but the stream stalls while one
+engine's ring or queue is full, and the rate drops. A source that leaves out a
+CTU's beat can hang the wavefront, because the next row's engine waits for a
+context export that is made only after a row's second CTU, or after its only
+CTU. A row sent to an engine before the engine's previous row has ended mixes
+the contexts of the two rows, and its levels are wrong.
 
 Level beats
 ~~~~~~~~~~~
@@ -358,16 +403,22 @@ instead.
    * - ``rst_n``
      - Every ``clk`` register resets, and ``coef_ready``, ``level_valid`` and
        every internal ready and valid are held low by the synchronized reset.
-       TUs, levels and context states in the core are lost. The APB registers
-       keep their values.
+       TUs, levels and context states in the core are lost, and a TU in
+       progress on the coefficient stream ends. STATUS reads ``core_ready``
+       = 0 from the second ``pclk`` edge of the reset. The APB registers keep
+       their values.
      - The core requests the whole configuration and holds ``coef_ready`` low
-       until it has it. The status counters restart at 0.
+       until it has it. The status counters restart at 0. The first beat that
+       the block takes is the first beat of a TU.
    * - ``presetn``
      - The APB registers return to their reset values, and ``apb_prdata`` and
        ``apb_pready`` are 0. Core traffic continues with the configuration
        that the core holds.
-     - The APB side marks the configuration changed, so the core receives the
-       default values, and each engine switches them in at its next CTU start.
+     - ``apb_pready`` stays 0 for two ``pclk`` edges, so an access started
+       then has wait states. The counters read 0 until the first snapshot
+       arrives. The APB side marks the configuration changed, so the core
+       receives the default values, and each engine switches them in at its
+       next CTU start.
 
 Where requests meet
 -------------------
@@ -379,8 +430,9 @@ Where requests meet
      - Requests that meet
      - Outcome
    * - Bank read port
-     - up to 8 engine read ports on one bank in one cycle
-     - Round robin over the 8 ports. Losers wait in their request skid. Each
+     - up to 4 engine read ports on one bank in one cycle, because port p
+       reaches only banks 2p, 2p+1, 2p+4 and 2p+5
+     - Round robin over the ports. Losers wait in their request skid. Each
        port's responses return in its request order. The order between ports
        is free.
    * - Bank slot
@@ -392,7 +444,16 @@ Where requests meet
      - ``coef_ready`` is low and the beat waits, which also holds beats for the
        other engines. The first beat of a TU waits for a free slot and a free
        queue entry, its later beats for a free slot, and an empty-CTU beat for
-       a free queue entry.
+       a free queue entry. A source that follows the engine space never meets
+       this case.
+   * - Free-slot count
+     - a CG taken for an engine and ``slot_free`` from it in one cycle
+     - Both apply and the count is unchanged. The same holds for the
+       sideband's count.
+   * - Credit count
+     - a descriptor sent (``tu_valid``) and ``tu_credit`` in one cycle
+     - Both apply and the count is unchanged. The same holds for the
+       sideband's count.
    * - Level merge
      - complete beats of several engines
      - Round robin over complete beats. The beats of one TU, and of one engine,
@@ -422,10 +483,13 @@ Where requests meet
        follows with the new values.
    * - Lambda scale
      - a write and the CTU starts of the engines
-     - A CTU uses the scale pair that its engine holds when it takes the CTU's
-       first descriptor. The first CTU to use a new value is the first that an
-       engine starts after the transfer that carries it has completed, which
-       is before ``cfg_pending`` reads 0. A CTU started before the write uses
+     - A CTU uses the scale pair that its engine holds when fetch takes the
+       CTU's first descriptor from the TU queue. The pair is applied to each
+       TU's ``coef_lambda_inv`` in fetch and travels with the TU's CGs, so the
+       lanes can still work on the previous CTU with its own pair. The first
+       CTU to use a new value is one whose first descriptor is taken after the
+       transfer that carries it has completed, which is before ``cfg_pending``
+       reads 0. A CTU whose first descriptor was taken before the write uses
        the old value.
 
 Engine ports
@@ -475,7 +539,8 @@ reset.
    * - ``tu_credit``
      - out
      - 1
-     - a descriptor left the queue
+     - one-cycle pulse in the cycle after fetch takes a descriptor from the
+       queue
    * - ``rd_req_valid``, ``rd_req_ready``
      - out, in
      - 2
@@ -541,8 +606,9 @@ reset.
      - pulses for a TU header beat sent (not empty), one with cbf 0, and a
        CTU-end beat sent
 
-The write path holds one credit for each free entry of an engine's 16-entry
-descriptor queue and sends a descriptor only against a credit. It raises
+The write path holds one credit for each free entry of an engine's 64-entry
+TU queue, one entry for each ring slot, and sends a descriptor only against a
+credit. Credits and free slots are counted from 0 to 64 in 7 bits. It raises
 ``tu_valid`` for one cycle after it has taken the first beat of a TU, or an
 empty-CTU beat, from its skid, and gets the credit back with ``tu_credit``. A
 descriptor can therefore reach the engine before the TU's CGs.
@@ -550,8 +616,10 @@ descriptor can therefore reach the engine before the TU's CGs.
 The write path also keeps a count of the free slots of each ring, which it
 decrements with each CG and increments with ``slot_free``, and takes no beat
 for a full ring. A TU takes the slots that follow the previous TU of the same
-engine, one per beat, so CG k lands in ring index base + N-1-k, where base is
-the index after the previous TU's last CG. ``slot_written`` pulses for one
+engine, one per beat, so CG k lands in ring index (base + N-1-k) mod 64, where
+base is the index after the previous TU's last CG. A ring can hold all 64
+slots written and none read, for example a 32x32 TU that arrives during a
+CTU-end update. ``slot_written`` pulses for one
 cycle from a register loaded at the same edge at which the banks take the CG,
 so the write is complete before the engine can see the pulse. The engine
 counts the pulses and requests no slot that has not been reported.
@@ -578,7 +646,8 @@ Integration notes
 -----------------
 
 Source order. The forward transform must send in the order given under
-Coefficient beats. The workload that measures the sustained rate follows it.
+Source order, reading the engine space. The workload that measures the
+sustained rate follows it.
 
 CTU size. The throughput assumes 64x64 CTUs in 4:2:0. Smaller CTUs bring the
 CTU-end update and the row handoff round more often, and the rate falls.
@@ -586,9 +655,12 @@ CTU-end update and the row handoff round more often, and the rate falls.
 Reset and configuration. You can release ``presetn`` and ``rst_n`` in either
 order. Write the lambda scales and CTRL after ``presetn`` is released. Once
 ``rst_n`` is released, wait for ``coef_ready``, or for STATUS to read
-``core_ready`` = 1 and ``cfg_pending`` = 0, before the first beat. After a core
-reset alone the engines have no context states, so restart at the first row of
-a picture (``coef_first_row`` = 1).
+``core_ready`` = 1 and ``cfg_pending`` = 0, before the first beat. A core
+reset alone ends the TU in progress, and the block takes no index with a
+beat, so drop ``coef_valid`` at the reset and offer nothing but the first beat
+of a TU of a picture's first row (``coef_first_row`` = 1) from then on. The
+engines have no context states after the reset, which is why the picture
+restarts.
 
 Pass-through bus. ``recon_out`` is ``recon_in`` two ``clk`` cycles later. The
 stages have no reset and carry whatever the bus holds, during reset as well.

@@ -59,12 +59,29 @@ The write path places each beat in the next slot of the ring that belongs to
 the TU's engine and writes the CG's four 64-bit words into four banks in one
 cycle. Every TU, whatever its size, therefore lies in its ring in read order.
 With the first beat of a TU, or with an empty-CTU beat, the write path sends
-one descriptor to the engine's TU queue (16 entries), against a credit count
+one descriptor to the engine's TU queue (64 entries), against a credit count
 that the engine returns with ``tu_credit``. After each CG it pulses
 ``slot_written`` to the engine, which reads no slot that has not been reported
 written. An engine starts on a TU while the TU's later CGs are still arriving,
 and a 32x32 TU streams through the ring instead of filling it. The stream waits
 when the engine's ring is full, and at a TU's first beat when its queue is full.
+
+The write path also counts, per engine, the free slots and free queue entries
+as seen at the input port, and shows them to the source on a sideband
+(``coef_slots_free``, ``coef_queue_free``). The source starts a TU only when
+its engine can take the whole TU, so with a conforming source the stream never
+waits behind one engine while the others run dry.
+
+The sizes follow from the rates. The stream carries one CG a cycle and an
+engine consumes one CG every 4 cycles, so a full ring of 64 CGs is 256 cycles
+of one engine's work. A 32x32 TU holds the stream for 64 cycles, in which each
+other engine consumes 16 CGs. The TU queue has one entry per ring slot, so an
+engine can buffer 256 cycles of work whatever its TU sizes are. With a 16-entry
+queue an engine fed 4x4 TUs would hold only 64 cycles of work beside engines
+fed 32x32 TUs. A 32x32 TU can only start on an empty ring. Its engine then
+still holds up to 8 CGs (32 cycles) in the CG buffer and the lanes, and the
+TU's first CG reaches a lane about 8 cycles after its beat, so the engine idles
+only when the stream is held by another engine's long TU at that moment.
 
 An engine works in these steps:
 
@@ -73,8 +90,11 @@ An engine works in these steps:
   8 coefficients a cycle, keeps bitmaps of the rounded levels of the current
   TU, forms the flags of each CG and hands complete CGs to dispatch.
 * Dispatch sends CGs to the lanes in strict round robin and allocates a
-  cost-store entry and 2 or 4 level-store words for each. It stalls while
-  either store is full.
+  cost-store entry and 2 or 4 level-store words for each. With the first CG
+  of each TU, and with an empty-CTU beat, it pushes the TU's header into a
+  16-entry FIFO to the decision unit. It stalls while either store or the
+  header FIFO is full, so the FIFO can be shallower than the 128 one-CG TUs
+  that the level store can hold.
 * A lane (``rdoq_lane``) takes one CG at a time, 16 cycles a CG. Its pipeline
   selects the coefficient and its contexts, forms the squares and their
   products with the reciprocal lambda, looks up costs and bit terms, and adds
@@ -376,8 +396,11 @@ Each engine applies these rules to its own rows.
 
 * Lanes. The i-th CG that the engine dispatches in a CTU (i from 0, in TU
   order and within a TU from CG N-1 down) goes to lane i % ``LANES``.
-* Lambda scales. The engine latches both scales when it starts a CTU, before
-  the first descriptor of the CTU is used, so a CTU uses one scale pair.
+* Lambda scales. Fetch latches both scales when it takes the first
+  descriptor of a CTU from the TU queue, and applies the TU's scale to its
+  ``coef_lambda_inv`` at once. The product rl travels with every CG of the
+  TU, so a CTU uses one scale pair even while the lanes are still working on
+  the previous CTU.
 * CTU-end update. After the last CG of a CTU has left every lane, and also for
   an empty CTU, the context unit takes s, the signed sum of the lane counters
   of each context, and sets sm = s when valMps = 1 and sm = -s otherwise. When
@@ -385,7 +408,10 @@ Each engine applies these rules to its own rows.
   t = pState - ((-sm) >> 2). When t >= 0, pState becomes t, else pState
   becomes 0 and valMps flips. The counters clear when the update ends. The
   update takes 76 cycles, one context a cycle, and no CG of the next CTU starts
-  before it ends.
+  before it ends. An empty CTU leaves every counter at 0, and every pState is
+  at most 62 (initialization gives at most 62, and the update at most 62), so
+  its update would change nothing. The engine skips it, unless the CTU is
+  the one after which the row exports.
 * Row start. The first TU or empty beat after reset or after a row end starts
   a row. On a first row the engine initializes its contexts and discards any
   state held in its import buffer. On any other row it waits until the import
@@ -427,6 +453,26 @@ Rates
      - 1 beat a cycle
      - 4 level-port quarters per beat, 4 engines
 
+The sustained figure is measured by the ``workload`` run of the testbench,
+whose source follows the source order and the engine space of *Tobol-RDOQ
+interface*. The figure counts the coefficients taken in the cycles in which
+four rows are open. The run sends two pictures with slice QP 30 and init type
+1, from the seed 2523073144 that the testbench derives from the run's name:
+
+* A random picture of 8 rows of 8 CTUs. Each CTU has four 32x32 CUs with a QP
+  drawn from 22 to 37. The luma quadtree starts at 32x32 and each chroma
+  component's at 16x16, and each node splits with 45% down to 4x4. A luma
+  TU is coded with 70% and a chroma TU with 50%. ``coef_lambda_inv`` is 900
+  for luma and 1150 for chroma, plus 12 per QP step above 22 and 0 to 31 at
+  random. 5% of the TUs quantize to zero, 20% of the CGs other than CG 0 are
+  zero, and 2% of the CGs carry long levels. No CTU is empty.
+* A mixed picture of 8 rows of 4 CTUs, every CTU fully coded. The rows on
+  engine 0 carry only 4x4 TUs (384 one-CG TUs a CTU), and the rows on engines
+  1 to 3 carry 32x32 luma and 16x16 chroma TUs (12 TUs a CTU).
+
+``level_ready`` stays high, and the source drops ``coef_valid`` only while no
+row can be sent.
+
 Note that short codes at peak use the single level-store port fully. A long CG
 needs twice the traffic, so an engine working long CGs is held to half its
 peak by the store, and 5 or 6 lanes cannot raise an engine's peak above the
@@ -438,6 +484,8 @@ A 64x64 CTU in 4:2:0 has 6,144 coefficients. An engine at peak takes 1,536
 cycles for it, and at the sustained target it may take 1,890. The 354 cycles
 between them must cover the CTU-end update (76 cycles) and the lane drain
 before it, which leaves 278 cycles for the drain and for bank conflicts. The
+budget has no term for input stalls, because a source that follows the engine
+space never stalls the stream. The
 row start (76 cycles) and the export come once per row of 120 CTUs at 8K, so
 they are left out of this budget.
 
