@@ -136,7 +136,7 @@ bind rdoq_write_path rdoq_top_probe u_lost_cycles_probe (
   .tu_open         (beat_index != 6'd0),
   .beat_row        (beat_row),
   .ring_block      (!beat_empty && !slot_available),
-  .queue_block     (tu_last_beat && !credit_available),
+  .queue_block     (tu_first_beat && !credit_available),
   .descriptor_valid(descriptor_valid),
   .bank_wait       (u_bank_arbiter.head_valid & ~u_bank_arbiter.head_taken)
 );

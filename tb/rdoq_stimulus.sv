@@ -17,6 +17,7 @@ class rdoq_stimulus;
     bit empty_last;
     bit heavy_last;
     bit light;
+    int fixed_log2;
     int ctus_sent;
     longint work;
     bit eligible;
@@ -51,6 +52,11 @@ class rdoq_stimulus;
   int burst_row = -1;
   longint burst_sent = 0;
   bit burst_done = 0;
+
+  // Engine space from the sideband, read by the source before each TU
+  bit use_space = 1;
+  int slots_free[4] = '{64, 64, 64, 64};
+  bit queue_free[4] = '{1, 1, 1, 1};
 
   row_t rows[$];
   model_tu_t queued[4][$];
@@ -97,6 +103,11 @@ class rdoq_stimulus;
     rows[global_row].light = light;
   endfunction
 
+  // Fill every CTU of a row with TUs of one size, luma at log2_size and chroma one size smaller
+  function void size_row(int global_row, int log2_size);
+    rows[global_row].fixed_log2 = log2_size;
+  endfunction
+
   function int row_count();
     return rows.size();
   endfunction
@@ -138,6 +149,17 @@ class rdoq_stimulus;
     end
   endfunction
 
+  // Check that the row's next TU fits its engine's space. Building the CTU
+  // here fixes the TU before the row is chosen.
+  function bit fits(int g);
+    int engine = rows[g].engine;
+    if (!use_space) return 1;
+    if (queued[engine].size() == 0) build_ctu(g);
+    if (!queue_free[engine]) return 0;
+    return queued[engine][0].empty || slots_free[engine] >= beats_of(queued[engine][0]);
+  endfunction
+
+  // The burst ignores the engine space as well as the work rule
   function int choose_row();
     int choice = -1;
     if (burst_row >= 0 && !burst_done) begin
@@ -145,9 +167,15 @@ class rdoq_stimulus;
       burst_done = 1;
     end
     foreach (rows[g])
-      if (rows[g].eligible && !rows[g].finished && (choice < 0 || rows[g].work < rows[choice].work)) choice = g;
+      if (rows[g].eligible && !rows[g].finished && (choice < 0 || rows[g].work < rows[choice].work) && fits(g)) choice = g;
     if (choice >= 0 && burst_start >= 0 && !burst_done && burst_row < 0 && total_cgs >= burst_start) burst_row = choice;
     return choice;
+  endfunction
+
+  // Tell the source to idle a cycle when rows remain but none fits
+  function bit waiting();
+    open_rows();
+    return choose_row() < 0 && !done();
   endfunction
 
   // Return the next TU or empty-CTU beat in source order, 0 when every row is sent
@@ -191,7 +219,16 @@ class rdoq_stimulus;
     last_ctu = (ctu == rows[g].ctus - 1);
     force_empty = rows[g].all_empty || (last_ctu && rows[g].empty_last) || (ctu < 2 && rows[g].empty_start);
 
-    if (!force_empty && rows[g].light) begin
+    if (!force_empty && rows[g].fixed_log2 > 0) begin
+      for (int cu = 0; cu < 4; cu++) begin
+        qp = random.range(qp_min, qp_max);
+        for (int comp = 0; comp < 3; comp++) begin
+          int log2_size = comp == 0 ? rows[g].fixed_log2 : rows[g].fixed_log2 > 2 ? rows[g].fixed_log2 - 1 : 2;
+          int count = 1 << (2 * ((comp == 0 ? 5 : 4) - log2_size));
+          for (int i = 0; i < count; i++) list.push_back(new_tu(g, log2_size, comp, qp, lambda_of(comp, qp)));
+        end
+      end
+    end else if (!force_empty && rows[g].light) begin
       for (int i = 0; i < 3; i++) begin
         qp = random.range(qp_min, qp_max);
         list.push_back(new_tu(g, i == 2 ? 3 : 2, 0, qp, lambda_of(0, qp)));

@@ -37,6 +37,8 @@ module tobol_rdoq_tb;
   logic [5:0] coef_slice_qp = '0;
   logic [1:0] coef_init_type = '0;
   logic coef_empty = 0;
+  wire [27:0] coef_slots_free;
+  wire [3:0] coef_queue_free;
 
   // Level stream
   wire level_valid;
@@ -93,6 +95,8 @@ module tobol_rdoq_tb;
     .coef_slice_qp(coef_slice_qp),
     .coef_init_type(coef_init_type),
     .coef_empty(coef_empty),
+    .coef_slots_free(coef_slots_free),
+    .coef_queue_free(coef_queue_free),
     .level_valid(level_valid),
     .level_ready(level_ready),
     .level_data(level_data),
@@ -391,6 +395,14 @@ module tobol_rdoq_tb;
     coef_empty = tu.empty;
   endtask
 
+  // Read the engine space into the stimulus
+  function automatic void read_space(rdoq_stimulus stimulus);
+    for (int e = 0; e < 4; e++) begin
+      stimulus.slots_free[e] = int'(coef_slots_free[7 * e +: 7]);
+      stimulus.queue_free[e] = coef_queue_free[e];
+    end
+  endfunction
+
   // Send every TU of the stimulus, each beat held until accepted. A TU
   // goes to the scoreboard when its last beat is taken.
   task automatic run_source(rdoq_stimulus stimulus);
@@ -398,6 +410,12 @@ module tobol_rdoq_tb;
     int beats;
     source_running++;
     @(negedge clk);
+    forever begin
+      read_space(stimulus);
+      if (abort_source || !stimulus.waiting()) break;
+      drive_idle();
+      @(negedge clk);
+    end
     while (!abort_source && stimulus.next(tu)) begin
       beats = rdoq_stimulus::beats_of(tu);
       for (int k = 0; k < beats; k++) begin
@@ -414,6 +432,14 @@ module tobol_rdoq_tb;
         if (abort_source) break;
         if (k == beats - 1) scoreboard.push(tu, cycle);
         if (k == beats - 1 && input_trace) $display("[%0d] took %s", cycle, scoreboard.tu_text[scoreboard.tu_text.size() - 1]);
+        @(negedge clk);
+      end
+
+      // Idle while no row's next TU fits its engine
+      forever begin
+        read_space(stimulus);
+        if (abort_source || !stimulus.waiting()) break;
+        drive_idle();
         @(negedge clk);
       end
     end
@@ -569,6 +595,11 @@ module tobol_rdoq_tb;
   task automatic test_workload();
     rdoq_stimulus stimulus = new(seed);
     stimulus.add_picture(8, 8, 30, 1);
+
+    // Follow with fully coded rows, 4x4 TUs on engine 0 beside 32x32 TUs on the others
+    stimulus.add_picture(4, 8, 30, 1);
+    stimulus.size_row(8, 2);
+    for (int r = 9; r < 12; r++) stimulus.size_row(r, 5);
     window_source = stimulus;
     cycle_limit = 120000;
     run_traffic(stimulus);

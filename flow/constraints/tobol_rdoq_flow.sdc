@@ -32,8 +32,8 @@ set core [at_mean_arrival clk]
 # Coefficient stream
 set_input_delay {*}$core -max 500 [get_ports -filter "direction == input" coef_*]
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" coef_*]
-set_output_delay {*}$core -max 500 [get_ports coef_ready]
-set_output_delay {*}$core -min 0 [get_ports coef_ready]
+set_output_delay {*}$core -max 500 [get_ports -filter "direction == output" coef_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" coef_*]
 
 # Level stream
 set_input_delay {*}$core -max 450 [get_ports level_ready]

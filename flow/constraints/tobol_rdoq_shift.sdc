@@ -38,7 +38,7 @@ for {set chain 0} {$chain < 18} {incr chain} {
 }
 set core_inputs [concat [get_ports -filter "direction == input" {coef_* level_ready recon_in* rst_n scan_en test_mode}] \
                        [get_ports $core_scan_in]]
-set core_outputs [concat [get_ports -filter "direction == output" {coef_ready level_* recon_out*}] \
+set core_outputs [concat [get_ports -filter "direction == output" {coef_* level_* recon_out*}] \
                         [get_ports $core_scan_out]]
 set_input_delay {*}$core -max 5000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs

@@ -15,13 +15,13 @@ module rdoq_tu_queue
   input  logic        pop
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 64;
 
   logic        arrival_valid;
   descriptor_t arrival;
   logic        empty;
   logic        full_unused;
-  logic [4:0]  count_unused;
+  logic [6:0]  count_unused;
 
   // Register the descriptor port
   always_ff @(posedge clk) begin

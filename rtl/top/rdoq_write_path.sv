@@ -20,6 +20,8 @@ module rdoq_write_path (
   input  logic [5:0]   coef_slice_qp,
   input  logic [1:0]   coef_init_type,
   input  logic         coef_empty,
+  output logic [27:0]  coef_slots_free,
+  output logic [3:0]   coef_queue_free,
 
   output logic [7:0]   bank_write_enable,
   output logic [6:0]   bank_write_address,
@@ -75,7 +77,7 @@ module rdoq_write_path (
 
   logic [3:0][5:0]       slot_pointer;
   logic [3:0][6:0]       slot_count;
-  logic [3:0][4:0]       credit_count;
+  logic [3:0][6:0]       credit_count;
   logic [3:0]            ring_full;
   logic                  write_even;
   logic                  write_odd;
@@ -112,7 +114,7 @@ module rdoq_write_path (
   // Take the next slot of the engine's ring with every beat, and a credit with the first
   assign beat_slot        = slot_pointer[beat_row];
   assign slot_available   = !ring_full[beat_row];
-  assign credit_available = credit_count[beat_row] != 5'd0;
+  assign credit_available = credit_count[beat_row] != 7'd0;
   assign beat_accept      = beat_valid && (beat_empty || slot_available) && (!tu_first_beat || credit_available);
 
   for (genvar e = 0; e < 4; e++) begin : gen_ring_full
@@ -145,14 +147,64 @@ module rdoq_write_path (
       if (rst) begin
         slot_pointer[e] <= 6'd0;
         slot_count[e]   <= 7'd0;
-        credit_count[e] <= 5'd16;
+        credit_count[e] <= 7'd64;
       end else begin
         slot_pointer[e] <= slot_pointer[e] + 6'(allocate[e]);
         slot_count[e]   <= slot_count[e] + 7'(allocate[e]) - 7'(slot_free[e]);
-        credit_count[e] <= credit_count[e] - 5'(send[e]) + 5'(tu_credit[e]);
+        credit_count[e] <= credit_count[e] - 7'(send[e]) + 7'(tu_credit[e]);
       end
     end
   end
+
+  // Count the engines' space as the source sees it, at the port
+  logic       port_transfer;
+  logic [5:0] port_index;
+  logic       port_first;
+  logic       port_last;
+  logic [3:0] port_slot_taken;
+  logic [3:0] port_credit_taken;
+  logic [3:0][6:0] port_slots;
+  logic [3:0][6:0] port_credits;
+
+  assign port_transfer = coef_valid && coef_ready;
+  assign port_first    = port_index == 6'd0;
+  assign port_last     = coef_empty || port_index == {{2{coef_size == 2'd3}}, {2{coef_size[1]}}, {2{coef_size != 2'd0}}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_index <= 6'd0;
+    end else if (port_transfer) begin
+      port_index <= port_last ? 6'd0 : port_index + 6'd1;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      port_slot_taken[e]   = port_transfer && !coef_empty && coef_row == 2'(e);
+      port_credit_taken[e] = port_transfer && port_first && coef_row == 2'(e);
+    end
+  end
+
+  // Derive the queue flag from the old count to keep the port path short
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (rst) begin
+        port_slots[e]      <= 7'd64;
+        port_credits[e]    <= 7'd64;
+        coef_queue_free[e] <= 1'b1;
+      end else begin
+        port_slots[e]   <= port_slots[e] - 7'(port_slot_taken[e]) + 7'(slot_free[e]);
+        port_credits[e] <= port_credits[e] - 7'(port_credit_taken[e]) + 7'(tu_credit[e]);
+        case ({port_credit_taken[e], tu_credit[e]})
+          2'b10:   coef_queue_free[e] <= port_credits[e] > 7'd1;
+          2'b01:   coef_queue_free[e] <= 1'b1;
+          default: coef_queue_free[e] <= port_credits[e] != 7'd0;
+        endcase
+      end
+    end
+  end
+
+  assign coef_slots_free = port_slots;
 
   // Write the banks straight from the skid, even slots to banks 0-3 and odd slots to banks 4-7
   assign write_even = (allocate != 4'd0) && !beat_slot[0];

@@ -21,6 +21,8 @@ module tobol_rdoq (
   input  logic [5:0]   coef_slice_qp,
   input  logic [1:0]   coef_init_type,
   input  logic         coef_empty,
+  output logic [27:0]  coef_slots_free,
+  output logic [3:0]   coef_queue_free,
 
   output logic         level_valid,
   input  logic         level_ready,
@@ -221,6 +223,8 @@ module tobol_rdoq (
     .coef_slice_qp     (coef_slice_qp),
     .coef_init_type    (coef_init_type),
     .coef_empty        (coef_empty),
+    .coef_slots_free   (coef_slots_free),
+    .coef_queue_free   (coef_queue_free),
     .bank_write_enable (bank_write_enable),
     .bank_write_address(bank_write_address),
     .bank_write_data   (bank_write_data),

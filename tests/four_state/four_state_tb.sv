@@ -25,6 +25,8 @@ module four_state_tb;
   logic [5:0]   coef_slice_qp = '0;
   logic [1:0]   coef_init_type = '0;
   logic         coef_empty = 1'b0;
+  logic [27:0]  coef_slots_free;
+  logic [3:0]   coef_queue_free;
 
   logic         level_valid;
   logic         level_ready = 1'b1;
@@ -70,16 +72,16 @@ module four_state_tb;
   int unsigned unknown = 0;
 
   task automatic check_control(string clock_name);
-    logic [29:0] control;
+    logic [61:0] control;
     control = {coef_ready, level_valid, level_first, level_last, level_cbf, level_ctu_end,
-               level_row_end, level_empty, apb_pready, apb_pslverr, scan_out};
+               level_row_end, level_empty, apb_pready, apb_pslverr, scan_out, coef_slots_free, coef_queue_free};
     samples++;
     if ($isunknown(control)) begin
       unknown++;
       if (unknown <= 10) begin
-        $display("FAIL unknown control output at %0.3f ns (%s): coef_ready=%b level_valid=%b level_first=%b level_last=%b level_cbf=%b level_ctu_end=%b level_row_end=%b level_empty=%b apb_pready=%b apb_pslverr=%b scan_out=%b",
+        $display("FAIL unknown control output at %0.3f ns (%s): coef_ready=%b level_valid=%b level_first=%b level_last=%b level_cbf=%b level_ctu_end=%b level_row_end=%b level_empty=%b apb_pready=%b apb_pslverr=%b scan_out=%b coef_slots_free=%h coef_queue_free=%b",
                  $realtime, clock_name, coef_ready, level_valid, level_first, level_last, level_cbf,
-                 level_ctu_end, level_row_end, level_empty, apb_pready, apb_pslverr, scan_out);
+                 level_ctu_end, level_row_end, level_empty, apb_pready, apb_pslverr, scan_out, coef_slots_free, coef_queue_free);
       end
     end
   endtask
