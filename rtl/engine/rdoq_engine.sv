@@ -313,6 +313,7 @@ module rdoq_engine
     .item_ctu_end  (item_ctu_end),
     .item_row_end  (item_row_end),
     .item_last_row (item_last_row),
+    .item_empty    (head_item.empty),
     .lanes_idle    (&lane_idle),
     .ctu_restart   (ctu_restart),
     .cmd_valid     (cmd_valid),

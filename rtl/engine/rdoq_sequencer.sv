@@ -16,6 +16,7 @@ module rdoq_sequencer (
   input  logic       item_ctu_end,
   input  logic       item_row_end,
   input  logic       item_last_row,
+  input  logic       item_empty,
 
   input  logic       lanes_idle,
   output logic       ctu_restart,
@@ -49,6 +50,7 @@ module rdoq_sequencer (
   logic [1:0] start_op;
   logic [1:0] ctu_count;
   logic       export_due;
+  logic       export_next;
   logic       accept;
 
   assign open          = state == RUN;
@@ -60,6 +62,7 @@ module rdoq_sequencer (
   assign ctu_restart   = state == DRAIN && lanes_idle;
   assign import_drop   = state == START && accept && start_op == OP_INIT;
   assign export_start  = state == UPDATE && accept && export_due;
+  assign export_next   = (ctu_count == 2'd1 || (ctu_count == 2'd0 && item_row_end)) && !item_last_row;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -99,11 +102,20 @@ module rdoq_sequencer (
           end
         end
 
-        // Export after the row's second CTU, or after its only one
+        // Export after the row's second CTU, or after its only one. An
+        // empty CTU leaves the counters at 0, so its update would change no
+        // state and is skipped unless the export follows it.
         RUN: begin
           if (item_taken && item_ctu_end) begin
-            export_due <= (ctu_count == 2'd1 || (ctu_count == 2'd0 && item_row_end)) && !item_last_row;
-            state      <= DRAIN;
+            export_due <= export_next;
+            if (item_empty && !export_next) begin
+              if (ctu_count != 2'd2) begin
+                ctu_count <= ctu_count + 2'd1;
+              end
+              state <= BETWEEN;
+            end else begin
+              state <= DRAIN;
+            end
           end
         end
 
