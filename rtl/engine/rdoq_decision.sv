@@ -229,6 +229,7 @@ module rdoq_decision
   logic [7:0]         pairs;
   logic [7:0]         best_pairs;
   logic [63:0]        long_map;
+  logic [63:0]        zero_map;
 
   logic signed [33:0] best_base;
   logic [7:0]         pairs_next;
@@ -247,6 +248,7 @@ module rdoq_decision
       pairs         <= 8'd0;
       best_pairs    <= 8'd0;
       long_map      <= 64'd0;
+      zero_map      <= 64'd0;
     end else if (value_valid) begin
       pairs <= pairs_next;
       if (better) begin
@@ -263,6 +265,7 @@ module rdoq_decision
         best_pairs    <= 8'd0;
       end
       long_map <= (value_tag.first ? 64'd0 : long_map) | ({63'd0, value_long} << value_index);
+      zero_map <= (value_tag.first ? 64'd0 : zero_map) | ({63'd0, !value_nonzero} << value_index);
     end
   end
 
@@ -295,6 +298,7 @@ module rdoq_decision
   assign done_result.total_pairs  = pairs;
   assign done_result.skip_pairs   = pairs - best_pairs;
   assign done_result.long_map     = long_map;
+  assign done_result.zero_map     = zero_map;
 
   rdoq_fifo #(
     .WIDTH($bits(decision_t)),

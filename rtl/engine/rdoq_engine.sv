@@ -477,11 +477,11 @@ module rdoq_engine
   tu_info_t   info_head;
   logic       info_empty;
   logic       info_pop;
-  logic [4:0] info_count_unused;
+  logic [6:0] info_count_unused;
 
   rdoq_fifo #(
     .WIDTH($bits(tu_info_t)),
-    .DEPTH(16)
+    .DEPTH(64)
   ) u_info (
     .clk      (clk),
     .rst      (rst),

@@ -64,6 +64,7 @@ package rdoq_engine_pkg;
     logic [7:0]  total_pairs;
     logic [7:0]  skip_pairs;
     logic [63:0] long_map;
+    logic [63:0] zero_map;
   } decision_t;
 
   // Highest CG index of a TU of the given size code

@@ -83,6 +83,8 @@ module rdoq_output
   logic [7:0] address;
   logic       zero_tu;
   logic       long_cg;
+  logic       zero_cg;
+  logic [7:0] word_step;
   logic       last_word;
   logic       credit;
   logic       issue;
@@ -91,10 +93,22 @@ module rdoq_output
 
   assign zero_tu      = !result.cbf;
   assign long_cg      = result.long_map[cg];
-  assign last_word    = word == (long_cg ? 2'd3 : 2'd1);
-  assign read_valid   = result_valid && started && !zero_tu && credit;
+  assign zero_cg      = result.zero_map[cg];
+  assign last_word    = zero_cg || word == (long_cg ? 2'd3 : 2'd1);
+  assign read_valid   = result_valid && started && !zero_tu && !zero_cg && credit;
   assign read_address = address;
-  assign issue        = zero_tu ? (result_valid && credit) : read_ready;
+  assign word_step    = zero_cg ? (long_cg ? 8'd4 : 8'd2) : 8'd1;
+
+  // A CG of zero levels was never written, so it leaves as one zero word without a read
+  always_comb begin
+    if (zero_tu) begin
+      issue = result_valid && credit;
+    end else if (zero_cg) begin
+      issue = result_valid && started && credit;
+    end else begin
+      issue = read_valid && read_ready;
+    end
+  end
   assign tu_done      = issue && (zero_tu || (last_word && cg == 6'd0));
   assign result_pop   = tu_done;
 
@@ -118,7 +132,7 @@ module rdoq_output
       issue_tag.format  = FORMAT_ZERO;
       issue_tag.ctu_end = result.info.ctu_end;
     end else begin
-      issue_tag.format     = long_cg ? FORMAT_LONG : FORMAT_SHORT;
+      issue_tag.format     = zero_cg ? FORMAT_ZERO : long_cg ? FORMAT_LONG : FORMAT_SHORT;
       issue_tag.word       = word;
       issue_tag.apply_mask = cg == result.last_cg;
       issue_tag.cg         = cg;
@@ -137,13 +151,18 @@ module rdoq_output
       address       <= 8'd0;
       level_release <= 9'd0;
     end else begin
+      // Release the words of CGs past the last position at once, and every
+      // other word as its read is granted. Dispatch cannot refill a word
+      // until its CG has passed a lane, long after the read.
       if (result_valid && !started && !zero_tu) begin
-        started <= 1'b1;
-        cg      <= result.last_cg;
-        word    <= 2'd0;
-        address <= level_release[7:0] + {result.skip_pairs[6:0], 1'b0};
+        started       <= 1'b1;
+        cg            <= result.last_cg;
+        word          <= 2'd0;
+        address       <= level_release[7:0] + {result.skip_pairs[6:0], 1'b0};
+        level_release <= level_release + {result.skip_pairs, 1'b0};
       end else if (issue && !zero_tu) begin
-        address <= address + 8'd1;
+        address       <= address + word_step;
+        level_release <= level_release + {1'b0, word_step};
         if (last_word) begin
           word <= 2'd0;
           cg   <= cg - 6'd1;
@@ -152,10 +171,11 @@ module rdoq_output
         end
       end
 
-      // Words of CGs past the last position are released without a read
       if (tu_done) begin
-        started       <= 1'b0;
-        level_release <= level_release + {result.total_pairs, 1'b0};
+        started <= 1'b0;
+        if (zero_tu) begin
+          level_release <= level_release + {result.total_pairs, 1'b0};
+        end
       end
     end
   end

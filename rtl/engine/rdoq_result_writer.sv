@@ -100,8 +100,11 @@ module rdoq_result_writer #(
   logic                  level_done;
   logic [1:0]            level_word;
   logic                  last_word;
+  logic                  level_skip;
 
+  // Write no level words for a CG whose levels are all 0 (has_nz clear)
   assign valid       = hold_valid || lane_valid;
+  assign level_skip  = !(hold_valid ? hold_cost_word[83] : res_cost_word[lane][83]);
   assign long_format = hold_valid ? hold_long : lane_long;
   assign level_base  = hold_valid ? hold_level_address : res_level_addr[lane];
   assign words       = hold_valid ? hold_words : lane_words;
@@ -111,7 +114,7 @@ module rdoq_result_writer #(
   assign cost_write_address  = hold_valid ? hold_cost_address : res_cost_addr[lane];
   assign cost_write_data     = {(128 - COST_WIDTH)'(0),
                                 hold_valid ? hold_cost_word : res_cost_word[lane][COST_WIDTH-1:0]};
-  assign level_write_valid   = valid && !level_done;
+  assign level_write_valid   = valid && !level_done && !level_skip;
   assign level_write_address = level_base + {6'd0, level_word};
   assign level_write_data    = words[level_word];
 
@@ -120,7 +123,7 @@ module rdoq_result_writer #(
   logic finish;
 
   assign cost_complete  = cost_done || cost_write_ready;
-  assign level_complete = level_done || (level_write_ready && last_word);
+  assign level_complete = level_done || level_skip || (level_write_ready && last_word);
   assign finish         = valid && cost_complete && level_complete;
 
   // Step through the result and the lanes
