@@ -3,8 +3,9 @@ Tobol-RDOQ design review
 
 The plan was reviewed before design work against the block specification.
 Rows 1 to 11 are the findings of that review, rows 12 to 16 the cases of a
-second review of the plan, and rows 17 and 18 cases found in the
-implementation. Each row gives a case that fails on the plan as it stood and
+second review of the plan, rows 17 and 18 cases found in the implementation,
+and rows 19 to 23 the serious cases of a review of the plan and the interface
+after the rings were streamed in read order. Each row gives a case that fails on the plan as it stood and
 the fix that followed, or why there is none yet. Tests are the runs of the
 testbench ``tobol_rdoq_tb``, checked against the reference model.
 
@@ -178,13 +179,64 @@ testbench ``tobol_rdoq_tb``, checked against the reference model.
        the single input stream stalls behind the full ring. The workload
        sustains 11.02 coefficients a cycle against 13.
      - serious
-     - Partly fixed. The source sends each TU's CGs in read order, every beat
-       takes the next slot of its engine's ring, and fetch reads each CG once
-       it is written, so a 32x32 TU streams through the ring. The workload
-       rises to 11.33. The rest is head-of-line blocking on the single stream
-       behind one engine's full ring or queue, which needs per-engine space on
-       a sideband of the input interface. The miss stands in the open items
-       with its figure. The run record *tobol_rdoq: lost cycles of the
-       workload* charged 1.92 coefficients a cycle to starved engines before
-       the change.
+     - The source sends each TU's CGs in read order, every beat takes the
+       next slot of its engine's ring, and fetch reads each CG once it is
+       written, so a 32x32 TU streams through the ring (11.33). The write path
+       shows each engine's free slots and queue space on a sideband, and the
+       source starts a TU only when its engine can take all of it, so the
+       stream no longer waits behind one engine. The TU queue has 64 entries,
+       the header FIFO 64, and the level store frees each word as it is read.
+       The workload, now with a mixed-row picture, sustains 13.62.
      - workload
+   * - 19
+     - One row of 4x4 TUs on engine 0 beside rows of 32x32 TUs on engines 1
+       to 3. A 64-beat TU for a full ring holds the stream about 256 cycles,
+       while engine 0 holds only 16 queued one-CG TUs (64 cycles of work) and
+       idles. The array falls to about 12.4 coefficients a cycle.
+     - serious
+     - The TU queue has 64 entries, one per ring slot, and ``tu_credit``
+       pulses in the cycle after fetch takes a descriptor. The source starts a
+       TU only when its engine has room for all of it, shown on
+       ``coef_slots_free`` and ``coef_queue_free``, so a TU never holds the
+       stream. The workload has a picture of this row mix.
+     - workload, mixed_rows, ring_full
+   * - 20
+     - Row r+4 becomes eligible while row r is still being sent, so its TUs
+       reach engine e with the wrong contexts and its levels go into the wrong
+       substream. The fewest-CGs rule is undefined for a row that joins late
+       and can give it every beat for hundreds of cycles.
+     - serious
+     - Row r+1 (r+1 >= 4) also waits until the last beat of row r-3 has been
+       sent. Work is counted in CGs from the picture's start, a new row joins
+       at the least work of the active rows, an empty-CTU beat counts as one
+       CG, and ties go to the lowest row.
+     - workload, handoff, mixed_rows
+   * - 21
+     - ``rst_n`` alone in the middle of a TU, with the source holding the next
+       beat valid. After the release the block takes that beat as the first
+       of a new TU, the engine waits for an import that never comes, and later
+       beats are filed under the wrong TU.
+     - serious
+     - A core reset ends the TU in progress. The source must drop
+       ``coef_valid`` at the reset and offer only the first beat of a TU of a
+       picture's first row from then on. The block has no first-beat flag, and
+       its beat counters restart with the reset.
+     - core_reset, reset_mid_tu
+   * - 22
+     - The documents fix only the CTU size and the source order, so the same
+       rules give anywhere from 12.4 to 15.1 coefficients a cycle, and the 13
+       cannot be tested.
+     - serious
+     - The plan defines the workload run under Rates: two pictures with their
+       TU size mix, coded shares, long and empty CGs, ``level_ready`` pattern
+       and seed, one of them with a 4x4 row beside 32x32 rows.
+     - workload
+   * - 23
+     - The depth of the FIFO that carries TU headers from dispatch to the
+       decision is not stated, and dispatch stalls only on the two stores, so
+       128 one-CG TUs in the level store could overflow a shallower FIFO.
+     - serious
+     - The header FIFO has 64 entries, and dispatch also stalls while it is
+       full. It was 16 deep, which cost 1.17 coefficients a cycle in the
+       workload.
+     - workload, sizes

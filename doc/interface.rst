@@ -266,8 +266,8 @@ count at the port. A beat transferred at an edge is already counted in the
 values that follow that edge, and a slot or queue entry that the engine frees
 is added back at the edge that samples its ``slot_free`` or ``tu_credit``
 pulse. Every value that you see is therefore a lower bound of the room left
-for your next beat. A TU's descriptor is counted at its first beat. After ``rst_n`` the
-registers read 64 and 1.
+for your next beat. A TU's descriptor is counted at its first beat. After
+``rst_n`` the registers read 64 and 1.
 
 The sideband only advises. ``coef_ready`` remains the flow control of the
 stream, and a beat sent without room simply waits.

@@ -92,7 +92,7 @@ An engine works in these steps:
 * Dispatch sends CGs to the lanes in strict round robin and allocates a
   cost-store entry and 2 or 4 level-store words for each. With the first CG
   of each TU, and with an empty-CTU beat, it pushes the TU's header into a
-  16-entry FIFO to the decision unit. It stalls while either store or the
+  64-entry FIFO to the decision unit. It stalls while either store or the
   header FIFO is full, so the FIFO can be shallower than the 128 one-CG TUs
   that the level store can hold.
 * A lane (``rdoq_lane``) takes one CG at a time, 16 cycles a CG. Its pipeline
@@ -106,12 +106,16 @@ An engine works in these steps:
   chosen levels into the level store. A CG whose largest rounded level is at
   most 126 is stored short, as 8-bit codes in two words. Any other CG is stored
   long, as 16-bit levels in four words. A chosen level never exceeds its
-  rounded level, so the format is known before the loop.
+  rounded level, so the format is known before the loop. A CG whose chosen
+  levels are all 0 (has_nz = 0) keeps its words but is not written.
 * The decision unit reads a finished TU's cost words for k = 0 to N-1, one a
   cycle, and fixes ``cbf`` and the last position. The output unit then reads
-  the level words from the last CG down to CG 0, sends each CG as four 64-bit
-  quarters on the level port, and releases the store space of CGs that are not
-  sent.
+  the level words from the last CG down to CG 0 and sends each CG as four
+  64-bit quarters on the level port. A CG with has_nz = 0 is sent as zeros
+  without a read. The output releases the words of CGs that are not sent when
+  it starts a TU, and every other word as its read is granted. The words lie
+  in read order, and a released word cannot be written again before its CG
+  has been dispatched and passed a lane.
 * The context unit (``rdoq_ctx_unit``) holds the 76 context states and a cost
   cache of both bin values for each, which is recomputed whenever a state is
   written. It runs the initialization, the CTU-end update and the load from the
@@ -167,8 +171,10 @@ of the same TU are still being read.
 In the level store, a short CG keeps positions 0 to 7 in word 0 and 8 to 15 in
 word 1, position i at bits [8i+7:8i] of its word as an 8-bit two's complement
 code. A long CG keeps positions 4w to 4w+3 in word w as 16-bit levels. The
-store holds two 32x32 TUs of short codes, or one of long codes, in which case
-the lanes wait until the output unit frees words.
+store holds two 32x32 TUs of short codes, or one of long codes. Because the
+output frees words as it reads them, a TU streams through the store, and the
+lanes wait only while the store is full of words that the output has not
+reached.
 
 Quantization and cost
 ---------------------
@@ -445,7 +451,7 @@ Rates
      - one input beat
    * - Level store at peak
      - 1.0 access a cycle
-     - 0.5 write and 0.5 read, short codes
+     - 0.5 write and 0.5 read, short codes, less the CGs of zero levels
    * - Cost store at peak
      - 0.5 access a cycle
      - one word written and read per CG, 16 cycles a CG per lane
@@ -466,9 +472,10 @@ four rows are open. The run sends two pictures with slice QP 30 and init type
   for luma and 1150 for chroma, plus 12 per QP step above 22 and 0 to 31 at
   random. 5% of the TUs quantize to zero, 20% of the CGs other than CG 0 are
   zero, and 2% of the CGs carry long levels. No CTU is empty.
-* A mixed picture of 8 rows of 4 CTUs, every CTU fully coded. The rows on
-  engine 0 carry only 4x4 TUs (384 one-CG TUs a CTU), and the rows on engines
-  1 to 3 carry 32x32 luma and 16x16 chroma TUs (12 TUs a CTU).
+* A mixed picture of 4 rows of 8 CTUs, every CTU fully coded, with the TU
+  contents drawn as above. The row on engine 0 carries only 4x4 TUs (384
+  one-CG TUs a CTU), and the rows on engines 1 to 3 carry 32x32 luma and
+  16x16 chroma TUs (12 TUs a CTU).
 
 ``level_ready`` stays high, and the source drops ``coef_valid`` only while no
 row can be sent.

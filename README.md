@@ -23,7 +23,7 @@ stand in `signoff/pending` with their figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 13 coefficients a cycle | 11.33 | bench `workload` (`make bench`) |
+| Sustained throughput | at least 13 coefficients a cycle | 13.62 | bench `workload` (`make bench`) |
 | Bench runs against the reference model | all pass | 12 of 12 | `make bench` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (engine-12); 86.7%, 80.0% in control (top-13) | sign-off `mutants` |
 | Coverage of lines and branches | 90% each | 99.7% and 98.5% | sign-off `coverage`, run engine-12 |
