@@ -117,15 +117,31 @@ configurations' 115,500 and 37,500, but the flow's synthesis was not rerun.
 Checks and what was not run
 ---------------------------
 
+The top's mutants and coverage stay above their bars, and the engine's bench
+passes, from these runs::
+
+   signoff run signoff/tobol_rdoq.toml --only lock,design,bench,mutants,coverage
+   PASS  coverage     3 of 3 items passed, 234 s
+   PASS  mutants      2 of 2 items passed, 1223 s
+   signoff run signoff/rdoq_engine.toml --only lock,design,bench
+   PASS  bench        15 of 15 items passed, 138 s
+
+27 of 30 mutants are caught (28 before) and 16 of 20 in control, with lines
+at 99.7% and branches at 98.8%. One new survivor holds the TU queue's full
+flag at 0. The write path never sends a descriptor without a credit, so no
+run fills the queue past its 64 entries, and the flag cannot be seen from the
+ports.
+
 The probes on main left 159 of the 4,473 input stalls without a cause,
 because they charged a full queue at a TU's last beat, where the write path
 waits for it at the first. The probe now uses the first beat, and main passes
 the accounting with it. Only the default seed was run, and the figures rest
 on the RTL, not on a netlist.
 
-The four-state test and gate-level simulation were not rerun on the new
-ports. Layout of both levels was not rerun, so the routed databases and the
-recorded sign-off runs predate this change.
+The four-state test now also checks the two sideband outputs and passes
+(``tests/four_state/run.sh``, 464 samples, none unknown). Gate-level
+simulation and the layout of both levels were not rerun, so the routed
+databases and the recorded sign-off runs predate the new ports.
 
 Earlier change: TUs streamed through the rings
 ----------------------------------------------
