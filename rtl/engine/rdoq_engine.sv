@@ -313,6 +313,7 @@ module rdoq_engine
     .item_ctu_end  (item_ctu_end),
     .item_row_end  (item_row_end),
     .item_last_row (item_last_row),
+    .item_empty    (head_item.empty),
     .lanes_idle    (&lane_idle),
     .ctu_restart   (ctu_restart),
     .cmd_valid     (cmd_valid),
@@ -476,11 +477,11 @@ module rdoq_engine
   tu_info_t   info_head;
   logic       info_empty;
   logic       info_pop;
-  logic [4:0] info_count_unused;
+  logic [6:0] info_count_unused;
 
   rdoq_fifo #(
     .WIDTH($bits(tu_info_t)),
-    .DEPTH(16)
+    .DEPTH(64)
   ) u_info (
     .clk      (clk),
     .rst      (rst),
