@@ -1,11 +1,11 @@
-rdoq_engine: first timing ECO attempts
-======================================
+rdoq_engine: timing ECO attempts
+================================
 
 Run engine-11 tried the timing ECO stage (``make rdoq_engine-eco``,
 ``flow/rdoq_engine/eco.tcl``) on the routed engine of run engine-9, with the
 routed SPEF. It did not give a usable database, so the GDS, the views and
-sign-off still read the routed database of run engine-9. The stage's output
-(``build/rdoq_engine/eco``) is not read by any other stage.
+sign-off of runs engine-12 and engine-14 read the routed database of run
+engine-9.
 
 Repair
 ------
@@ -47,11 +47,41 @@ same session. That route stalled at 2,813 violations (shorts on M2 to M4)
 from the tenth to the 64th iteration, and the extracted timing was -255.9 ps
 setup at SS and -31.2 ps hold at FF. The database was discarded.
 
+Patch route in a session of its own (run engine-15)
+--------------------------------------------------
+
+The stage was split in two: ``flow/rdoq_engine/eco.tcl`` repairs, legalizes
+with the unchanged cells locked, drops the changed nets' wires and writes
+``eco/6_1_repair.odb``, and ``flow/scripts/eco_route.sh`` routes the patch
+in a fresh openroad session (``flow/scripts/eco_route.tcl``). The trial ran
+on the same routed engine of run engine-9 with 6 threads, outside the build
+folder. The repair gave the figures of run engine-11 again. The fresh
+session's pin access found every pin reachable (``#stdCellPinNoAp = 0``),
+but the route stopped in its second iteration on the same two scan pins as
+the second attempt of run engine-11, so the router's own session was not the
+cause::
+
+   [ERROR DRT-1231] Pin g_lane\[1\].u_lane.term_greater2_a_n\[9\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_ctx_unit.g_context\[50\].context_state_n\[4\]$_DFF_P_/SE does not have access point
+
+The route script now reads such pins from its log, and
+``flow/scripts/eco_unblock.tcl`` drops the wires of every net on their cells
+and on the cells beside them (2 cells, 52 nets here) before the next
+attempt. The second attempt routed the 7,909 open nets to 0 violations in
+ten iterations and 32 minutes, at 14.8 GB::
+
+   [INFO DRT-0199]   Number of violations = 28163.     (iteration 0)
+   [INFO DRT-0199]   Number of violations = 3529.      (iteration 1)
+   [INFO DRT-0199]   Number of violations = 2409.      (iteration 2)
+   [INFO DRT-0199]   Number of violations = 0.         (iteration 9)
+
+Why those two pins lose their access is not known. Neither cell was
+changed or moved by the repair.
+
 Next
 ----
 
-The patch route has to run in a session of its own, from a database written
-after legalization, or the repair has to move into the route stage, where
-the whole engine is routed from the repaired placement with wider margins.
-Until then the engine's setup, hold, clock-slew and data-slew misses of run
-engine-10 stand.
+The route stage now repairs with wider margins (20% slew and capacitance,
+10 ps setup, 15 ps hold) and buffers slow clock pins, so that the ECO has
+less to change, and the ECO stage with its retries is part of the chain: the
+GDS, the views and sign-off read ``eco/``.

@@ -33,3 +33,4 @@ ir-3,tobol_rdoq,static IR (analyze_power_grid on placed top; VDD 1.31% VSS 1.30%
 ir-4,tobol_rdoq,static IR (sign-off ir on placed top; error: no routed net),,,,,,,,,tobol_rdoq_ir.rst
 ir-5,tobol_rdoq,static IR (sign-off ir on routed top with the grid rebuilt; VDD 1.31% VSS 1.31%),,,,,,,,,tobol_rdoq_ir.rst
 handoff-1,tobol_rdoq,hand-off views and flat reports (routed engine-9 and top-11),,,-0.0199,,,,,,tobol_rdoq_handoff.rst
+engine-15,rdoq_engine,timing ECO trial on engine-9 (patch route retried around DRT-1231; 0 violations),,,,,0,,,,rdoq_engine_eco.rst
