@@ -43,6 +43,7 @@ early: rdoq_engine-place tobol_rdoq-synth
 
 # Floorplan and scan targets of the placed engine
 ENGINE_CHECK = MACROS="fakeram_256x64 fakeram_256x128" MACRO_ORIENT=MY KEEPOUT_UM=2.0 PIN_LAYER=M4 \
+  PLACE_DENSITY=$(ENGINE_PLACE_DENSITY) \
   PIN_SIDE=east LIMITS=signoff/rdoq_engine.limits.toml ROUTING_LAYERS=M2-M5 \
   openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 

@@ -583,7 +583,11 @@ partition from its netlist, with flops counted at the area of their scan
 twins, to 165.456 x 166.320 um (27,519 um2) at 54% utilization at the start.
 That outline is now fixed, and the floorplan stages of both levels take it
 from here; ``make check-floorplan`` reports the start utilization that a new
-netlist gives. With partition height
+netlist gives and fails it at the placement density (0.60). The netlist with
+the 64-entry TU queue and header FIFO (run engine-16, 81,204 cells before
+them and 89,473 after) starts at 58.6%, 4.6 points above the 54% that
+the specification asks for. The outline is locked, so the partition starts
+fuller than planned. With partition height
 Ph = 166.32 um, a 10 um channel and a 6 um edge margin, the die is
 2 Ph + 10 + 12 = 354.6 um, rounded up to 356.4 um on the 2.16 um row pitch,
 and 4/3 of that, 475.2 um, wide: 169,361 um2. The spine gets

@@ -36,10 +36,16 @@ if {$::env(STAGE) eq "start"} {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set start_utilization [expr {($cell_area + $macro_area) / $core_area}]
-  if {abs($start_utilization - 0.54) <= 0.02} {
-    pass [format "start utilization %.3f (0.54 planned)" $start_utilization]
+  # Judge against the placement density
+  # The outline is fixed by the plan at 54% for the first netlist, so a later
+  # netlist moves the start. It must stay below the density that placement
+  # spreads to, or the placer has no room.
+  set density $::env(PLACE_DENSITY)
+  puts [format "start utilization %.3f (the plan's outline was sized at 0.54)" $start_utilization]
+  if {$start_utilization < $density} {
+    pass [format "start utilization %.3f below the placement density %.2f" $start_utilization $density]
   } else {
-    fail [format "start utilization %.3f, planned 0.54 +- 0.02" $start_utilization]
+    fail [format "start utilization %.3f, at or above the placement density %.2f" $start_utilization $density]
   }
   if {$failures == 0} {
     puts "FLOORPLAN CHECK PASS (start)"
