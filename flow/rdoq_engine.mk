@@ -156,17 +156,21 @@ ENGINE_EXTRACT_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_fina
 # Timing ECO on the routed engine, with the routed parasitics
 # The repair session writes a legalized database with the changed nets'
 # wires dropped, a fresh session routes the patch and fills, and the result
-# is extracted again. GDS, views and sign-off read the ECO's database.
+# is extracted again. A patch that leaves setup or hold worse than the routed
+# database is discarded, and the routed database stands in eco/. GDS, views
+# and sign-off read eco/.
 ENGINE_ECO_INPUTS = $(ENGINE_ROUTED) $(ENGINE_FINAL)/6_final.spef $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl \
   flow/scripts/eco_nets.tcl flow/rdoq_engine/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route.sh \
-  flow/scripts/eco_unblock.tcl flow/rdoq_engine/extract.tcl
+  flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/rdoq_engine/extract.tcl
 ENGINE_ECO_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.spef ECO_DIR=$(ENGINE_ECO) \
   REPORT_DIR=$(ENGINE_REPORTS) SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/eco.tcl && \
   INPUT=$(ENGINE_ECO)/6_1_repair.odb ECO_DIR=$(ENGINE_ECO) REPORT_DIR=$(ENGINE_REPORTS) THREADS=8 \
   ECO_ROUTE_ITERATIONS=20 flow/scripts/eco_route.sh $(ENGINE_OPENROAD) && \
   INPUT=$(ENGINE_SIGNED) SPEF_FILE=$(ENGINE_ECO)/6_final.spef REPORT_DIR=$(ENGINE_REPORTS)/eco \
-  SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/extract.tcl && \
-  sed -i "s/^\*DATE .*/*DATE \"\"/" $(ENGINE_ECO)/6_final.spef
+  SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/extract.tcl > $(ENGINE_ECO)/extract.log 2>&1 && \
+  grep "^extract:" $(ENGINE_ECO)/extract.log && \
+  sed -i "s/^\*DATE .*/*DATE \"\"/" $(ENGINE_ECO)/6_final.spef && \
+  flow/scripts/eco_choose.sh $(ENGINE_LOGS)/extract.log $(ENGINE_ECO)/extract.log $(ENGINE_FINAL) $(ENGINE_ECO)
 
 # Stream the signed DEF with the kit's cells
 # The .lyt names its LEFs relative to the DEF's folder, as ORFS writes it, so
