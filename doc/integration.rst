@@ -8,23 +8,34 @@ edge, and passes the 257-bit reconstructed-pixel bus from north to south.
 Four ``rdoq_engine`` partitions sit around a spine of eight SRAM banks, and
 an SoC with two encode pipes places two of these macros.
 
-The macro is not signed off. The engine reads SIGNOFF OPEN (run engine-14)
-and the top SIGNOFF FAIL (run top-13), and the misses that matter to you are
-given under each heading below. Every figure names the run that made it. Run
-handoff-1 is the hand-off build of the current databases, recorded in
-*tobol_rdoq: hand-off views and reports*.
+The macro is not signed off, and neither level has a SIGNOFF PASS. The
+engine reads SIGNOFF OPEN (run engine-14), open on slack, clocks, electrical
+and size. The top reads SIGNOFF FAIL (run top-13), failing only on the
+engine's earlier verdict and open on slack, electrical, IR drop, size and the
+throughput goal. DRC and LVS pass at both levels. The misses that matter to
+you are given under each heading below and stand in ``signoff/pending``.
+
+The figures in these notes come from the recorded runs that the README names,
+and each figure names its run. Those runs predate the sideband ports, the
+64-entry TU queue and header FIFO, the top's new M8 and M9 mesh and bumps, and
+the timing ECO stage in the chain. Both levels are being rebuilt on the
+current RTL. Run handoff-1 is the hand-off build of the routed databases of
+runs engine-9 and top-11, recorded in *tobol_rdoq: hand-off views and
+reports*, so the views in ``handoff/`` have no pins for ``coef_slots_free``
+and ``coef_queue_free`` yet.
 
 Outline and pins
 ----------------
 
 The outline is 475.2 x 356.4 um (169,361 um2), with the core 1.08 um inside
-each edge. Signals route on M1 to M7 and the supplies on M8 and M9. The
+each edge. Signals route on M2 to M7 and the supplies on M8 and M9. The
 abstract (``tobol_rdoq.lef``) blocks M1 to M9 from x = 1.08 um to
 474.12 um over the full height, so nothing of yours can route over the macro.
-The supply pins are the 22 M9 straps of each rail.
+The supply pins are the M9 straps of each rail (see Power).
 
 Every signal pin is on the north or south edge. Coordinates below are the
-left edges of the pin shapes, from the macro's origin.
+left edges of the pin shapes, from the macro's origin, as placed in run
+top-13.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +86,14 @@ M5 pins are 0.024 um wide on a 0.192 um step and M7 pins 0.032 um wide on a
 pins, and the clock pin sits between the two ``recon`` groups on the
 spine's centre line (237.6 um).
 
+The top of run top-13 predates ``coef_slots_free`` and ``coef_queue_free``
+(32 pins). The floorplan stage places them on the north edge with every other
+``coef_*`` port, in one M5 group in name order centred on the spine, and it
+places the APB, reset and scan groups from the ends of that group. The
+``coef_*`` group therefore widens and its neighbours move outward when the
+top is rebuilt. Take the coordinates of the north-edge M5 pins from the
+rebuilt abstract, not from this table.
+
 Clocks
 ------
 
@@ -87,11 +106,11 @@ Clocks
      - Note
    * - ``clk``
      - 1.111 ns (900 MHz), 10 ns in shift
-     - 69,129 register and memory clock pins
+     - 69,129 register and memory clock pins (run handoff-1)
      - one H-tree tap per engine, and the top's own tree
    * - ``pclk``
      - 10 ns (100 MHz), asynchronous to ``clk``
-     - 207
+     - 207 (run handoff-1)
      - the APB registers and their synchronizers
 
 ``clk`` enters on M7 at the spine's north end and reaches a tap at each
@@ -153,18 +172,33 @@ You can release the two resets in either order.
      - While asserted
      - After release
    * - ``rst_n``
-     - The core stops, and every TU, level and context state in it is lost.
-       ``coef_ready`` and ``level_valid`` are low. The APB registers keep
-       their values and APB transfers complete.
-     - The core takes the whole configuration from the APB side and holds
-       ``coef_ready`` low until it has it. The status counters restart at 0.
-       The next TU must start the first row of a picture.
+     - Every ``clk`` register resets except the pass-through stages, and
+       ``coef_ready`` and ``level_valid`` are low. Every TU, level and
+       context state in the core is lost, and a TU in progress on the
+       coefficient stream ends. STATUS reads ``core_ready`` = 0 from the
+       second ``pclk`` edge of the reset. The APB registers keep their values
+       and APB transfers complete.
+     - The core requests the whole configuration and holds ``coef_ready`` low
+       until it has it. The status counters restart at 0, and
+       ``coef_slots_free`` and ``coef_queue_free`` read 64 and 1 for every
+       engine. The first beat that the macro takes is the first beat of a TU.
    * - ``presetn``
      - The APB registers return to their reset values, and ``apb_prdata``
        and ``apb_pready`` are 0. Core traffic continues with the
        configuration that the core holds.
-     - The core receives the default configuration, and each engine takes it
-       at its next CTU start.
+     - ``apb_pready`` stays 0 for two ``pclk`` edges, so an access started
+       then has wait states. The counters read 0 until the first snapshot
+       arrives. The core receives the default configuration, and each engine
+       switches it in at its next CTU start.
+
+A core reset alone ends the TU in progress, and no beat carries its CG index,
+so your source must restart too. Drop ``coef_valid`` when you assert
+``rst_n``, even if a beat is waiting, and from then on offer nothing but the
+first beat of a TU of a picture's first row (``coef_first_row`` = 1). This is
+the one case in which valid may fall before the transfer. A beat held valid
+across the reset would be taken as the first beat of a new TU, and every TU
+after it would be framed wrongly. The engines have no context states after
+the reset, which is why the picture restarts.
 
 Before the first beat, release both resets, write CTRL and the lambda scales,
 and wait for ``coef_ready``, or for STATUS to read ``core_ready`` = 1 and
@@ -184,7 +218,8 @@ budget is the delay outside the macro, counted from the reference register
      - Clock
      - func, in and out
      - shift, in and out
-   * - ``coef_*`` in, ``coef_ready`` out
+   * - ``coef_*`` in, ``coef_ready``, ``coef_slots_free``,
+       ``coef_queue_free`` out
      - ``clk``
      - 500 ps
      - 5 ns
@@ -211,49 +246,113 @@ budget is the delay outside the macro, counted from the reference register
      - 5 ns
 
 The ``clk`` to ``pclk`` crossings are bounded to 1.111 ns inside the macro
-and need nothing from you. Every stream port meets a register at the port.
-In the top's own sign-off run, hold misses by 6 to 12 ps from ``coef_data``
-into the input skid (run top-13), so treat the minimum of 0 on ``coef_*`` as
-unmet until that is repaired.
+and need nothing from you. Every stream port and sideband output meets a
+register at the port. In the top's own sign-off run, hold misses by 6 to
+12 ps from ``coef_data`` into the input skid (run top-13), so treat the
+minimum of 0 on ``coef_*`` as unmet until that is repaired.
 
 Coefficient stream
 ------------------
 
 A beat is taken when ``coef_valid`` and ``coef_ready`` are high at a rising
 edge of ``clk``. Once you raise ``coef_valid``, keep it and every field of
-the beat stable until the transfer. ``coef_ready`` comes from a register. The
-fields and their coding are in *Tobol-RDOQ interface*, Ports of the top.
+the beat stable until the transfer, except across a core reset (see Resets).
+``coef_ready`` comes from a register. The fields and their coding are in
+*Tobol-RDOQ interface*, Ports of the top.
 
 .. CG order follows the interface document
 
-A TU with N CGs (N = 1, 4, 16 or 64) is sent as N consecutive beats in CG
-scan order k = 0 to N-1, with its side signals constant over the TU. The
-macro counts the beats, so the stream has no first or last flag. Beats of
-different TUs never interleave.
+A TU with N CGs (N = 1, 4, 16 or 64) is sent as N consecutive beats in
+reverse CG scan order, k = N-1 down to 0, with its side signals constant over
+the TU. This is the order in which the engine reads the CGs. The macro keeps
+no CG index and takes the j-th beat of a TU as CG N-1-j. It counts the beats,
+so the stream has no first or last flag. Beats of different TUs never
+interleave.
 
-The source must keep these rules:
+``coef_ctu_end`` marks the last TU of a CTU, and ``coef_row_end`` the last TU
+of a CTU row, with ``coef_ctu_end`` set as well. ``coef_first_row`` and
+``coef_last_row`` are set on every TU of the first and the last CTU row of a
+picture. ``coef_slice_qp`` and ``coef_init_type`` (0 to 2) are used when a
+first row starts, to initialize the engine's contexts.
 
-* TUs follow wavefront order, and each picture starts at row 0 on engine 0
-  (``coef_row`` is the CTU row modulo 4).
-* Rows are interleaved by work. The next TU comes from the eligible row that
-  has been sent the fewest CGs.
-* Row r+1 becomes eligible once the second CTU of row r has been sent.
-* Every CTU has at least one beat. A CTU without TUs is sent as one empty-CTU
-  beat (``coef_empty`` = 1) with ``coef_ctu_end`` = 1. Its row, row flags,
-  ``coef_slice_qp`` and ``coef_init_type`` must be valid, and its data and
-  TU fields are ignored.
-* ``coef_ctu_end`` marks the last TU of a CTU, and ``coef_row_end`` the last
-  TU of a CTU row, with ``coef_ctu_end`` set as well.
-* ``coef_first_row`` and ``coef_last_row`` are set on every TU of the first
-  and the last CTU row of a picture.
-* ``coef_slice_qp`` and ``coef_init_type`` (0 to 2) are used when a first
-  row starts, to initialize the engine's contexts.
+A CTU without TUs is sent as one empty-CTU beat (``coef_empty`` = 1) with
+``coef_ctu_end`` = 1. Its row, row flags, ``coef_slice_qp`` and
+``coef_init_type`` must be valid, and its data and TU fields are ignored. It
+takes a TU queue entry but no ring slot, and it is passed on to the level
+stream.
 
-A source that breaks the interleaving loses nothing, but the stream stalls
-when one engine's ring fills and the rate drops. A source that leaves out a
-CTU's beat can hang the wavefront, because the next row's engine waits for a
-context handoff that is made only after a row's second CTU, or after its only
-CTU.
+Engine space
+~~~~~~~~~~~~
+
+Each engine has a ring of 64 CG slots and a TU queue of 64 entries. The macro
+shows the room left in each on a sideband:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``coef_slots_free``
+     - out
+     - 28
+     - free slots of engine e's ring at [7e+6:7e], 0 to 64
+   * - ``coef_queue_free``
+     - out
+     - 4
+     - bit e is 1 while engine e's TU queue has a free entry
+
+Both come from registers in the write path that count at the port, and both
+are timed as ``coef_ready`` (see Port budgets). A beat transferred at an edge
+is already counted in the values that follow that edge, and a TU takes its
+queue entry at its first beat. A slot or entry that an engine frees is added
+back at the edge that samples the engine's pulse, so every value you see is a
+lower bound of the room left for your next beat.
+
+The sideband only advises. ``coef_ready`` remains the flow control, and a
+beat sent without room waits, which also holds the beats for every other
+engine.
+
+Source order
+~~~~~~~~~~~~
+
+Rows are sent interleaved by work. The work of a row is the number of CGs
+sent for it since the start of the picture, and an empty-CTU beat counts as
+one CG. Your source must keep these rules:
+
+* TUs follow wavefront order within a row, and each picture starts at row 0
+  on engine 0 (``coef_row`` is the CTU row modulo 4).
+* Row r+1 becomes eligible once two CTUs of row r have been sent. When
+  r+1 >= 4 it also waits until the last beat of row r-3, which uses the same
+  engine, has been sent.
+* A row that becomes eligible starts with the least work of the eligible rows
+  not yet finished, or with 0 when there is none.
+* A TU of N CGs can be sent to engine e when ``coef_slots_free[7e+6:7e]`` is
+  at least N and ``coef_queue_free[e]`` is 1. An empty-CTU beat needs only
+  ``coef_queue_free[e]``.
+* The next TU comes from the eligible row with the least work whose next TU
+  can be sent, and ties go to the lowest row. When no row can be sent, drop
+  ``coef_valid`` and check again in the next cycle.
+* Every CTU has at least one beat, which is an empty-CTU beat if it has no TU.
+
+Once a TU has started, send its remaining beats without a beat of another TU
+between them. Their room is already counted. A 32x32 TU needs 64 free slots,
+so it can start only when its engine has fetched every CG of its ring.
+
+A source that breaks the order loses no data, but the stream stalls while one
+engine's ring or queue is full, and the rate drops. A source that leaves out
+a CTU's beat can hang the wavefront, because the next row's engine waits for
+a context export that is made only after a row's second CTU, or after its
+only CTU. A row sent to an engine before that engine's previous row has ended
+mixes the contexts of the two rows, and its levels are wrong.
+
+The bench's ``workload`` run follows these rules and sustains 13.62
+coefficients a cycle against the 13 required, with ``coef_ready`` low in 0 of
+its 19,208 cycles with four rows open (``make bench``, recorded in
+*tobol_rdoq: sustained rate of the workload*). The figure is from the RTL and
+assumes 64x64 CTUs in 4:2:0. Smaller CTUs bring the CTU-end update and the
+row handoff round more often, and the rate falls.
 
 Level stream
 ------------
@@ -266,13 +365,15 @@ Each engine sends its TUs in the order in which it received them, and the
 beats of the four engines are interleaved. ``level_row`` names the engine. A
 TU with ``level_cbf`` = 1 is sent as one beat per CG from ``level_last_cg``
 down to 0. A TU with ``level_cbf`` = 0 is one beat of zero levels with
-``level_cg`` = 0. The TU header fields are repeated on every beat,
-``level_first`` and ``level_last`` mark the TU's first and last beats, and
-``level_ctu_end`` and ``level_row_end`` come on the last beat of a TU that
-arrived with ``coef_ctu_end`` or ``coef_row_end``. An empty-CTU beat leaves as
-one beat with ``level_empty``, ``level_first``, ``level_last`` and
-``level_ctu_end`` set. Keep one substream per CTU row and follow engine e
-through rows e, e+4 and so on by the row-end flags.
+``level_cg`` = 0. Levels past ``level_last_pos`` in CG ``level_last_cg``
+are 0. The TU header fields are repeated on every beat, ``level_first`` and
+``level_last`` mark the TU's first and last beats, and ``level_ctu_end`` and
+``level_row_end`` come on the last beat of a TU that arrived with
+``coef_ctu_end`` or ``coef_row_end``. An empty-CTU beat leaves as one beat
+with ``level_empty``, ``level_first``, ``level_last`` and ``level_ctu_end``
+set, ``level_row_end`` as it was sent, and zero data and TU fields. Keep one
+substream per CTU row and follow engine e through rows e, e+4 and so on by
+the row-end flags.
 
 Pass-through bus
 ----------------
@@ -293,51 +394,94 @@ handshake are given in *Tobol-RDOQ interface*, APB registers.
 Power
 -----
 
-The macro is fed at flip-chip bumps on its M9 straps. Each rail has a 16 um
-pad every 50 um in both directions, 63 pads per rail in seven rows at
-y = 28.2 to 328.2 um. The VDD and VSS columns alternate 25 um apart, and the
-grid is centred on the spine, so that one VDD and one VSS column stand over
-the two bank columns. Each pad sits on the M9 strap of its net nearest to its
-place:
+The macro is fed at flip-chip bumps on its M9 straps. M8 and M9 carry supply
+only, as a mesh with a 1.8 um strap of each rail every 7.2 um on both layers,
+and every crossing of M8 and M9 has a via. The bumps are 16 um pads on a
+25 um grid of sites centred on the die, in columns 12.5 um either side of the
+spine's centre line. Over the partitions and channels every other row of
+sites is used, which gives each rail a bump every 50 um with the rails in
+alternate columns. Over the spine every site has a bump and the rails
+alternate along each column as well, so both rails have a bump within
+12.5 um of each bank column. Each pad is moved to the point midway between
+two M9 straps of its net and feeds both of them at five points along the pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bumps
+     - Per rail
+   * - Over the partitions and channels
+     - 49
+   * - Over the spine
+     - 26
+   * - Total
+     - 75
+   * - Feed points
+     - 750
+
+``make tobol_rdoq-bumps`` writes the feed points from the top's power grid
+into ``[power]`` of ``signoff/tobol_rdoq.toml``, where you can read each
+pad's place.
+
+Power and current come from the sign-off power check of run top-13 at TT
+(0.7 V), which takes each engine at its own figure from run engine-12. They
+rest on the fakeram models' powers, so they are estimates. The check adds
+5 mW to the 5 mW of each bank's Liberty view, so every bank counts at 10 mW,
+twice the figure that the specification assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current per rail
+   * - Engine, each of 4
+     - 35.9 mW
+     - 51 mA
+   * - Bank, each of 8
+     - 10.0 mW
+     - 14.3 mA
+   * - Top's own cells
+     - 20.6 mW
+     - 29 mA
+   * - Macro
+     - 244.3 mW
+     - 349 mA
+
+The spine draws 144 mA per rail, about 5.5 mA for each of its 26 bumps.
+
+Static IR drop is held to 3% per rail, 0.5% in an engine and 2.5% at the top,
+because the drops of the two levels add. The table gives the worst drop of
+each rail. Every figure is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Pad columns, x (um)
-   * - VDD
-     - 28.68, 71.88, 115.08, 179.88, 223.08, 266.28, 331.08, 374.28, 417.48
-   * - VSS
-     - 48.28, 91.48, 156.28, 199.48, 242.68, 307.48, 350.68, 393.88, 458.68
-
-Power and drop come from the sign-off runs, with the workload's activity at
-TT (0.7 V). They rest on the fakeram models' powers (5 mW a bank, 4 mW a
-level store, 7 mW a cost store), so they are estimates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
      - Engine (run engine-12)
-     - Top with four engines (run top-13)
-   * - Power
-     - 35.9 mW
-     - 244.3 mW
-   * - Current per rail
-     - 51 mA
-     - 349 mA, about 5.5 mA a pad
-   * - Static IR drop, VDD
+     - Top, earlier grid (run top-13)
+     - Top, current grid (run ir-5)
+   * - VDD
      - 0.30%
      - 6.49%
-   * - Static IR drop, VSS
+     - 1.31% (9.15 mV)
+   * - VSS
      - 0.27%
      - 5.94%
+     - 1.31% (9.20 mV)
 
-The drops of the two levels add. Summed, the worst drops are 6.79% on VDD
-and 6.21% on VSS, against 3% for the macro (0.5% in an engine and 2.5% at the
-top). The top misses its share at the banks in the middle of the spine, and
-the spine's straps and bumps must be planned again. The miss stands in
-``signoff/pending``.
+Run ir-5 is the sign-off ``ir`` check on the routed top of run top-13 with
+only its supply grid rebuilt on the current plan. Its signal wires and its
+supply shapes on M1 to M7 are those of run top-13. With the engine's own drop
+added, the macro reads about 1.6% against 3%. The worst nodes are the
+engines' supply pins and the spine's centre, and the banks read at most
+0.7%. The details are in *tobol_rdoq: static IR drop, grid and bumps
+re-planned*.
+
+Note that the current grid has not yet been through placement, routing, DRC
+or a grid check, and current density is not judged. The recorded databases
+still hold the earlier grid, so the drop of run top-13 stays in
+``signoff/pending`` until the top is rebuilt.
 
 Scan and test
 -------------
@@ -357,10 +501,10 @@ There are 19 chains:
      - about 3,950 each (run engine-7)
    * - 16 and 17, top
      - ``clk``
-     - 2,938 and 2,939
+     - 2,938 and 2,939 (run top-11)
    * - 18, top
      - ``pclk``
-     - 202
+     - 202 (run top-11)
 
 To shift, set ``scan_en`` = 1 and ``test_mode`` = 1 and run both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, so you control each
@@ -379,6 +523,15 @@ Views
 ``build/handoff/``. ``make handoff-commit`` copies the LEF, Liberty and SDC
 views and the reports into ``handoff/``, and sign-off compares them with the
 built ones.
+
+A level's final database is the output of its timing ECO stage
+(``make rdoq_engine-eco``, ``make tobol_rdoq-eco``), and its GDS, its views
+and sign-off all read it. The stage repairs the routed database and routes
+the patch in a session of its own. The engine's stage extracts the patched
+database again and keeps the patch only when setup and hold are no worse
+than on the routed database, which otherwise stands in its place. The views
+of run handoff-1 were built before the stage was in the chain, from the
+routed databases of runs engine-9 and top-11.
 
 .. list-table::
    :header-rows: 1
