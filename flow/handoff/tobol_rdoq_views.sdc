@@ -20,7 +20,7 @@ for {set chain 0} {$chain < 18} {incr chain} {
 # Core clock ports
 set_input_delay 0 -clock clk [concat [get_ports -filter "direction == input" {coef_* level_ready recon_in* rst_n scan_en test_mode}] \
   [get_ports $core_scan_in]]
-set_output_delay 0 -clock clk [concat [get_ports -filter "direction == output" {coef_ready level_* recon_out*}] \
+set_output_delay 0 -clock clk [concat [get_ports -filter "direction == output" {coef_* level_* recon_out*}] \
   [get_ports $core_scan_out]]
 
 # APB clock ports
