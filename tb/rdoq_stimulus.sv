@@ -56,8 +56,10 @@ class rdoq_stimulus;
   longint burst_sent = 0;
   bit burst_done = 0;
 
-  // Engine space from the sideband, read by the source before each TU
+  // Engine space from the sideband, read by the source before each TU. The
+  // rows of unchecked_engine are sent on coef_ready alone.
   bit use_space = 1;
+  int unchecked_engine = -1;
   int slots_free[4] = '{64, 64, 64, 64};
   bit queue_free[4] = '{1, 1, 1, 1};
 
@@ -156,7 +158,7 @@ class rdoq_stimulus;
   // here fixes the TU before the row is chosen.
   function bit fits(int g);
     int engine = rows[g].engine;
-    if (!use_space) return 1;
+    if (!use_space || engine == unchecked_engine) return 1;
     if (queued[engine].size() == 0) build_ctu(g);
     if (!queue_free[engine]) return 0;
     return queued[engine][0].empty || slots_free[engine] >= beats_of(queued[engine][0]);

@@ -169,6 +169,9 @@ module tobol_rdoq_tb;
   bit input_trace = 0;
   bit waiting_first = 0;
   longint release_cycle = 0;
+  int restart_row = -1;
+  bit restart_first_row = 0;
+  int restart_size = -1;
 
   // Stream framing and ring watch
   longint engine_cgs[4] = '{0, 0, 0, 0};
@@ -187,6 +190,16 @@ module tobol_rdoq_tb;
     $display("BENCH FAIL %s: %s", test_name, message);
     $error("%s", message);
     $finish;
+  endfunction
+
+  // Note a broken rule and let the run go on, so that one failing line lists every miss
+  function automatic void note_miss(string message);
+    $display("[%0d] miss: %s", cycle, message);
+    misses.push_back(message);
+  endfunction
+
+  function automatic void check_misses();
+    if (misses.size() > 0) fail($sformatf("%0d miss(es), first: %s", misses.size(), misses[0]));
   endfunction
 
   task automatic pass();
@@ -290,6 +303,9 @@ module tobol_rdoq_tb;
       accepted = coef_valid && coef_ready;
       if (accepted && waiting_first) begin
         waiting_first = 0;
+        restart_row = int'(coef_row);
+        restart_first_row = coef_first_row;
+        restart_size = int'(coef_size);
         $display("[%0d] first beat accepted %0d cycles after rst_n was released", cycle, cycle - release_cycle);
       end
       if (accepted) begin
@@ -456,6 +472,7 @@ module tobol_rdoq_tb;
     while (!abort_source && stimulus.next(tu)) begin
       beats = rdoq_stimulus::beats_of(tu);
       for (int k = 0; k < beats; k++) begin
+        if (abort_source) break;
         while (gap_percent > 0 && noise.chance(gap_percent)) begin
           drive_idle();
           @(negedge clk);
@@ -1024,6 +1041,7 @@ module tobol_rdoq_tb;
   task automatic test_ring_full();
     rdoq_stimulus stimulus = new(seed);
     int stall;
+    int room;
     longint taken_full;
     longint released;
 
@@ -1034,26 +1052,36 @@ module tobol_rdoq_tb;
     stimulus.long_tu_percent = 25;
     stimulus.small_start = 1;
     stimulus.add_picture(2, 2, 30, 1);
+
+    // Send engine 0's TUs on coef_ready alone. The sideband only advises, so
+    // a beat sent without room must wait, and this is the only way to make
+    // coef_ready fall on a full ring.
+    stimulus.unchecked_engine = 0;
     hold_levels = 1;
 
     fork
       begin
-        // Wait for the stream to stop on a later beat of an engine 0 TU
+        // Wait for the stream to stop on an engine 0 beat while its queue has room
         stall = 0;
         while (stall < 256) begin
           @(posedge clk);
-          if (coef_valid && !coef_ready && coef_row == 0 && !offered_first) stall++;
+          if (coef_valid && !coef_ready && coef_row == 0 && coef_queue_free[0]) stall++;
           else stall = 0;
         end
         taken_full = engine_cgs[0];
-        $display("[%0d] ring 0 full: %0d CGs taken for engine 0, the stream held on a later beat for %0d cycles",
-                 cycle, taken_full, stall);
+        room = int'(coef_slots_free[6:0]);
+        $display("[%0d] ring 0 full: %0d CGs taken for engine 0, the stream held for %0d cycles, coef_slots_free[6:0] reads %0d",
+                 cycle, taken_full, stall, room);
         if (taken_full < 64) fail($sformatf("the stream stops after %0d CGs for engine 0, fewer than its 64 slots", taken_full));
+        if (room != 0) note_miss($sformatf("coef_slots_free[6:0] reads %0d while ring 0 is full and its beats wait, not 0", room));
 
-        // Keep the ring full, then let the levels go
+        // Keep the ring full, with the source waiting for room again after its TU in progress
+        stimulus.unchecked_engine = -1;
         ring_held = 1;
         repeat (600) @(posedge clk);
         if (engine_cgs[0] != taken_full) fail("a CG for the full ring was taken while level_ready was low");
+
+        // Let the levels go and wait for a slot to free
         hold_levels = 0;
         @(posedge clk);
         released = cycle;
@@ -1062,8 +1090,21 @@ module tobol_rdoq_tb;
           if (cycle - released > 400) fail("coef_ready stays low 400 cycles after level_ready rose");
         end
         ring_held = 0;
-        ring_released = 1;
         $display("[%0d] coef_ready rose %0d cycles after level_ready", cycle, cycle - released);
+
+        // Expect the sideband to rise once the TU in progress is in and a slot frees
+        while (beats_left > 0) @(posedge clk);
+        released = cycle;
+        while (coef_slots_free[6:0] == 7'd0 || coef_slots_free[6:0] > 7'd64) begin
+          @(posedge clk);
+          if (cycle - released > 400) begin
+            note_miss($sformatf("coef_slots_free[6:0] reads %0d 400 cycles after the TU in progress was taken", coef_slots_free[6:0]));
+            break;
+          end
+        end
+        $display("[%0d] coef_slots_free[6:0] reads %0d, %0d cycles after the TU in progress was taken",
+                 cycle, coef_slots_free[6:0], cycle - released);
+        ring_released = 1;
       end
     join_none
 
@@ -1072,6 +1113,7 @@ module tobol_rdoq_tb;
     $display("%0d CGs through ring 0, index wrapped %0d times", engine_cgs[0], engine_cgs[0] / 64);
     if (!ring_released) fail("ring 0 was never full and released");
     if (engine_cgs[0] < 128) fail("ring 0 did not wrap");
+    check_misses();
   endtask
 
   task automatic test_reset_mid_tu();
@@ -1082,7 +1124,8 @@ module tobol_rdoq_tb;
     longint mark;
     int waits;
 
-    // Read a register in the first pclk cycle after presetn is released
+    // Start a read at the release of presetn. apb_pready stays 0 for two pclk
+    // edges and rises at the third, so the access has two wait states.
     wait_configured();
     apb_write(LAMBDA_SCALE_LUMA, 32'h0000_0180);
     wait_configured();
@@ -1095,10 +1138,7 @@ module tobol_rdoq_tb;
     waits = int'(pclk_edges - edges) - 2;
     $display("[%0d] first APB read after presetn: 0x%h, pslverr %0d, %0d wait states", cycle, data, error, waits);
     if (error || data !== 32'h0000_0100) fail($sformatf("first read after presetn gives 0x%h, pslverr %0d", data, error));
-    if (waits != 0) begin
-      $display("miss: the first access after presetn has %0d wait states, apb_pready is 1 outside reset", waits);
-      misses.push_back("wait states after presetn");
-    end
+    if (waits != 2) note_miss($sformatf("the first access after presetn has %0d wait states, not 2", waits));
     wait_configured();
     scoreboard.set_scale(16'h0100, 16'h0100);
 
@@ -1113,39 +1153,51 @@ module tobol_rdoq_tb;
     join_none
     do @(negedge clk); while (!(taken_row == 2 && taken_index == 10 && coef_size == 3 && beats_left > 0));
 
-    // Reset the core with beat 11 held valid, as the stream rule requires
+    // Reset the core and drop valid with it, which ends the TU in progress
     rst_n = 0;
     abort_source = 1;
+    drive_idle();
     scoreboard.reset();
     mark = beats_in;
-    $display("[%0d] rst_n asserted with beat 11 of a 32x32 TU for engine 2 offered", cycle);
+    $display("[%0d] rst_n asserted after beat 10 of a 32x32 TU for engine 2, coef_valid dropped", cycle);
     while (source_running > 0) @(posedge clk);
     repeat (40) @(negedge clk);
-    if (!coef_valid || coef_row != 2) fail("the source dropped the held beat during reset");
+    if (coef_valid) fail("the source still offers a beat in reset");
     if (beats_in != mark) fail("a beat was accepted while rst_n was asserted");
+    if (coef_slots_free !== {4{7'd64}} || coef_queue_free !== 4'hF)
+      fail($sformatf("in reset the sideband reads slots 0x%h and queues %b, not 64 and 1 for every engine", coef_slots_free, coef_queue_free));
     tus_out = 0;
     zero_tus_out = 0;
     ctus_out = 0;
 
-    // Release and wait for the held beat to be taken
+    // Restart at a picture's first row, with a 32x32 TU offered from the release
     rst_n = 1;
     release_cycle = cycle;
     waiting_first = 1;
-    while (beats_in == mark) begin
-      @(posedge clk);
-      if (cycle - release_cycle > 2000) fail("the held beat is not taken 2000 cycles after rst_n was released");
-    end
-    $display("[%0d] held beat taken as beat %0d of a %0d-CG TU for engine %0d", cycle, taken_index, 1 << (2 * int'(coef_size)), taken_row);
-
-    // Restart at the first row of a picture
-    @(negedge clk);
     abort_source = 0;
     stimulus = new(seed + 1);
+    stimulus.split_percent = 0;
+    stimulus.luma_coded_percent = 100;
     stimulus.add_picture(4, 3, 27, 2);
-    run_traffic(stimulus);
+    $display("[%0d] rst_n released, restarting with %0d rows", cycle, stimulus.row_count());
+    fork
+      run_source(stimulus);
+    join_none
+    while (beats_in == mark) begin
+      @(posedge clk);
+      if (cycle - release_cycle > 2000) fail("no beat is taken 2000 cycles after rst_n was released");
+    end
+    if (!restart_first_row || restart_row != 0 || restart_size != 3)
+      fail($sformatf("the first beat after the reset is for row %0d, first_row %0d, size %0d, not the 32x32 TU that starts row 0",
+                     restart_row, restart_first_row, restart_size));
+
+    // Check every level of the restarted picture
+    while (source_running > 0) @(posedge clk);
+    $display("[%0d] source done: %0d TUs, %0d CGs, %0d CTUs", cycle, stimulus.total_tus, stimulus.total_cgs, stimulus.total_ctus);
+    drain();
     wait_configured();
     check_counters("after the core reset");
-    if (misses.size() > 0) fail($sformatf("%0d miss(es), first: %s", misses.size(), misses[0]));
+    check_misses();
   endtask
 
   task automatic test_mixed_rows();

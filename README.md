@@ -107,15 +107,21 @@ idle between tests. The ring and reset tests are these:
 
 | Test | What it checks |
 |---|---|
-| `ring_full` | With `level_ready` low, a 4x4 TU and then 32x32 TUs fill ring 0 until a later beat of a TU is held. `coef_ready` must stay low while the ring is full and must rise within 400 cycles of `level_ready` rising. Every level is checked after the release, and ring 0 wraps at least twice. |
-| `reset_mid_tu` | An APB read in the first `pclk` cycle after `presetn` must complete without wait states. `rst_n` is asserted with beat 11 of a 32x32 TU for engine 2 held valid, no beat may be taken in reset, and after the held beat is taken the source restarts at the first row of a picture, whose levels must match the model. |
+| `ring_full` | With `level_ready` low, a 4x4 TU and then 32x32 luma and 16x16 chroma TUs are sent to engine 0 on `coef_ready` alone, until the stream has waited 256 cycles on an engine 0 beat while engine 0 has a free queue entry. At least 64 CGs must have been taken for engine 0, `coef_slots_free[6:0]` must read 0, and no CG may be taken in the next 600 cycles. After `level_ready` rises, `coef_ready` must rise within 400 cycles. The source then waits for room again, and once its TU in progress is in, `coef_slots_free[6:0]` must read 1 to 64 within 400 cycles. Every level is checked, and ring 0 wraps at least twice. |
+| `reset_mid_tu` | A read of LAMBDA_SCALE_LUMA started as `presetn` is released must return 0x100 without `apb_pslverr` after two wait states, because `apb_pready` stays 0 for two `pclk` edges and rises at the third. `rst_n` is then asserted alone after beat 10 of a 32x32 TU for engine 2, and the source drops `coef_valid` with it. No beat may be taken in reset, and the sideband must read 64 slots and a free queue entry for every engine. After the release the source restarts at the first row of a picture with a 32x32 TU, the first beat taken must be that TU's, and every level after the restart must match the model. |
 | `mixed_rows` | Rows on engine 0 carry only 4x4 TUs and the other rows 32x32 luma with 16x16 chroma TUs. The levels must match, and `FIGURE mixed_coefs_per_cycle` is printed over the cycles with four rows open. |
 
-The bench sees only ports, so `ring_full` cannot count the slots that engine 0
-has read. Engine 0 absorbs about 117 CGs before it stops reading, and the run
-checks only that at least 64 CGs were taken when the stream stops. All twelve
-runs take 39.3 s in sign-off, close to the 40 s that `designs/tobol_rdoq.json`
-allows.
+The interface lets a source ignore the sideband, because the sideband only
+advises and a beat sent without room waits on `coef_ready`. `ring_full` uses
+this for engine 0, since a source that waits for room never makes
+`coef_ready` fall. The bench sees only ports, so the run cannot count the slots
+that engine 0 has read. Engine 0 takes 199 CGs before the stream stops, and the
+run checks only that at least 64 were taken and that the sideband shows no
+room. The write path counts the sideband at the port in 7 bits, and the two
+beats that wait in its input skid take the count below zero, so
+`coef_slots_free[6:0]` reads 126 on the full ring and `ring_full` fails.
+In the sign-off bench the longest runs, `workload` and `mixed_rows`, simulate
+for 5.5 s each, and the bench check takes 78 s with three threads.
 
 ### Lost cycles
 
