@@ -163,7 +163,9 @@ module rdoq_write_path (
   logic       port_last;
   logic [3:0] port_slot_taken;
   logic [3:0] port_credit_taken;
-  logic [3:0][6:0] port_slots;
+  logic [3:0][7:0] port_slots;
+  logic [3:0][7:0] port_slots_next;
+  logic [3:0][6:0] slots_shown;
   logic [3:0][6:0] port_credits;
 
   assign port_transfer = coef_valid && coef_ready;
@@ -182,18 +184,23 @@ module rdoq_write_path (
     for (int e = 0; e < 4; e++) begin
       port_slot_taken[e]   = port_transfer && !coef_empty && coef_row == 2'(e);
       port_credit_taken[e] = port_transfer && port_first && coef_row == 2'(e);
+      port_slots_next[e]   = port_slots[e] - 8'(port_slot_taken[e]) + 8'(slot_free[e]);
     end
   end
 
   // Derive the queue flag from the old count to keep the port path short
+  // The slot count goes below zero while beats sent without room wait in the
+  // skid, so it is kept in 8 bits and shown as 0 until it is positive again.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       if (rst) begin
-        port_slots[e]      <= 7'd64;
+        port_slots[e]      <= 8'd64;
+        slots_shown[e]     <= 7'd64;
         port_credits[e]    <= 7'd64;
         coef_queue_free[e] <= 1'b1;
       end else begin
-        port_slots[e]   <= port_slots[e] - 7'(port_slot_taken[e]) + 7'(slot_free[e]);
+        port_slots[e]   <= port_slots_next[e];
+        slots_shown[e]  <= port_slots_next[e][7] ? 7'd0 : port_slots_next[e][6:0];
         port_credits[e] <= port_credits[e] - 7'(port_credit_taken[e]) + 7'(tu_credit[e]);
         case ({port_credit_taken[e], tu_credit[e]})
           2'b10:   coef_queue_free[e] <= port_credits[e] > 7'd1;
@@ -204,7 +211,7 @@ module rdoq_write_path (
     end
   end
 
-  assign coef_slots_free = port_slots;
+  assign coef_slots_free = slots_shown;
 
   // Write the banks straight from the skid, even slots to banks 0-3 and odd slots to banks 4-7
   assign write_even = (allocate != 4'd0) && !beat_slot[0];

@@ -117,9 +117,10 @@ this for engine 0, since a source that waits for room never makes
 `coef_ready` fall. The bench sees only ports, so the run cannot count the slots
 that engine 0 has read. Engine 0 takes 199 CGs before the stream stops, and the
 run checks only that at least 64 were taken and that the sideband shows no
-room. The write path counts the sideband at the port in 7 bits, and the two
-beats that wait in its input skid take the count below zero, so
-`coef_slots_free[6:0]` reads 126 on the full ring and `ring_full` fails.
+room. The run found that the two beats waiting in the write path's input
+skid took the sideband's 7-bit count below zero (126 on the full ring); the
+count is now kept in 8 bits and shown as 0 until it is positive again, and
+`ring_full` passes.
 In the sign-off bench the longest runs, `workload` and `mixed_rows`, simulate
 for 5.5 s each, and the bench check takes 78 s with three threads.
 
