@@ -19,11 +19,12 @@ estimate_parasitics -global_routing
 report_corners "route: global route"
 
 # Repair what the global route shows
-# Only the nets of moved or new cells are routed again. The margins cover
+# The global route is made again in whole afterwards: the incremental mode
+# stopped on an overflowed edge count (GRT-0228, usage 65535) in the first
+# setup repair of run engine-16. The margins cover
 # what detailed routing adds to the global route's estimate: about 20 ps of
 # hold at FF on short scan paths and the slew of long nets (run engine-9
 # against its extraction), so that the ECO on extracted wires stays small.
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 15 -max_utilization 75
@@ -31,7 +32,7 @@ repair_timing -hold -hold_margin 15 -max_utilization 75
 # Sign-off allows 60 ps at TT; the estimate is taken at SS from 45 ps.
 sharpen_clock_pins [ord::get_db_block] 45 route_clock
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corners "route: global route after repair"
 tee -file $reports/global_route.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
