@@ -118,3 +118,36 @@ The top's tree was not rebuilt, so ``make check-clocks`` was not run on this
 tree, and neither were routing, extraction or sign-off. Slews at TT rest on
 the global route, and the routed leaves extracted at 51.9 ohm/um against the
 20 to 46 ohm/um of the layer figures that the global-route estimate uses.
+
+Run engine-16: the same stage on the sideband netlist
+-----------------------------------------------------
+
+The netlist with the 64-entry TU queue and header FIFO has 18,221 registers
+behind 622 clock gates (15,808 and 526 before). The stage ran unchanged from
+run clk-2 with 8 threads, as part of ``make rdoq_engine-gds``::
+
+   cts: tree: SS insertion mean 540.1 ps, from 441.8 to 585.1 ps over 18221 registers, spread 143.3 ps
+   cts: tree: FF insertion mean 337.1 ps, from 275.7 to 368.4 ps over 18221 registers, spread 92.7 ps
+   cts: tree: registers by buffer levels, 5: 1, 7: 4, 10: 7, 11: 1427, 13: 420, ... 19: 7966, 20: 2036
+   cts: tree: SS u_cost_store.u_ram clock 528.7 ps, 11.4 ps ahead of the mean
+   cts: after repair: SS worst setup slack -9.5 ps, worst hold slack 21.4 ps
+   cts: after repair: FF worst setup slack 175.0 ps, worst hold slack 6.7 ps
+
+The 64 new entry gates of the two FIFOs add gated leaves of 7 to 39
+registers each, and the builder balances each of them against the free
+clock with chains of delay buffers, so most registers now sit 19 or 20
+buffers below the pin. The cost store's branch, chosen against the register
+mean, landed 11 ps ahead instead of 40 ps, because the mean moved when the
+repair added its buffers. The top's H-tree in run top-14, a trial build of
+the top on the placed engine's views, matched the top's own registers to
+this tree at about 726 ps at SS, so the flat insertion stays near 730 ps
+against 595.
+
+Three attempts now stand on this target: the stock builder (run engine-7),
+gates at their sinks with derived clusters and early SRAM branches (run
+clk-2), and the same on the larger netlist (run engine-16). What limits it
+is the depth the builder uses to balance many small gated leaves against the
+free clock. The next attempt has to change that structure: fewer, larger
+gated groups (one gate per FIFO instead of one per entry), or a tree built
+level by level by script with the gates as its second level, so that every
+register sits behind the same number of stages.
