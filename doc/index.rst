@@ -8,3 +8,4 @@ encoder, built in ASAP7 for 900 MHz.
 * `Tobol-RDOQ interface <interface.html>`_
 * `Tobol-RDOQ design review <design_review.html>`_
 * `Tobol-RDOQ integration notes <integration.html>`_
+* `Tobol-RDOQ verification <verification.html>`_
