@@ -59,7 +59,10 @@ foreach inst [$block getInsts] {
   }
 }
 drop_neighbour_wires $block $changed 0.0
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# The session has no global route of the whole design, so the incremental
+# router sees the routed wires' congestion without their guides and stopped
+# on it (GRT-0116, run top-14). The patch route resolves what is left.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 report_corners "eco: after repair, routed parasitics on untouched nets"
 
 # Hand the patch to a fresh session
