@@ -17,8 +17,8 @@ set block [ord::get_db_block]
 # Time on the routed wires
 # The SDC is read again after the SPEF, as in the route stage, so that the
 # port budgets count from the mean register arrival of the routed trees. Read
-# before it, they put the coefficient inputs 30 ps further into hold (run
-# top-14).
+# before it, hold read 31 ps worse at SS than the route stage's own
+# extraction (run top-14).
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco/6_0_routed.spef
