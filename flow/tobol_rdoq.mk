@@ -199,7 +199,7 @@ TOP_ECO_INPUTS = $(TOP_ROUTED) $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) flow/scripts/co
 TOP_ECO_COMMAND = INPUT=$(TOP_ROUTED) ECO_DIR=$(TOP_ECO_DIR) REPORT_DIR=$(TOP_REPORTS) \
   SDC_FILE=$(TOP_FLOW_SDC) PASS_LAYERS=M6-M7 $(TOP_CORNER_OPENROAD) flow/tobol_rdoq/eco.tcl && \
   INPUT=$(TOP_ECO_DIR)/6_1_repair.odb ECO_DIR=$(TOP_ECO_DIR) REPORT_DIR=$(TOP_REPORTS) THREADS=8 \
-  ECO_ROUTE_ITERATIONS=20 flow/scripts/eco_route.sh $(TOP_CORNER_OPENROAD)
+  ECO_ROUTE_ITERATIONS=20 ECO_ROUTE_ATTEMPTS=8 flow/scripts/eco_route.sh $(TOP_CORNER_OPENROAD)
 
 # Unique names on the signed top
 # insert_buffer gives a buffer and its net the same name, which the netlist

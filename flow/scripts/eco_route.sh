@@ -4,10 +4,11 @@
 set -uo pipefail
 log=$REPORT_DIR/eco_route.log
 
-# Route, and after a stop at pins without access drop their nets and again
+# Route, and after a stop at pins without access drop their nets and route again
 # The router keeps no state between sessions, so each attempt starts fresh
 # from the repair database with the wires around the stuck pins removed.
-for attempt in 1 2 3; do
+attempts=${ECO_ROUTE_ATTEMPTS:-3}
+for attempt in $(seq "$attempts"); do
   echo "eco route: attempt $attempt"
   if "$@" flow/scripts/eco_route.tcl > "$log" 2>&1; then
     grep "^eco route:" "$log"
@@ -20,5 +21,5 @@ for attempt in 1 2 3; do
   fi
   ROUTE_LOG=$log "$@" flow/scripts/eco_unblock.tcl || exit 1
 done
-echo "eco route: still stuck after 3 attempts"
+echo "eco route: still stuck after $attempts attempts"
 exit 1
