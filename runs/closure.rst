@@ -42,7 +42,36 @@ ps apart, banks 67 ps ahead, run top-14), so the flat insertion stays near
 Engine timing and electrical
 ----------------------------
 
-ENGINE_TIMING
+The route stage now repairs with margins (20% slew and capacitance, 10 ps
+setup, 15 ps hold), buffers clock pins over 45 ps at SS and makes its global
+route again in whole after repair, since the incremental mode stopped on an
+overflowed edge count (GRT-0228). The cost store's clock branch removed the
+chain of hold buffers on its write data (record *rdoq_engine: clock tree
+rebuilt against the budget*). Run engine-16, the engine on the current RTL:
+
+========================================  ===================  ==============
+Step (run engine-16)                      SS                   FF
+========================================  ===================  ==============
+Global route before repair, setup / hold  -76.9 / +13.2        +133.9 / -11.2
+Global route after repair, setup / hold   -39.2 / +11.9        +149.8 / -13.9
+Detailed route                            0 violations
+Extracted, setup / hold                   -69.6 / +10.3        +163.9 / -13.5
+Extracted, pins over 320 ps               33 (worst 390.6 ps)
+ECO extracted, setup / hold               -43.2 / +13.8        +174.4 / -10.6
+ECO extracted, pins over 320 ps           0
+========================================  ===================  ==============
+
+The worst setup path runs inside a lane from ``fetch_sig_select`` to
+``product_sig_margin_n``, and its launch clock arrives 66 ps after its
+capture clock: the tree's spread, not the logic, sets it. The repair's hold
+estimate on new nets reads about 19 ps better at FF than their extraction,
+as in run engine-9, so the ECO's +8.0 ps became -10.6 ps on scan paths in
+the context unit. The ECO changed 408 cells (325 hold buffers, 10 slew
+buffers, 82 resized, 1 clock buffer) and rerouted 3,880 nets; its patch
+route met a pin without access (DRT-1231) on an unchanged flop in each of
+its first two attempts, and the third routed clean. A second ECO round on
+the patched database, and a hold margin taken from this gap, are the next
+steps.
 
 Top timing and electrical
 -------------------------
@@ -51,7 +80,27 @@ The route stage now repairs slew with a 20% margin and hold with 15 ps, and
 the ECO repairs on the extracted wires. In run top-14 the ECO's incremental
 global route first stopped on congestion (GRT-0116), since a fresh session
 has no global route of the whole design; it now finishes with congestion
-left to the patch route. TOP_TRIAL
+left to the patch route. The trial's own figures, on the placed engine's
+views, were these:
+
+===================================  ============  =========
+Step (run top-14)                    SS            FF
+===================================  ============  =========
+Global route after repair, setup     -15.3 ps      +231.3 ps
+Global route after repair, hold      +6.5 ps       +8.6 ps
+Detailed route                       0 violations
+Extracted in the route stage, setup  +23.8 ps      +243.8 ps
+Extracted in the route stage, hold   -8.0 ps       -4.0 ps
+===================================  ============  =========
+
+Hold at FF improved from -12.1 ps (run top-13, 5 ps margin) to -4.0 ps with
+the 15 ps margin. The trial's ECO read its SDC before its extracted
+parasitics and so timed the ports from the wrong mean arrival (hold -39.2 ps
+at SS, against the route stage's -8.0 ps); the script now reads the SPEF
+first, as the route stage does. Its patch route of 3,531 nets reached 0
+violations, and the router then stopped in its final connectivity check on
+the port net ``level_data[32]`` with a segmentation fault. That stop is not
+understood yet; the top's ECO has not produced a database.
 
 Flat timing
 -----------
@@ -73,7 +122,7 @@ The M8 and M9 mesh was 7% of each layer per rail and the banks met it at
 one or two straps. Straps of 1.8 um on a 7.2 um pitch and a pad at every
 bump site over the spine gave 1.31% on both rails in run ir-5 (estimate),
 on the routed top of run top-13 with only its grid rebuilt (record
-*tobol_rdoq: static IR drop, grid and bumps re-planned*). TOP_IR
+*tobol_rdoq: static IR drop, grid and bumps re-planned*).
 
 ECO stage
 ---------

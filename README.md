@@ -11,59 +11,57 @@ after it.
 
 ![Routed top level: the four engines as hardened blocks, the spine's banks and the M7 pass-through wires](runs/tobol_rdoq_route.png)
 
-The design is **not signed off**. Both levels are routed to 0 markers and
-streamed to GDS, and each has a whole `signoff run` on record: the engine
-reads SIGNOFF OPEN (run engine-14; open on slack, clocks, electrical and
-size), and the top SIGNOFF FAIL (run top-13) on `levels` alone, which read
-the engine's earlier FAIL verdict, and open on slack, electrical, IR drop,
-size and the throughput goal. DRC and LVS pass
-at both levels. The table gives each target of the block specification
-against what has been measured, and the run that measured it. Open items
-stand in `signoff/pending` with their figures.
+The design is **not signed off**. This round changed the RTL (the
+sustained rate, from 11.02 to 13.62 coefficients a cycle), the engine's
+clock tree, the ECO stage, the top's power grid and the flat constraints,
+so both levels are being rebuilt. The engine has been rebuilt through
+routing on the current RTL (run engine-16, ENGINE_STATUS). The top has not
+been rebuilt on it yet: its figures below come from run top-13 on the
+earlier engine, and run top-14 was only a trial build of the top on the
+placed engine's views. The RTL, bench, mutant and coverage figures are from
+the current RTL. Open items stand in `signoff/pending` with their figures,
+and `runs/closure.rst` gives each class of miss with its cause and fix.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 13 coefficients a cycle | 13.62 | bench `workload` (`make bench`) |
-| Bench runs against the reference model | all pass | 12 of 12 | `make bench` |
-| Throughput with one engine on 4x4 TUs beside three on 32x32 TUs | not a target | to be measured | bench `mixed_rows` (`make bench`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (engine-12); 86.7%, 80.0% in control (top-13) | sign-off `mutants` |
-| Coverage of lines and branches | 90% each | 99.7% and 98.5% | sign-off `coverage`, run engine-12 |
-| Engine size | 77,000 cells planned, at most 115,500 | 76,739 logic cells (pass) | sign-off `size` on the synthesized netlist at 2939e75 |
-| Top's own size | 25,000 cells planned, at most 37,500 | 24,427 cells (pass) | sign-off `size` on the synthesized netlist at 2939e75 |
-| Routed worst setup slack at SS, engine | 0 | -62.7 ps (SRAM write data) | sign-off `slack`, run engine-12 |
-| Routed worst hold slack, engine | 0 | -10.7 ps at FF | sign-off `slack`, run engine-12 |
+| Sustained throughput | at least 13 coefficients a cycle | 13.62 (13.55 with one engine on 4x4 TUs) | bench `workload` and `mixed_rows`, current RTL |
+| Bench runs against the reference model | all pass | 12 of 12 | `make bench`, current RTL |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off `mutants`, current RTL |
+| Coverage of lines and branches | 90% each | 99.7% and 98.8% | sign-off `coverage`, current RTL |
+| Engine size | at most 115,500 cells (1.5 times the planned 77,000) | 89,473 cells at synthesis | ORFS synthesis, run engine-16 |
+| Top's own size | at most 37,500 cells (1.5 times the planned 25,000) | 26,803 cells at synthesis | sign-off `size`, run top-13 |
+| Start utilization of a partition | 54% | 58.6% in the locked outline (open) | `make check-floorplan`, run engine-16 |
+| Routed worst setup slack at SS, engine | 0 | ENGINE_SETUP | ENGINE_RUN |
+| Routed worst hold slack at FF, engine | 0 | ENGINE_HOLD | ENGINE_RUN |
 | Routed worst setup slack, top | 0 | +2.3 ps | sign-off `slack`, run top-13 |
-| Routed worst hold slack, top | 0 | -12.1 ps at FF (coefficient inputs) | sign-off `slack`, run top-13 |
-| Flat setup and hold across both levels | closed | hold between partitions and the spine met in both modes at SS and FF (worst +6.2 ps); whole design -104.7 ps setup and -19.9 ps hold at SS | `make check-flat-timing` on the recorded runs' netlists and SPEF |
-| Clock-pin slew at TT | at most 60 ps | engine 210 ps (114 pins over); top 41.7 ps | sign-off `clocks`, runs engine-12, top-13 |
-| Start utilization of a partition | 54% | 54.2% | `make check-floorplan` |
+| Routed worst hold slack, top | 0 | -12.1 ps at FF (coefficient inputs); -4.0 ps in the trial with the new margins | sign-off `slack`, run top-13; route stage, run top-14 |
+| Flat setup and hold across both levels | closed | hold between partitions and the spine met in both modes at SS and FF (worst +6.2 ps); setup misses at SS from the reset synchronizer into the engines' read and level ports (-45.8 ps) | `make check-flat-timing`, runs engine-12 and top-13; flat reports, run handoff-1 |
+| Clock-pin slew at TT | at most 60 ps | ENGINE_SLEW; top 41.7 ps | ENGINE_SLEW_RUN; sign-off `clocks`, run top-13 |
 | Channels between partitions | at most 12 um | 10 um | `make check-top-floorplan` |
-| Tap arrivals at SS | within 15 ps | 2.5 ps | `make check-clocks`, routed |
-| Insertion delay | at most 595 ps | 684.2 ps at SS (476.0 ps at FF) | `make check-clocks`, routed |
-| Clock skew | at most 100 ps | 144.8 ps at SS, 141.8 ps at FF | `make check-clocks`, routed |
-| Hold buffers | under 10% of cell area | 3.54% engine, 3.30% top, routed | `make check-hold-buffers` |
-| SLVT cells | at most 35% | 15.7% engine, 12.5% top, routed | `make check-slvt` |
-| No unknown control output after reset | none | none | `make check-four-state` |
-| Scan shift through every chain | all 19 chains | all 19 pass on the routed layout netlists | `make check-scan-shift` |
-| Detailed routing | no marker | 0 engine (run engine-9), 0 top (run top-11) | `runs/runs.csv` |
-| Static IR drop | 0.5% partition, 2.5% top | 0.30% engine; 6.5% top with the recorded grid, 1.31% with the re-planned M8, M9 and bumps (estimates) | sign-off `ir`, runs engine-12, top-13, ir-5 |
+| Tap arrivals at SS | within 15 ps | 2.5 ps (1.5 ps in the trial) | `make check-clocks`, runs engine-12 and top-13; run top-14 |
+| Insertion delay | at most 595 ps | 684.2 ps at SS; about 730 ps with the engine tree of run engine-16 (open) | `make check-clocks`, runs engine-12 and top-13; run top-14 |
+| Clock skew | at most 100 ps | 144.8 ps at SS, 141.8 ps at FF; the engine's own spread 143 ps at SS in run engine-16 (open) | `make check-clocks`, runs engine-12 and top-13 |
+| Hold buffers | under 10% of cell area | 3.54% engine, 3.30% top | `make check-hold-buffers`, runs engine-12 and top-13 |
+| SLVT cells | at most 35% | 15.7% engine, 12.5% top | `make check-slvt`, runs engine-12 and top-13 |
+| No unknown control output after reset | none | none (464 samples) | `make check-four-state`, current RTL |
+| Scan shift through every chain | all 19 chains | all 19 pass | `make check-scan-shift`, runs engine-12 and top-13 |
+| Detailed routing | no marker | 0 engine (run engine-16), 0 top (run top-11) | `runs/runs.csv` |
+| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | 0.30% engine; top 6.5% with the old grid, 1.31% with the re-planned M8, M9 and bumps (estimates) | sign-off `ir`, runs engine-12, top-13, ir-5 |
 | DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs`, runs engine-12, top-13 |
 
 Figures that rest on the fakeram models, which have an abstract layout and a
 typical timing view only, are estimates: every bank, cost-store and
-level-store path, the SRAM powers and the IR drop.
-
-The top of run top-11 was built on views of the engine of run engine-9. The
-engine's timing ECO (run engine-11) was discarded, so the GDS, the views and
-sign-off of both levels read the routed databases. `runs/` holds the record
-of each run, with the tool's lines; `runs/signoff.csv` holds the recorded
-sign-off figures.
+level-store path, the SRAM powers and the IR drop. The figures of this
+table come from commit FIGURES_COMMIT and the runs it names; `runs/` holds
+the record of each run and `runs/signoff.csv` the recorded sign-off figures.
 
 ## RTL freeze
 
-The RTL is frozen at commit 2939e75 ("Reset the engine's level port skid
-from the registered reset"). A later change to `rtl/` or `macros/` needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL was frozen at commit 2939e75. It has since changed for the missed
+sustained rate (design review row 18), for the review of that change (rows
+19 to 23) and for a failing run (`ring_full`, the sideband's count below
+zero), each with its reason in the commit. The current RTL is that of commit
+b02cdf8.
 
 ## Tools
 
