@@ -140,3 +140,40 @@ figures with ``runs/signoff.csv``:
 
 Nothing changed in the design; the verdict reads OPEN because every failing
 item stands in ``signoff/pending``.
+
+Run engine-16: the engine on the current RTL
+--------------------------------------------
+
+The engine was rebuilt from synthesis on the RTL of commit b02cdf8 (the
+streamed rings and the sideband change), with the clock tree stage of run
+clk-2, the route stage's wider repair margins and a whole global route after
+repair, and the ECO stage in the chain (record *Tobol-RDOQ: closure by
+class*). ``signoff run signoff/rdoq_engine.toml -j 8`` on the ECO's database
+took 27 minutes::
+
+   OPEN  slack        31 of 36 items passed
+         fail setup/func/SS: -0.04321 ns ... 11 of 37220 endpoints miss, by 0.2209 ns in all
+         fail hold/func/FF: -0.009303 ns ... u_ctx_unit.g_context[75].context_cost_n[15]$_DFF_P_/SI; 1 of 37220 endpoints miss
+   OPEN  clocks       8 of 10 items passed
+         fail slew/func/TT: 71.55 ps (at most 60) ... 2 of 18221 pins over
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row rdoq_engine:electrical: remove the row
+   FAIL  record       8 of 16 items passed
+   SIGNOFF FAIL rdoq_engine (not signed off): 26 passed; failed: electrical, record; open: slack, clocks
+
+=========================  ==========================  ==========================
+Figure                     Run engine-14               Run engine-16
+=========================  ==========================  ==========================
+Setup at SS                -62.7 ps, 18 endpoints      -43.2 ps, 11 endpoints
+Hold at FF                 -10.7 ps, 43 endpoints      -9.3 ps, 1 endpoint
+Clock pins over 60 ps, TT  114 of 15,808, worst 210 ps  2 of 18,221, worst 71.6 ps
+Pins over 320 ps           69                          0
+IR drop                    0.30%                       0.42% (estimate)
+Cells at synthesis         82,150                      89,471
+=========================  ==========================  ==========================
+
+Electrical passes, so its pending row was removed; the check failed only on
+that row. ``record`` compares the figures with those recorded for the
+earlier RTL (run engine-12), so it fails until a run is recorded on this
+one. DRC, LVS, equivalence, gate-level simulation, bench, mutants, coverage,
+IR and the grid pass.

@@ -15,7 +15,7 @@ The design is **not signed off**. This round changed the RTL (the
 sustained rate, from 11.02 to 13.62 coefficients a cycle), the engine's
 clock tree, the ECO stage, the top's power grid and the flat constraints,
 so both levels are being rebuilt. The engine has been rebuilt through
-routing on the current RTL (run engine-16, ENGINE_STATUS). The top has not
+routing on the current RTL (run engine-16): it routes to 0 markers, its ECO stage routed its patch clean, and its whole `signoff run` reads SIGNOFF FAIL on `record` (figures recorded for the earlier RTL) and on a pending row that the run closed, and open on slack and clocks; DRC, LVS, IR, equivalence, gate-level simulation and electrical pass. The top has not
 been rebuilt on it yet: its figures below come from run top-13 on the
 earlier engine, and run top-14 was only a trial build of the top on the
 placed engine's views. The RTL, bench, mutant and coverage figures are from
@@ -28,15 +28,15 @@ and `runs/closure.rst` gives each class of miss with its cause and fix.
 | Bench runs against the reference model | all pass | 12 of 12 | `make bench`, current RTL |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off `mutants`, current RTL |
 | Coverage of lines and branches | 90% each | 99.7% and 98.8% | sign-off `coverage`, current RTL |
-| Engine size | at most 115,500 cells (1.5 times the planned 77,000) | 89,473 cells at synthesis | ORFS synthesis, run engine-16 |
+| Engine size | at most 115,500 cells (1.5 times the planned 77,000) | 89,471 cells (pass) | sign-off `size`, run engine-16 |
 | Top's own size | at most 37,500 cells (1.5 times the planned 25,000) | 26,803 cells at synthesis | sign-off `size`, run top-13 |
 | Start utilization of a partition | 54% | 58.6% in the locked outline (open) | `make check-floorplan`, run engine-16 |
-| Routed worst setup slack at SS, engine | 0 | ENGINE_SETUP | ENGINE_RUN |
-| Routed worst hold slack at FF, engine | 0 | ENGINE_HOLD | ENGINE_RUN |
+| Routed worst setup slack at SS, engine | 0 | -43.2 ps on 11 lane endpoints, set by the tree's spread (open) | sign-off `slack`, run engine-16 |
+| Routed worst hold slack at FF, engine | 0 | -9.3 ps on one scan path (open) | sign-off `slack`, run engine-16 |
 | Routed worst setup slack, top | 0 | +2.3 ps | sign-off `slack`, run top-13 |
 | Routed worst hold slack, top | 0 | -12.1 ps at FF (coefficient inputs); -4.0 ps in the trial with the new margins | sign-off `slack`, run top-13; route stage, run top-14 |
 | Flat setup and hold across both levels | closed | hold between partitions and the spine met in both modes at SS and FF (worst +6.2 ps); setup misses at SS from the reset synchronizer into the engines' read and level ports (-45.8 ps) | `make check-flat-timing`, runs engine-12 and top-13; flat reports, run handoff-1 |
-| Clock-pin slew at TT | at most 60 ps | ENGINE_SLEW; top 41.7 ps | ENGINE_SLEW_RUN; sign-off `clocks`, run top-13 |
+| Clock-pin slew at TT | at most 60 ps | engine 71.6 ps, 2 of 18,221 pins over (open); top 41.7 ps | sign-off `clocks`, run engine-16; sign-off `clocks`, run top-13 |
 | Channels between partitions | at most 12 um | 10 um | `make check-top-floorplan` |
 | Tap arrivals at SS | within 15 ps | 2.5 ps (1.5 ps in the trial) | `make check-clocks`, runs engine-12 and top-13; run top-14 |
 | Insertion delay | at most 595 ps | 684.2 ps at SS; about 730 ps with the engine tree of run engine-16 (open) | `make check-clocks`, runs engine-12 and top-13; run top-14 |
@@ -46,13 +46,13 @@ and `runs/closure.rst` gives each class of miss with its cause and fix.
 | No unknown control output after reset | none | none (464 samples) | `make check-four-state`, current RTL |
 | Scan shift through every chain | all 19 chains | all 19 pass | `make check-scan-shift`, runs engine-12 and top-13 |
 | Detailed routing | no marker | 0 engine (run engine-16), 0 top (run top-11) | `runs/runs.csv` |
-| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | 0.30% engine; top 6.5% with the old grid, 1.31% with the re-planned M8, M9 and bumps (estimates) | sign-off `ir`, runs engine-12, top-13, ir-5 |
-| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs`, runs engine-12, top-13 |
+| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | 0.42% engine; top 6.5% with the old grid, 1.31% with the re-planned M8, M9 and bumps (estimates) | sign-off `ir`, runs engine-16, top-13, ir-5 |
+| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs`, runs engine-16, top-13 |
 
 Figures that rest on the fakeram models, which have an abstract layout and a
 typical timing view only, are estimates: every bank, cost-store and
 level-store path, the SRAM powers and the IR drop. The figures of this
-table come from commit FIGURES_COMMIT and the runs it names; `runs/` holds
+table come from commit 3ddd73b (RTL of b02cdf8; the engine's ECO stage of run engine-16 ran with the three patch-route attempts of the commit before it) and the runs it names; `runs/` holds
 the record of each run and `runs/signoff.csv` the recorded sign-off figures.
 
 ## RTL freeze
