@@ -161,16 +161,16 @@ took 27 minutes::
    FAIL  record       8 of 16 items passed
    SIGNOFF FAIL rdoq_engine (not signed off): 26 passed; failed: electrical, record; open: slack, clocks
 
-=========================  ==========================  ==========================
-Figure                     Run engine-14               Run engine-16
-=========================  ==========================  ==========================
-Setup at SS                -62.7 ps, 18 endpoints      -43.2 ps, 11 endpoints
-Hold at FF                 -10.7 ps, 43 endpoints      -9.3 ps, 1 endpoint
-Clock pins over 60 ps, TT  114 of 15,808, worst 210 ps  2 of 18,221, worst 71.6 ps
-Pins over 320 ps           69                          0
-IR drop                    0.30%                       0.42% (estimate)
-Cells at synthesis         82,150                      89,471
-=========================  ==========================  ==========================
+===========================  ===========================  ==========================
+Figure                       Run engine-14                Run engine-16
+===========================  ===========================  ==========================
+Setup at SS                  -62.7 ps, 18 endpoints       -43.2 ps, 11 endpoints
+Hold at FF                   -10.7 ps, 43 endpoints       -9.3 ps, 1 endpoint
+Clock pins over 60 ps at TT  114 of 15,808, worst 210 ps  2 of 18,221, worst 71.6 ps
+Pins over 320 ps             69                           0
+IR drop                      0.30%                        0.42% (estimate)
+Cells at synthesis           82,150                       89,471
+===========================  ===========================  ==========================
 
 Electrical passes, so its pending row was removed; the check failed only on
 that row. ``record`` compares the figures with those recorded for the
