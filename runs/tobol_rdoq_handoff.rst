@@ -103,7 +103,7 @@ Inside the levels the report reads the misses already listed: -19.9 ps at
 the coefficient inputs at SS, -10.7 ps in the engine's context unit at FF.
 
 A run of ``scripts/clock_targets.tcl`` and of ``scripts/flat_timing.tcl``
-(func, SS) on the hand-off netlists and SPEF after the helpers moved gave the
+(func, SS) on the hand-off netlists and SPEF after the shared procedures moved gave the
 recorded figures again: taps within 2.5 ps, insertion 684.2 ps, skew
 144.8 ps, setup -104.7 ps and hold -19.9 ps.
 
