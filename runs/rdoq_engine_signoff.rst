@@ -177,3 +177,13 @@ that row. ``record`` compares the figures with those recorded for the
 earlier RTL (run engine-12), so it fails until a run is recorded on this
 one. DRC, LVS, equivalence, gate-level simulation, bench, mutants, coverage,
 IR and the grid pass.
+
+The run was repeated with ``--record`` once the electrical row had left
+``signoff/pending`` (run engine-17, 12 jobs, 22 minutes), with the same
+figures::
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        31 of 36 items passed
+   OPEN  clocks       8 of 10 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN rdoq_engine (not signed off): 27 passed; open: slack, clocks

@@ -15,7 +15,7 @@ The design is **not signed off**. This round changed the RTL (the
 sustained rate, from 11.02 to 13.62 coefficients a cycle), the engine's
 clock tree, the ECO stage, the top's power grid and the flat constraints,
 so both levels are being rebuilt. The engine has been rebuilt through
-routing on the current RTL (run engine-16): it routes to 0 markers, its ECO stage routed its patch clean, and its whole `signoff run` reads SIGNOFF FAIL on `record` (figures recorded for the earlier RTL) and on a pending row that the run closed, and open on slack and clocks; DRC, LVS, IR, equivalence, gate-level simulation and electrical pass. The top has not
+routing on the current RTL (run engine-16): it routes to 0 markers, its ECO stage routed its patch clean, and its whole `signoff run`, recorded as run engine-17, reads SIGNOFF OPEN: 27 checks pass, DRC, LVS, IR, equivalence, gate-level simulation and electrical among them, and slack and clocks stay open. The top has not
 been rebuilt on it yet: its figures below come from run top-13 on the
 earlier engine, and run top-14 was only a trial build of the top on the
 placed engine's views. The RTL, bench, mutant and coverage figures are from
@@ -31,8 +31,8 @@ and `runs/closure.rst` gives each class of miss with its cause and fix.
 | Engine size | at most 115,500 cells (1.5 times the planned 77,000) | 89,471 cells (pass) | sign-off `size`, run engine-16 |
 | Top's own size | at most 37,500 cells (1.5 times the planned 25,000) | 26,803 cells at synthesis | sign-off `size`, run top-13 |
 | Start utilization of a partition | 54% | 58.6%, above the planned 54% because the outline is locked | `make check-floorplan`, run engine-16 |
-| Routed worst setup slack at SS, engine | 0 | -43.2 ps on 11 lane endpoints, set by the tree's spread (open) | sign-off `slack`, run engine-16 |
-| Routed worst hold slack at FF, engine | 0 | -9.3 ps on one scan path (open) | sign-off `slack`, run engine-16 |
+| Routed worst setup slack at SS, engine | 0 | -43.2 ps on 11 lane endpoints, set by the tree's spread (open) | sign-off `slack`, runs engine-16 and engine-17 |
+| Routed worst hold slack at FF, engine | 0 | -9.3 ps on one scan path (open) | sign-off `slack`, runs engine-16 and engine-17 |
 | Routed worst setup slack, top | 0 | +2.3 ps | sign-off `slack`, run top-13 |
 | Routed worst hold slack, top | 0 | -12.1 ps at FF (coefficient inputs); -4.0 ps in the trial with the new margins | sign-off `slack`, run top-13; route stage, run top-14 |
 | Flat setup and hold across both levels | closed | hold between partitions and the spine met in both modes at SS and FF (worst +6.2 ps); setup misses at SS from the reset synchronizer into the engines' read and level ports (-45.8 ps) | `make check-flat-timing`, runs engine-12 and top-13; flat reports, run handoff-1 |
