@@ -11,7 +11,7 @@ HANDOFF_STA = env FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -threads $(HAND
 # Final databases of both levels
 HANDOFF_ENGINE_DB := $(ENGINE_SIGNED)
 HANDOFF_TOP_DB := $(TOP_NAMED)
-HANDOFF_ENGINE_GDS := $(ENGINE_ECO)/6_final.gds
+HANDOFF_ENGINE_GDS := $(ENGINE_SIGNED_DIR)/6_final.gds
 HANDOFF_TOP_GDS := $(TOP_FINAL)/6_final.gds
 
 # Run one hand-off step with its own log

@@ -127,7 +127,10 @@ ENGINE_VIEWS := $(ENGINE_BUILD)/views
 ENGINE_CHAINS := $(ENGINE_BUILD)/scan/chains.txt
 ENGINE_ROUTED := $(ENGINE_FINAL)/6_final.odb
 ENGINE_ECO := $(ENGINE_BUILD)/eco
-ENGINE_SIGNED := $(ENGINE_ECO)/6_final.odb
+ENGINE_ECO_FINAL := $(ENGINE_BUILD)/eco_final
+# GDS, views, image and sign-off read the closing ECO round's folder
+ENGINE_SIGNED_DIR := $(ENGINE_ECO_FINAL)
+ENGINE_SIGNED := $(ENGINE_SIGNED_DIR)/6_final.odb
 ENGINE_ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 ENGINE_STITCH_INPUTS = $(ENGINE_PNR)/3_place.odb $(ENGINE_FLOW_SDC) flow/scripts/load.tcl flow/scripts/scan_stitch.tcl
@@ -157,8 +160,7 @@ ENGINE_EXTRACT_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_fina
 # The repair session writes a legalized database with the changed nets'
 # wires dropped, a fresh session routes the patch and fills, and the result
 # is extracted again. A patch that leaves setup or hold worse than the routed
-# database is discarded, and the routed database stands in eco/. GDS, views
-# and sign-off read eco/.
+# database is discarded, and the routed database stands in eco/.
 ENGINE_ECO_INPUTS = $(ENGINE_ROUTED) $(ENGINE_FINAL)/6_final.spef $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl \
   flow/scripts/eco_nets.tcl flow/rdoq_engine/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route.sh \
   flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/rdoq_engine/extract.tcl
@@ -166,39 +168,57 @@ ENGINE_ECO_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.sp
   REPORT_DIR=$(ENGINE_REPORTS) SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/eco.tcl && \
   INPUT=$(ENGINE_ECO)/6_1_repair.odb ECO_DIR=$(ENGINE_ECO) REPORT_DIR=$(ENGINE_REPORTS) THREADS=8 \
   ECO_ROUTE_ITERATIONS=20 ECO_ROUTE_ATTEMPTS=8 flow/scripts/eco_route.sh $(ENGINE_OPENROAD) && \
-  INPUT=$(ENGINE_SIGNED) SPEF_FILE=$(ENGINE_ECO)/6_final.spef REPORT_DIR=$(ENGINE_REPORTS)/eco \
+  INPUT=$(ENGINE_ECO)/6_final.odb SPEF_FILE=$(ENGINE_ECO)/6_final.spef REPORT_DIR=$(ENGINE_REPORTS)/eco \
   SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/extract.tcl > $(ENGINE_ECO)/extract.log 2>&1 && \
   grep "^extract:" $(ENGINE_ECO)/extract.log && \
   sed -i "s/^\*DATE .*/*DATE \"\"/" $(ENGINE_ECO)/6_final.spef && \
   flow/scripts/eco_choose.sh $(ENGINE_LOGS)/extract.log $(ENGINE_ECO)/extract.log $(ENGINE_FINAL) $(ENGINE_ECO)
 
+# Closing ECO round on the first round's extracted result
+# Same chain as the first round (eco_final.tcl repairs, a fresh session
+# routes the patch, extraction, and a worse patch is discarded for the first
+# round's result).
+ENGINE_ECO_FINAL_INPUTS = $(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.spef $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl \
+  flow/scripts/eco_nets.tcl flow/rdoq_engine/eco_final.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route.sh \
+  flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/rdoq_engine/extract.tcl
+ENGINE_ECO_FINAL_COMMAND = mkdir -p $(ENGINE_REPORTS)/eco_final && \
+  INPUT=$(ENGINE_ECO)/6_final.odb SPEF_FILE=$(ENGINE_ECO)/6_final.spef ECO_DIR=$(ENGINE_ECO_FINAL) \
+  REPORT_DIR=$(ENGINE_REPORTS)/eco_final SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/eco_final.tcl && \
+  INPUT=$(ENGINE_ECO_FINAL)/6_1_repair.odb ECO_DIR=$(ENGINE_ECO_FINAL) REPORT_DIR=$(ENGINE_REPORTS)/eco_final THREADS=8 \
+  ECO_ROUTE_ITERATIONS=20 ECO_ROUTE_ATTEMPTS=8 flow/scripts/eco_route.sh $(ENGINE_OPENROAD) && \
+  INPUT=$(ENGINE_ECO_FINAL)/6_final.odb SPEF_FILE=$(ENGINE_ECO_FINAL)/6_final.spef REPORT_DIR=$(ENGINE_REPORTS)/eco_final \
+  SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/extract.tcl > $(ENGINE_ECO_FINAL)/extract.log 2>&1 && \
+  grep "^extract:" $(ENGINE_ECO_FINAL)/extract.log && \
+  sed -i "s/^\*DATE .*/*DATE \"\"/" $(ENGINE_ECO_FINAL)/6_final.spef && \
+  flow/scripts/eco_choose.sh $(ENGINE_ECO)/extract.log $(ENGINE_ECO_FINAL)/extract.log $(ENGINE_ECO) $(ENGINE_ECO_FINAL)
+
 # Stream the signed DEF with the kit's cells
 # The .lyt names its LEFs relative to the DEF's folder, as ORFS writes it, so
 # it is made there. The fakerams have no layout and stay empty.
-ENGINE_GDS_INPUTS = $(ENGINE_ECO)/6_final.def
+ENGINE_GDS_INPUTS = $(ENGINE_SIGNED_DIR)/6_final.def
 ENGINE_GDS_COMMAND = python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
-  --template $(ENGINE_ASAP7)/KLayout/asap7.lyt --output $(ENGINE_ECO)/klayout.lyt \
+  --template $(ENGINE_ASAP7)/KLayout/asap7.lyt --output $(ENGINE_SIGNED_DIR)/klayout.lyt \
   --lef-files $(ENGINE_ASAP7)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,R L SL,$(ENGINE_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(ENGINE_ASAP7)/lef/fakeram_256x64.lef $(ENGINE_ASAP7)/lef/fakeram_256x128.lef \
-  --reference-dir $(ENGINE_ECO) && \
+  --reference-dir $(ENGINE_SIGNED_DIR) && \
   GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=rdoq_engine \
-  -rd in_def=$(ENGINE_ECO)/6_final.def \
+  -rd in_def=$(ENGINE_SIGNED_DIR)/6_final.def \
   -rd in_files="$(foreach vt,R L SL,$(ENGINE_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
-  -rd seal_file="" -rd out_file=$(ENGINE_ECO)/6_final.gds \
-  -rd tech_file=$(ENGINE_ECO)/klayout.lyt -rd layer_map="" \
+  -rd seal_file="" -rd out_file=$(ENGINE_SIGNED_DIR)/6_final.gds \
+  -rd tech_file=$(ENGINE_SIGNED_DIR)/klayout.lyt -rd layer_map="" \
   -r $(FLOW_HOME)/util/def2stream.py
 
 # Write each timing view in a session with its corner alone
-ENGINE_VIEWS_INPUTS = $(ENGINE_SIGNED) $(ENGINE_ECO)/6_final.spef flow/scripts/load.tcl \
+ENGINE_VIEWS_INPUTS = $(ENGINE_SIGNED) $(ENGINE_SIGNED_DIR)/6_final.spef flow/scripts/load.tcl \
   flow/rdoq_engine/views.tcl flow/rdoq_engine/views.sdc
 ENGINE_VIEWS_COMMAND = for corner in SS FF TT; do abstract=; \
   [ $$corner = SS ] && abstract=$(ENGINE_VIEWS)/rdoq_engine.lef; \
-  CORNER_TAG=$$corner INPUT=$(ENGINE_SIGNED) SPEF_FILE=$(ENGINE_ECO)/6_final.spef \
+  CORNER_TAG=$$corner INPUT=$(ENGINE_SIGNED) SPEF_FILE=$(ENGINE_SIGNED_DIR)/6_final.spef \
   VIEWS_SDC=flow/rdoq_engine/views.sdc VIEWS_DIR=$(ENGINE_VIEWS) ABSTRACT=$$abstract \
   $(ENGINE_OPENROAD) flow/rdoq_engine/views.tcl || exit 1; done
 
-.PHONY: rdoq_engine-stitch rdoq_engine-cts rdoq_engine-route rdoq_engine-extract rdoq_engine-eco rdoq_engine-gds \
+.PHONY: rdoq_engine-stitch rdoq_engine-cts rdoq_engine-route rdoq_engine-extract rdoq_engine-eco rdoq_engine-eco-final rdoq_engine-gds \
   rdoq_engine-views rdoq_engine-image \
   rdoq_engine-signoff
 
@@ -220,14 +240,18 @@ rdoq_engine-extract: rdoq_engine-route
 
 # Timing ECO
 rdoq_engine-eco: rdoq_engine-extract
-	$(call engine_stage,eco,$(ENGINE_ECO_INPUTS),$(ENGINE_SIGNED),$(ENGINE_ECO_COMMAND))
+	$(call engine_stage,eco,$(ENGINE_ECO_INPUTS),$(ENGINE_ECO)/6_final.odb,$(ENGINE_ECO_COMMAND))
+
+# Closing ECO round
+rdoq_engine-eco-final: rdoq_engine-eco
+	$(call engine_stage,eco_final,$(ENGINE_ECO_FINAL_INPUTS),$(ENGINE_SIGNED),$(ENGINE_ECO_FINAL_COMMAND))
 
 # GDS
-rdoq_engine-gds: rdoq_engine-eco
-	$(call engine_stage,gds,$(ENGINE_GDS_INPUTS),$(ENGINE_ECO)/6_final.gds,$(ENGINE_GDS_COMMAND))
+rdoq_engine-gds: rdoq_engine-eco-final
+	$(call engine_stage,gds,$(ENGINE_GDS_INPUTS),$(ENGINE_SIGNED_DIR)/6_final.gds,$(ENGINE_GDS_COMMAND))
 
 # Abstract and Liberty views for the top
-rdoq_engine-views: rdoq_engine-eco
+rdoq_engine-views: rdoq_engine-eco-final
 	$(call engine_stage,views,$(ENGINE_VIEWS_INPUTS),$(ENGINE_VIEWS)/rdoq_engine_tt.lib,$(ENGINE_VIEWS_COMMAND))
 
 # Sign-off of the partition
@@ -236,7 +260,7 @@ rdoq_engine-signoff: rdoq_engine-gds rdoq_engine-views
 
 # Routed layout picture
 ENGINE_ROUTE_PICTURE := $(ENGINE_REPORTS)/rdoq_engine_route.png
-rdoq_engine-image: rdoq_engine-eco
+rdoq_engine-image: rdoq_engine-eco-final
 	$(call engine_stage,image,$(ENGINE_SIGNED) flow/rdoq_engine/image.tcl,$(ENGINE_ROUTE_PICTURE),INPUT=$(ENGINE_SIGNED) OUTPUT=$(ENGINE_ROUTE_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/rdoq_engine/image.tcl)
 
 # Cells, area, SLVT share and hold buffers of the latest database

@@ -163,7 +163,7 @@ TOP_FINAL := $(TOP_BUILD)/final
 TOP_SCAN_DIR := $(TOP_BUILD)/scan
 TOP_ROUTED := $(TOP_FINAL)/6_final.odb
 TOP_ASAP7 := $(FLOW_HOME)/platforms/asap7
-TOP_ENGINE_GDS := build/rdoq_engine/eco/6_final.gds
+TOP_ENGINE_GDS := build/rdoq_engine/eco_final/6_final.gds
 TOP_ENGINE_CHAINS := build/rdoq_engine/scan/chains.txt
 # The engine's tree report gives its latency while its view has no tree.
 TOP_ENGINE_CTS_LOG := build/rdoq_engine/logs/pnr/cts.log
@@ -193,10 +193,10 @@ TOP_ROUTE_COMMAND = INPUT=$(TOP_PNR)/4_cts.odb FINAL_DIR=$(TOP_FINAL) REPORT_DIR
 # wires dropped, and a fresh session routes the patch and fills.
 TOP_ECO_DIR := $(TOP_BUILD)/eco
 TOP_SIGNED := $(TOP_ECO_DIR)/6_final.odb
-TOP_ECO_INPUTS = $(TOP_ROUTED) $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) flow/scripts/corners.tcl \
+TOP_ECO_INPUTS = $(TOP_ROUTED) $(TOP_FINAL)/6_final.spef $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) flow/scripts/corners.tcl \
   flow/tobol_rdoq/engine_libs.tcl flow/scripts/eco_nets.tcl flow/tobol_rdoq/eco.tcl flow/scripts/eco_route.tcl \
   flow/scripts/eco_route.sh flow/scripts/eco_unblock.tcl
-TOP_ECO_COMMAND = INPUT=$(TOP_ROUTED) ECO_DIR=$(TOP_ECO_DIR) REPORT_DIR=$(TOP_REPORTS) \
+TOP_ECO_COMMAND = INPUT=$(TOP_ROUTED) SPEF_FILE=$(TOP_FINAL)/6_final.spef ECO_DIR=$(TOP_ECO_DIR) REPORT_DIR=$(TOP_REPORTS) \
   SDC_FILE=$(TOP_FLOW_SDC) PASS_LAYERS=M6-M7 $(TOP_CORNER_OPENROAD) flow/tobol_rdoq/eco.tcl && \
   INPUT=$(TOP_ECO_DIR)/6_1_repair.odb ECO_DIR=$(TOP_ECO_DIR) REPORT_DIR=$(TOP_REPORTS) THREADS=8 \
   ECO_ROUTE_ITERATIONS=20 ECO_ROUTE_ATTEMPTS=8 flow/scripts/eco_route.sh $(TOP_CORNER_OPENROAD)

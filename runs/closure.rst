@@ -99,8 +99,19 @@ parasitics and so timed the ports from the wrong mean arrival (hold -39.2 ps
 at SS, against the route stage's -8.0 ps); the script now reads the SPEF
 first, as the route stage does. Its patch route of 3,531 nets reached 0
 violations, and the router then stopped in its final connectivity check on
-the port net ``level_data[32]`` with a segmentation fault. That stop is not
-understood yet; the top's ECO has not produced a database.
+the port net ``level_data[32]`` with a segmentation fault.
+
+The cause was found on the trial's databases. The ECO extracted the routed
+top in its own session, and extraction changes the database's wires (the
+route stage writes its database before it extracts for that reason); the
+repair database written after it carried those wires. Its patch route read
+4,044 nets whose guides missed a pin and met 1,222,484 markers in its first
+pass, while the same router on the routed database alone read none. A whole
+global route ahead of the incremental one did not change that. The ECO now
+reads the route stage's SPEF instead of extracting; on the same trial
+databases its repair changed 83 cells (79 hold buffers), and its patch of
+463 nets routed to 0 violations in four passes (the retry of run top-14,
+build ``top_rehearsal``).
 
 Flat timing
 -----------

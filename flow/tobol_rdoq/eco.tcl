@@ -15,14 +15,14 @@ file mkdir $eco $reports
 set block [ord::get_db_block]
 
 # Time on the routed wires
-# The SDC is read again after the SPEF, as in the route stage, so that the
-# port budgets count from the mean register arrival of the routed trees. Read
-# before it, hold read 31 ps worse at SS than the route stage's own
-# extraction (run top-14).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco/6_0_routed.spef
-read_spef $eco/6_0_routed.spef
+# The route stage's extraction is read from its SPEF. Extracting in this
+# session changes the database's wires (the route stage writes its database
+# before extraction for that reason): the patch route of run top-14 and of its
+# retry then met about 1.2 million markers in its first pass and broke in its
+# final connectivity check, while the routed database alone read none. The
+# SDC is read again after the SPEF, as in the route stage, so that the port
+# budgets count from the mean register arrival of the routed trees.
+read_spef $::env(SPEF_FILE)
 read_sdc $::env(SDC_FILE)
 report_corners "eco: before"
 
@@ -37,6 +37,10 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# A whole global route first, as in the route stage, so that the incremental
+# router starts from every net's guides. Started without it, the incremental
+# route ended congested (GRT-0115, run top-14).
+global_route -congestion_report_file $reports/congestion_eco_base.rpt
 global_route -start_incremental
 # Register clock pins over 60 ps at SS get a buffer of their own, since
 # sign-off allows 60 ps at TT.
@@ -66,9 +70,7 @@ foreach inst [$block getInsts] {
   }
 }
 drop_neighbour_wires $block $changed 0.0
-# The session has no global route of the whole design, so the incremental
-# router sees the routed wires' congestion without their guides and stopped
-# on it (GRT-0116, run top-14). The patch route resolves what is left.
+# Congestion left by the patch is the detailed router's to resolve.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 report_corners "eco: after repair, routed parasitics on untouched nets"
 
