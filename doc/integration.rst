@@ -524,12 +524,14 @@ Views
 views and the reports into ``handoff/``, and sign-off compares them with the
 built ones.
 
-A level's final database is the output of its timing ECO stage
-(``make rdoq_engine-eco``, ``make tobol_rdoq-eco``), and its GDS, its views
-and sign-off all read it. The stage repairs the routed database and routes
-the patch in a session of its own. The engine's stage extracts the patched
-database again and keeps the patch only when setup and hold are no worse
-than on the routed database, which otherwise stands in its place. The views
+A level's final database is the output of its last timing ECO stage
+(``make rdoq_engine-eco-final``, ``make tobol_rdoq-eco``), and its GDS, its
+views and sign-off all read it. Each stage repairs the routed database on
+its extracted parasitics and routes the patch in a session of its own. The
+engine has two rounds: the first on the routed database, the closing one on
+the first round's extraction. Each round extracts its patched database again
+and keeps the patch only when setup and hold are no worse than on its input,
+which otherwise stands in its place. The views
 of run handoff-1 were built before the stage was in the chain, from the
 routed databases of runs engine-9 and top-11.
 

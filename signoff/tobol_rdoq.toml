@@ -56,6 +56,18 @@ from = ["presetn"]
 to = ["u_apb_reset_sync.first_stage", "u_apb_reset_sync.second_stage"]
 reason = "the APB reset is asserted asynchronously and released through a two-stage synchronizer on pclk"
 
+# Scan data in the functional mode
+# The func SDC cuts setup from the core scan_in ports (its reason there), so
+# sign-off takes them as asynchronous inputs. In func, scan_en is held at 0 on
+# every scan flop, which the flat timing check proves pin by pin, so no scan
+# flop captures these ports; they are timed in shift.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_engine*.scan_in"]
+modes = ["func"]
+reason = "scan data is captured only in shift; in func scan_en is held at 0 on every scan flop (proved by the flat timing check), so these ports are static to the function"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.config_copy"]

@@ -116,8 +116,13 @@ proc sharpen_clock_pins {block limit_ps prefix} {
 # A pin next to a new or resized cell can lose every access point that its
 # old wire allows, and the router then stops (DRT-1231). Each signal net of a
 # cell in the same or an adjacent row within margin_um of a changed cell
-# loses its wire too. changed is a list of instances.
-proc drop_neighbour_wires {block changed margin_um} {
+# loses its wire too. changed is a list of instances. Clock nets keep their
+# wires unless keep_clock is 0, as it is around a pin that stopped the router.
+proc drop_neighbour_wires {block changed margin_um {keep_clock 1}} {
+  set kept_types {POWER GROUND}
+  if {$keep_clock} {
+    lappend kept_types CLOCK
+  }
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {round($margin_um * $dbu)}]
   set rows [dict create]
@@ -140,7 +145,13 @@ proc drop_neighbour_wires {block changed margin_um} {
         if {$ex1 < $x0 || $ex0 > $x1} continue
         foreach iterm [$other getITerms] {
           set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+          # Clock nets keep their wires: routed again, a leaf net moves the
+          # clock arrival of every register on it, and the repair's figures
+          # no longer hold. The first ECO round left all hold at +8 ps or
+          # more, and extraction then read -10.6 ps on a scan path with no
+          # hold buffer, its capture clock 74 ps after its launch (run
+          # engine-16).
+          if {$net eq "NULL" || [$net getSigType] in $kept_types} continue
           set name [$net getName]
           if {[dict exists $seen $name]} continue
           dict set seen $name 1

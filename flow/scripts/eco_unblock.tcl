@@ -22,6 +22,6 @@ if {[llength $stuck] == 0} {
 }
 
 # Drop every wire on those cells and on the cells beside them
-set dropped [drop_neighbour_wires $block $stuck 1.0]
+set dropped [drop_neighbour_wires $block $stuck 1.0 0]
 puts "eco unblock: [llength $stuck] cells, $dropped nets to route again"
 write_db $::env(INPUT)
