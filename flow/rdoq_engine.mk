@@ -163,16 +163,17 @@ ENGINE_EXTRACT_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_fina
 # database is discarded, and the routed database stands in eco/.
 ENGINE_ECO_INPUTS = $(ENGINE_ROUTED) $(ENGINE_FINAL)/6_final.spef $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl \
   flow/scripts/eco_nets.tcl flow/rdoq_engine/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route.sh \
-  flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/rdoq_engine/extract.tcl
+  flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/scripts/eco_keep.sh flow/rdoq_engine/extract.tcl
 ENGINE_ECO_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.spef ECO_DIR=$(ENGINE_ECO) \
   REPORT_DIR=$(ENGINE_REPORTS) SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/eco.tcl && \
-  INPUT=$(ENGINE_ECO)/6_1_repair.odb ECO_DIR=$(ENGINE_ECO) REPORT_DIR=$(ENGINE_REPORTS) THREADS=8 \
+  { { INPUT=$(ENGINE_ECO)/6_1_repair.odb ECO_DIR=$(ENGINE_ECO) REPORT_DIR=$(ENGINE_REPORTS) THREADS=8 \
   ECO_ROUTE_ITERATIONS=20 ECO_ROUTE_ATTEMPTS=8 flow/scripts/eco_route.sh $(ENGINE_OPENROAD) && \
   INPUT=$(ENGINE_ECO)/6_final.odb SPEF_FILE=$(ENGINE_ECO)/6_final.spef REPORT_DIR=$(ENGINE_REPORTS)/eco \
   SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/extract.tcl > $(ENGINE_ECO)/extract.log 2>&1 && \
   grep "^extract:" $(ENGINE_ECO)/extract.log && \
   sed -i "s/^\*DATE .*/*DATE \"\"/" $(ENGINE_ECO)/6_final.spef && \
-  flow/scripts/eco_choose.sh $(ENGINE_LOGS)/extract.log $(ENGINE_ECO)/extract.log $(ENGINE_FINAL) $(ENGINE_ECO)
+  flow/scripts/eco_choose.sh $(ENGINE_LOGS)/extract.log $(ENGINE_ECO)/extract.log $(ENGINE_FINAL) $(ENGINE_ECO); } || \
+  flow/scripts/eco_keep.sh $(ENGINE_FINAL) $(ENGINE_ECO); }
 
 # Closing ECO round on the first round's extracted result
 # Same chain as the first round (eco_final.tcl repairs, a fresh session
@@ -180,17 +181,18 @@ ENGINE_ECO_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.sp
 # round's result).
 ENGINE_ECO_FINAL_INPUTS = $(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.spef $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl \
   flow/scripts/eco_nets.tcl flow/rdoq_engine/eco_final.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route.sh \
-  flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/rdoq_engine/extract.tcl
+  flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/scripts/eco_keep.sh flow/rdoq_engine/extract.tcl
 ENGINE_ECO_FINAL_COMMAND = mkdir -p $(ENGINE_REPORTS)/eco_final && \
   INPUT=$(ENGINE_ECO)/6_final.odb SPEF_FILE=$(ENGINE_ECO)/6_final.spef ECO_DIR=$(ENGINE_ECO_FINAL) \
   REPORT_DIR=$(ENGINE_REPORTS)/eco_final SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/eco_final.tcl && \
-  INPUT=$(ENGINE_ECO_FINAL)/6_1_repair.odb ECO_DIR=$(ENGINE_ECO_FINAL) REPORT_DIR=$(ENGINE_REPORTS)/eco_final THREADS=8 \
+  { { INPUT=$(ENGINE_ECO_FINAL)/6_1_repair.odb ECO_DIR=$(ENGINE_ECO_FINAL) REPORT_DIR=$(ENGINE_REPORTS)/eco_final THREADS=8 \
   ECO_ROUTE_ITERATIONS=20 ECO_ROUTE_ATTEMPTS=8 flow/scripts/eco_route.sh $(ENGINE_OPENROAD) && \
   INPUT=$(ENGINE_ECO_FINAL)/6_final.odb SPEF_FILE=$(ENGINE_ECO_FINAL)/6_final.spef REPORT_DIR=$(ENGINE_REPORTS)/eco_final \
   SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/extract.tcl > $(ENGINE_ECO_FINAL)/extract.log 2>&1 && \
   grep "^extract:" $(ENGINE_ECO_FINAL)/extract.log && \
   sed -i "s/^\*DATE .*/*DATE \"\"/" $(ENGINE_ECO_FINAL)/6_final.spef && \
-  flow/scripts/eco_choose.sh $(ENGINE_ECO)/extract.log $(ENGINE_ECO_FINAL)/extract.log $(ENGINE_ECO) $(ENGINE_ECO_FINAL)
+  flow/scripts/eco_choose.sh $(ENGINE_ECO)/extract.log $(ENGINE_ECO_FINAL)/extract.log $(ENGINE_ECO) $(ENGINE_ECO_FINAL); } || \
+  flow/scripts/eco_keep.sh $(ENGINE_ECO) $(ENGINE_ECO_FINAL); }
 
 # Stream the signed DEF with the kit's cells
 # The .lyt names its LEFs relative to the DEF's folder, as ORFS writes it, so
