@@ -79,9 +79,9 @@ Top timing and electrical
 The route stage now repairs slew with a 20% margin and hold with 15 ps, and
 the ECO repairs on the extracted wires. In run top-14 the ECO's incremental
 global route first stopped on congestion (GRT-0116), since a fresh session
-has no global route of the whole design; it now finishes with congestion
-left to the patch route. The trial's own figures, on the placed engine's
-views, were these:
+has no global route of the whole design; the ECO now makes a whole global
+route before the incremental one. The trial's own figures, on the placed
+engine's views, were these:
 
 ===================================  ============  =========
 Step (run top-14)                    SS            FF
@@ -112,6 +112,20 @@ reads the route stage's SPEF instead of extracting; on the same trial
 databases its repair changed 83 cells (79 hold buffers), and its patch of
 463 nets routed to 0 violations in four passes (the retry of run top-14,
 build ``top_rehearsal``).
+
+Run top-15 rebuilt the top with the committed flow on the views of run
+engine-16 and the new grid. Its route stage read -94.7 ps of setup at SS on
+the path from the ``scan_in`` port into ``u_engine1/scan_in``, with the 556
+ps input delay of the flow SDC, which leaves the test ports free so that
+shift paths get hold repair; the func SDC cuts that path and shift has 10 ns.
+Hold after the route stage was -3.5 ps at SS and -8.6 ps at FF. The ECO
+changed 94 cells (92 hold buffers, 1 slew buffer) to an estimated +19.5 ps
+at SS and +8.1 ps at FF, and its patch of 502 nets routed to 0 violations.
+Its sign-off was stopped part-way by a machine restart and is not on record;
+of the checks that had ended, slack, electrical and IR passed every item
+(their pending rows are gone), and crossings failed on the top's
+``scan_in`` ports, which the func SDC cuts and sign-off therefore took as
+asynchronous: they now stand as a static crossing in func.
 
 Flat timing
 -----------
