@@ -8,6 +8,17 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 35 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
 
+# Engine inputs
+# The engine's Liberty views fold its own clock tree into each input's setup
+# arc, and write_timing_model ignores set_timing_derate, so the views carry
+# none of the 5% OCV on that tree, which flat timing applies. The engine's
+# registers sit 400 to 540 ps below its clock pin at SS, so paths into an
+# engine are repaired here with 30 ps more setup uncertainty, about 5% of
+# that tree. A pin's uncertainty replaces the clock's for the paths that the
+# pin captures. Only this flow SDC carries it; sign-off's modes keep the
+# clock's uncertainty.
+set_clock_uncertainty -setup 65 [get_pins u_engine*/clk]
+
 # Scan enable and test mode stay free here, unlike in the sign-off modes, so
 # that placement and repair build and time the scan enable's tree to every
 # scan flop.
