@@ -524,14 +524,16 @@ Views
 views and the reports into ``handoff/``, and sign-off compares them with the
 built ones.
 
-A level's final database is the output of its last timing ECO stage
-(``make rdoq_engine-eco-final``, ``make tobol_rdoq-eco``), and its GDS, its
-views and sign-off all read it. Each stage repairs the routed database on
-its extracted parasitics and routes the patch in a session of its own. The
-engine has two rounds: the first on the routed database, the closing one on
-the first round's extraction. Each round extracts its patched database again
-and keeps the patch only when setup and hold are no worse than on its input,
-which otherwise stands in its place. The views
+A level's final database is the output of its timing ECO stage
+(``make rdoq_engine-eco``, ``make tobol_rdoq-eco``), and its GDS, its views
+and sign-off all read it. Each stage repairs the routed database on its
+extracted parasitics and routes the patch in a session of its own. The
+engine's stage extracts its patched database again and keeps the patch only
+when setup and hold are no worse than on the routed database, which
+otherwise stands in its place; a patch route that stays stuck also leaves
+the routed database standing. A closing engine round on the first round's
+extraction (``make rdoq_engine-eco-final``) is a target of its own and not
+part of the chain. The views
 of run handoff-1 were built before the stage was in the chain, from the
 routed databases of runs engine-9 and top-11.
 

@@ -129,7 +129,7 @@ ENGINE_ROUTED := $(ENGINE_FINAL)/6_final.odb
 ENGINE_ECO := $(ENGINE_BUILD)/eco
 ENGINE_ECO_FINAL := $(ENGINE_BUILD)/eco_final
 # GDS, views, image and sign-off read the closing ECO round's folder
-ENGINE_SIGNED_DIR := $(ENGINE_ECO_FINAL)
+ENGINE_SIGNED_DIR := $(ENGINE_ECO)
 ENGINE_SIGNED := $(ENGINE_SIGNED_DIR)/6_final.odb
 ENGINE_ASAP7 := $(FLOW_HOME)/platforms/asap7
 
@@ -178,7 +178,9 @@ ENGINE_ECO_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.sp
 # Closing ECO round on the first round's extracted result
 # Same chain as the first round (eco_final.tcl repairs, a fresh session
 # routes the patch, extraction, and a worse patch is discarded for the first
-# round's result).
+# round's result). It is not part of the chain to GDS: in its one run it
+# was discarded, since its patch route moved clock leaf wires, and the first
+# round now keeps them. It stays a target of its own for a later round.
 ENGINE_ECO_FINAL_INPUTS = $(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.spef $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl \
   flow/scripts/eco_nets.tcl flow/rdoq_engine/eco_final.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route.sh \
   flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/scripts/eco_keep.sh flow/rdoq_engine/extract.tcl
@@ -246,14 +248,14 @@ rdoq_engine-eco: rdoq_engine-extract
 
 # Closing ECO round
 rdoq_engine-eco-final: rdoq_engine-eco
-	$(call engine_stage,eco_final,$(ENGINE_ECO_FINAL_INPUTS),$(ENGINE_SIGNED),$(ENGINE_ECO_FINAL_COMMAND))
+	$(call engine_stage,eco_final,$(ENGINE_ECO_FINAL_INPUTS),$(ENGINE_ECO_FINAL)/6_final.odb,$(ENGINE_ECO_FINAL_COMMAND))
 
 # GDS
-rdoq_engine-gds: rdoq_engine-eco-final
+rdoq_engine-gds: rdoq_engine-eco
 	$(call engine_stage,gds,$(ENGINE_GDS_INPUTS),$(ENGINE_SIGNED_DIR)/6_final.gds,$(ENGINE_GDS_COMMAND))
 
 # Abstract and Liberty views for the top
-rdoq_engine-views: rdoq_engine-eco-final
+rdoq_engine-views: rdoq_engine-eco
 	$(call engine_stage,views,$(ENGINE_VIEWS_INPUTS),$(ENGINE_VIEWS)/rdoq_engine_tt.lib,$(ENGINE_VIEWS_COMMAND))
 
 # Sign-off of the partition
@@ -262,7 +264,7 @@ rdoq_engine-signoff: rdoq_engine-gds rdoq_engine-views
 
 # Routed layout picture
 ENGINE_ROUTE_PICTURE := $(ENGINE_REPORTS)/rdoq_engine_route.png
-rdoq_engine-image: rdoq_engine-eco-final
+rdoq_engine-image: rdoq_engine-eco
 	$(call engine_stage,image,$(ENGINE_SIGNED) flow/rdoq_engine/image.tcl,$(ENGINE_ROUTE_PICTURE),INPUT=$(ENGINE_SIGNED) OUTPUT=$(ENGINE_ROUTE_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/rdoq_engine/image.tcl)
 
 # Cells, area, SLVT share and hold buffers of the latest database

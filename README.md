@@ -95,7 +95,8 @@ accounting (`make lost-cycles`) are described in `doc/verification.rst`.
 | `make tobol_rdoq-place` | engine views, top synthesis, floorplan, scan flops, power grid, placement |
 | `make rdoq_engine-gds rdoq_engine-views` | engine scan chains, clock tree, routing, extraction, GDS, and its LEF and Liberty views, one session a corner |
 | `make tobol_rdoq-gds` | top scan chains, H-tree and register trees, routing, unique names, GDS |
-| `make rdoq_engine-eco`, `make rdoq_engine-eco-final`, `make tobol_rdoq-eco` | the timing ECO stages on the routed databases: the engine's first round and its closing round on the first round's extraction (each kept only where it improves on its input), and the top's; GDS, views and sign-off read the last of them |
+| `make rdoq_engine-eco`, `make tobol_rdoq-eco` | the timing ECO stages on the routed databases, whose results GDS, views and sign-off read; the engine's patch is kept only where it improves on the routed database |
+| `make rdoq_engine-eco-final` | a closing engine ECO round on the first round's extraction, kept only where it improves on it; not part of the chain to GDS |
 | `make tobol_rdoq-bumps` | the bump feed points of `signoff/tobol_rdoq.toml`, from the top's power grid |
 | `make tobol_rdoq-ir-map` | `runs/tobol_rdoq_ir.png`, the drop by layer, after a sign-off run of the top |
 | `make handoff` | the hand-off views of both levels (GDS, flat and level netlists, LEF, Liberty at SS, TT and FF, SPEF, SDC) and the flat tap and hold reports at SS and FF, in `build/handoff/`, from the final databases |
