@@ -138,7 +138,23 @@ kept, and the flat timing script fails unless SE is held at 0 on every scan
 flop; a copy of the SDC without the case fails it. The hand-off reports
 (run handoff-1) found further setup misses at SS into the engines' read
 ports (-24.7 to -45.8 ps) and one level port (-19.4 ps) from the core reset
-synchronizer, whose cause is not yet found; they stand in the open items.
+synchronizer; they stand in the open items.
+
+The cause of those setup misses is in the engine's timing views. Each
+input's setup arc folds in the engine's own clock tree, and
+``write_timing_model`` ignores ``set_timing_derate``: a two-flop test block
+behind four clock buffers gave the same setup and hold arcs with and without
+the 5% derates, while its own path slack moved by 11 ps. Flat timing derates
+the engine's tree, whose registers sit 402 ps (mean) to 457 ps below its
+clock pin at SS and 259 to 295 ps at FF (the clock-tree database of this
+build, placement estimates), so a path into an engine reads about 5% of that
+tree worse there than in the top's own timing. The worst of them is a
+direct path: ``u_core_reset_sync`` through the read crossbar's reset gating
+and five gates to ``u_engine1/rd_rsp_valid[0]``, which the engine registers
+at once. The top's flow SDC now repairs paths into the engines with 65 ps of
+setup uncertainty at their clock pins instead of the clock's 35 ps; sign-off's
+modes keep 35 ps. Hold needs no such margin here, since the route stage
+already repairs hold with 15 ps and flat hold across the boundaries passes.
 
 Static IR drop
 --------------
