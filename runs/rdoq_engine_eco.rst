@@ -126,3 +126,39 @@ The ECO stage of run engine-16 ran with three patch-route attempts; the
 committed stage allows eight. Its stamp in that build was rewritten to the
 committed inputs without a rerun, since its third attempt had routed clean and the attempt
 count changes nothing below it.
+
+Build from an empty build folder (run engine-19)
+------------------------------------------------
+
+Run engine-19 rebuilt the engine with ``make rdoq_engine-gds
+rdoq_engine-views`` from commit cd407e0 in an empty build folder, 8 threads.
+Synthesis to the route stage repeated run engine-16 to the picosecond: global
+route after repair -39.2 ps setup at SS and -13.9 ps hold at FF, 0 markers
+after detailed routing (iteration 0: 43,449, iteration 1: 10,163, iteration
+2: 9,745), and an extracted -69.6 ps setup at SS and -13.5 ps hold at FF.
+Detailed routing took about 1 hour 45 minutes, longer than before, since a
+CI run shared the machine during its first iterations.
+
+The ECO, with clock nets keeping their wires, repaired as follows:
+
+==========================================  =================================
+Step (run engine-19)                        Result
+==========================================  =================================
+Worst setup at SS after repair (estimate)   -13.3 ps (from -69.6)
+Worst hold at FF after repair (estimate)    +8.0 ps (from -13.5)
+Nets to route again                         935 (339 new), and 2,564 beside
+                                            408 changed cells, clock nets
+                                            aside
+==========================================  =================================
+
+Its patch route stopped at a pin without access (DRT-1231) on an unchanged
+flop in each of its first three attempts, each on another cell, in the
+first or second iteration, about 15 minutes an attempt::
+
+   [ERROR DRT-1231] Pin g_lane\[1\].u_lane.u_counters.g_counter\[42\].g_greater1.value_n\[1\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin g_lane\[3\].u_lane.g_level\[4\].stored_n\[2\]$_DFF_P_/SE does not have access point
+
+Dropping the wires around the stuck cell (26 to 33 nets) clears that cell
+and the next attempt stops on another. Run engine-16 reached a clean patch
+on its third attempt. The retries treat the symptom one cell at a time; why
+an unchanged flop loses every access point in a patch route is not known.

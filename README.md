@@ -11,16 +11,22 @@ after it.
 
 ![Routed top level: the four engines as hardened blocks, the spine's banks and the M7 pass-through wires](runs/tobol_rdoq_route.png)
 
-The design is **not signed off**. This round changed the RTL (the
-sustained rate, from 11.02 to 13.62 coefficients a cycle), the engine's
-clock tree, the ECO stage, the top's power grid and the flat constraints,
-so both levels are being rebuilt. The engine has been rebuilt through
-routing on the current RTL (run engine-16): it routes to 0 markers, its ECO stage routed its patch clean, and its whole `signoff run`, recorded as run engine-17, reads SIGNOFF OPEN: 27 checks pass, DRC, LVS, IR, equivalence, gate-level simulation and electrical among them, and slack and clocks stay open. The top has not
-been rebuilt on it yet: its figures below come from run top-13 on the
-earlier engine, and run top-14 was only a trial build of the top on the
-placed engine's views. The RTL, bench, mutant and coverage figures are from
-the current RTL. Open items stand in `signoff/pending` with their figures,
-and `runs/closure.rst` gives each class of miss with its cause and fix.
+The design is **not signed off**, and release 1.0 has not been made. This
+round changed the RTL (the sustained rate, from 11.02 to 13.62 coefficients
+a cycle), the engine's clock tree, the ECO stage, the top's power grid and
+the flat constraints. The engine on the current RTL routes to 0 markers,
+and its whole `signoff run`, recorded as run engine-17, reads SIGNOFF OPEN:
+27 checks pass, DRC, LVS, IR, equivalence, gate-level simulation and
+electrical among them, and slack and clocks stay open. A rebuild from an
+empty build folder (run engine-19) repeated that route exactly; its ECO's
+patch route was still retrying pins without access when these records were
+written, so the top has not been rebuilt on it. The top's figures below come
+from run top-13 on an earlier engine; run top-15, the top rebuilt on the
+engine of run engine-16, passed slack, electrical and IR in a sign-off that
+a machine restart stopped before it ended, so it is not on record. The RTL,
+bench, mutant and coverage figures are from the current RTL. Open items
+stand in `signoff/pending` with their figures, and `runs/closure.rst` gives
+each class of miss with its cause and fix.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,7 +41,7 @@ and `runs/closure.rst` gives each class of miss with its cause and fix.
 | Routed worst hold slack at FF, engine | 0 | -9.3 ps on one scan path (open) | sign-off `slack`, runs engine-16 and engine-17 |
 | Routed worst setup slack, top | 0 | +2.3 ps | sign-off `slack`, run top-13 |
 | Routed worst hold slack, top | 0 | -12.1 ps at FF (coefficient inputs); -4.0 ps in the trial with the new margins | sign-off `slack`, run top-13; route stage, run top-14 |
-| Flat setup and hold across both levels | closed | hold between partitions and the spine met in both modes at SS and FF (worst +6.2 ps); setup misses at SS from the reset synchronizer into the engines' read and level ports (-45.8 ps) | `make check-flat-timing`, runs engine-12 and top-13; flat reports, run handoff-1 |
+| Flat setup and hold across both levels | closed | hold between partitions and the spine met in both modes at SS and FF (worst +6.2 ps); setup misses at SS from the reset synchronizer into the engines' read and level ports (-45.8 ps), caused by the engine's views carrying no OCV of its tree (open; the top's flow now repairs them with a margin, not yet rebuilt) | `make check-flat-timing`, runs engine-12 and top-13; flat reports, run handoff-1 |
 | Clock-pin slew at TT | at most 60 ps | engine 71.6 ps, 2 of 18,221 pins over (open); top 41.7 ps | sign-off `clocks`, run engine-16; sign-off `clocks`, run top-13 |
 | Channels between partitions | at most 12 um | 10 um | `make check-top-floorplan` |
 | Tap arrivals at SS | within 15 ps | 2.5 ps (1.5 ps in the trial) | `make check-clocks`, runs engine-12 and top-13; run top-14 |
