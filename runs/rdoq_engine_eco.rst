@@ -162,3 +162,22 @@ Dropping the wires around the stuck cell (26 to 33 nets) clears that cell
 and the next attempt stops on another. Run engine-16 reached a clean patch
 on its third attempt. The retries treat the symptom one cell at a time; why
 an unchanged flop loses every access point in a patch route is not known.
+
+The fourth attempt routed the 3,594 open nets to 0 violations, and the
+patched engine extracted as follows; ``eco_choose.sh`` kept the patch::
+
+   extract: routed: SS worst setup slack -44.3 ps, worst hold slack 12.4 ps
+   extract: routed: FF worst setup slack 175.1 ps, worst hold slack -11.7 ps
+   eco choose: routed setup -69.6 ps hold -13.5 ps, patched setup -44.3 ps hold -11.7 ps
+   eco choose: the patch stands
+
+With the clock wires kept, hold at FF still came out 19.7 ps below the
+repair's estimate, on the same scan path as in run engine-16
+(``g_context[75].context_cost_n[4]`` to ``[15]``, capture clock 75 ps after
+launch). The ECO's only clock buffer, added by ``sharpen_clock_pins`` for
+the slow pins of that context's gated leaf, drives the capturing flop
+``context_cost_n[15]`` and ``[11]`` (net ``eco_clock_net_0``): the repair
+times the new clock net and the leaf it splits on estimates, and the
+extracted capture clock comes later. The fix for a next round is to leave
+clock pins to the route stage, before detailed routing, so that the ECO
+repairs hold against a routed clock; it was not run.

@@ -39,4 +39,4 @@ top-14,tobol_rdoq,trial build on the placed engine's views (route; ECO stopped i
 engine-17,rdoq_engine,sign-off run recorded (routed engine-16; OPEN on slack and clocks),-0.0432,-0.2209,-0.0093,0,0,15585,66.3,89471,rdoq_engine_signoff.rst
 engine-18,rdoq_engine,closing ECO round on engine-16 (patch routed clean; extracted worse; discarded),-0.0449,,-0.0185,,0,,,,rdoq_engine_eco.rst
 top-15,tobol_rdoq,route and ECO on engine-16's views; sign-off stopped by a machine restart,-0.0947,,-0.0086,0,0,,,,closure.rst
-engine-19,rdoq_engine,empty build folder at cd407e0: route as engine-16; ECO patch route retried (DRT-1231),-0.0696,,-0.0135,0,0,,,,rdoq_engine_eco.rst
+engine-19,rdoq_engine,empty build folder at cd407e0: route as engine-16; ECO kept after four patch-route attempts,-0.0443,,-0.0117,0,0,,,,rdoq_engine_eco.rst
