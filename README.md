@@ -18,9 +18,11 @@ the flat constraints. The engine on the current RTL routes to 0 markers,
 and its whole `signoff run`, recorded as run engine-17, reads SIGNOFF OPEN:
 27 checks pass, DRC, LVS, IR, equivalence, gate-level simulation and
 electrical among them, and slack and clocks stay open. A rebuild from an
-empty build folder (run engine-19) repeated that route exactly; its ECO's
-patch route was still retrying pins without access when these records were
-written, so the top has not been rebuilt on it. The top's figures below come
+empty build folder (run engine-19) repeated that route exactly, and its ECO,
+which keeps clock wires, routed its patch clean on the fourth attempt, to
+-44.3 ps setup at SS and -11.7 ps hold at FF extracted. The top's rebuild on
+it was started but had not ended when these records were written, so no
+top figure below comes from it. The top's figures below come
 from run top-13 on an earlier engine; run top-15, the top rebuilt on the
 engine of run engine-16, passed slack, electrical and IR in a sign-off that
 a machine restart stopped before it ended, so it is not on record. The RTL,
