@@ -187,3 +187,39 @@ figures::
    OPEN  clocks       8 of 10 items passed
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN rdoq_engine (not signed off): 27 passed; open: slack, clocks
+
+Run engine-20: the engine of run engine-19
+------------------------------------------
+
+``signoff run signoff/rdoq_engine.toml -j 4 --record`` on the engine of run
+engine-19 (its ECO result, ``eco/``), with the engine's hand-off views
+rebuilt from it and copied into ``handoff/``, while the top's flow ran
+beside it on 8 threads. A ``--release`` run started beside it was stopped
+to give it the cores, so no release verdict was read. The checks that had
+ended when this record was written::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  size         2 of 2 items passed, 102 s
+   PASS  placement    4 of 4 items passed, 111 s
+   PASS  structure    7 of 7 items passed, 134 s
+   PASS  design       14 of 14 items passed, 137 s
+   PASS  grid         7 of 7 items passed, 806 s
+   PASS  lvs          7 of 7 items passed, 1037 s
+   PASS  crossings    2 of 2 items passed, 1622 s
+   PASS  equiv        6 of 6 items passed, 2045 s
+   PASS  power        3 of 3 items passed, 2251 s
+   PASS  coverage     3 of 3 items passed, 2430 s
+   PASS  electrical   13 of 13 items passed, 2766 s
+   PASS  parasitics   3 of 3 items passed, 2778 s
+   PASS  ir           2 of 2 items passed, 2789 s
+   OPEN  slack        31 of 36 items passed, 2790 s
+           fail setup/func/SS: -0.044311 ns, g_lane[3].u_lane.fetch_sig_select[33] to g_lane[3].u_lane.product_sig_margin_n[10]; 11 of 37220 endpoints miss
+           fail hold/func/TT: -0.001404 ns, u_ctx_unit.g_context[75].context_cost_n[4] to context_cost_n[15] (SI); 1 endpoint
+           fail hold/func/FF: -0.010422 ns, the same path; 1 endpoint
+           (the same two hold lines in shift)
+   PASS  corners      11 of 11 items passed, 2791 s
+
+Against run engine-16, setup is 1.1 ps worse (-44.3 against -43.2 ps, the
+same 11 lane endpoints) and hold at FF 1.1 ps worse (-10.4 against -9.3 ps,
+the same scan path); electrical, IR and the grid still pass.

@@ -39,8 +39,8 @@ each class of miss with its cause and fix.
 | Engine size | at most 115,500 cells (1.5 times the planned 77,000) | 89,471 cells (pass) | sign-off `size`, run engine-16 |
 | Top's own size | at most 37,500 cells (1.5 times the planned 25,000) | 26,803 cells at synthesis | sign-off `size`, run top-13 |
 | Start utilization of a partition | 54% | 58.6%, above the planned 54% because the outline is locked | `make check-floorplan`, run engine-16 |
-| Routed worst setup slack at SS, engine | 0 | -43.2 ps on 11 lane endpoints, set by the tree's spread (open) | sign-off `slack`, runs engine-16 and engine-17 |
-| Routed worst hold slack at FF, engine | 0 | -9.3 ps on one scan path (open) | sign-off `slack`, runs engine-16 and engine-17 |
+| Routed worst setup slack at SS, engine | 0 | -44.3 ps on 11 lane endpoints, set by the tree's spread (open) | sign-off `slack`, run engine-20 on the engine of run engine-19 |
+| Routed worst hold slack at FF, engine | 0 | -10.4 ps on one scan path (open) | sign-off `slack`, run engine-20 on the engine of run engine-19 |
 | Routed worst setup slack, top | 0 | +2.3 ps | sign-off `slack`, run top-13 |
 | Routed worst hold slack, top | 0 | -12.1 ps at FF (coefficient inputs); -4.0 ps in the trial with the new margins | sign-off `slack`, run top-13; route stage, run top-14 |
 | Flat setup and hold across both levels | closed | hold between partitions and the spine met in both modes at SS and FF (worst +6.2 ps); setup misses at SS from the reset synchronizer into the engines' read and level ports (-45.8 ps), caused by the engine's views carrying no OCV of its tree (open; the top's flow now repairs them with a margin, not yet rebuilt) | `make check-flat-timing`, runs engine-12 and top-13; flat reports, run handoff-1 |
