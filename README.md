@@ -60,7 +60,7 @@ each class of miss with its cause and fix.
 Figures that rest on the fakeram models, which have an abstract layout and a
 typical timing view only, are estimates: every bank, cost-store and
 level-store path, the SRAM powers and the IR drop. The figures of this
-table come from commit 3ddd73b (RTL of b02cdf8; the engine's ECO stage of run engine-16 ran with the three patch-route attempts of the commit before it) and the runs it names; `runs/` holds
+table come from commit 3ddd73b (RTL of b02cdf8; the engine's ECO stage of run engine-16 ran with the three patch-route attempts of the commit before it) and the runs it names, except the engine's two slack rows, which come from the engine built at commit cd407e0 (run engine-19, same RTL) and its sign-off run engine-20; `runs/` holds
 the record of each run and `runs/signoff.csv` the recorded sign-off figures.
 
 ## RTL freeze
