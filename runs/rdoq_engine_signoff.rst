@@ -219,6 +219,14 @@ ended when this record was written::
            fail hold/func/FF: -0.010422 ns, the same path; 1 endpoint
            (the same two hold lines in shift)
    PASS  corners      11 of 11 items passed, 2791 s
+   PASS  bench        15 of 15 items passed, 3209 s
+   PASS  routing      6 of 6 items passed, 3349 s
+   PASS  macros       11 of 11 items passed, 3895 s
+
+Gate-level simulation, mutants, DRC, clocks, levels, goals, faults and
+record had not ended when this record was written, so the run's verdict
+and its recorded figures are not in this commit; the run before it on
+record is run engine-17.
 
 Against run engine-16, setup is 1.1 ps worse (-44.3 against -43.2 ps, the
 same 11 lane endpoints) and hold at FF 1.1 ps worse (-10.4 against -9.3 ps,

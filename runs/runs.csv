@@ -40,4 +40,4 @@ engine-17,rdoq_engine,sign-off run recorded (routed engine-16; OPEN on slack and
 engine-18,rdoq_engine,closing ECO round on engine-16 (patch routed clean; extracted worse; discarded),-0.0449,,-0.0185,,0,,,,rdoq_engine_eco.rst
 top-15,tobol_rdoq,route and ECO on engine-16's views; sign-off stopped by a machine restart,-0.0947,,-0.0086,0,0,,,,closure.rst
 engine-19,rdoq_engine,empty build folder at cd407e0: route as engine-16; ECO kept after four patch-route attempts,-0.0443,,-0.0117,0,0,,,,rdoq_engine_eco.rst
-engine-20,rdoq_engine,sign-off run recorded on engine-19 (ended after this record; slack open),-0.0443,,-0.0104,0,0,,,,rdoq_engine_signoff.rst
+engine-20,rdoq_engine,sign-off run on engine-19 (not ended when recorded; slack open),-0.0443,,-0.0104,0,0,,,,rdoq_engine_signoff.rst
