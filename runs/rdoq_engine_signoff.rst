@@ -231,3 +231,32 @@ record is run engine-17.
 Against run engine-16, setup is 1.1 ps worse (-44.3 against -43.2 ps, the
 same 11 lane endpoints) and hold at FF 1.1 ps worse (-10.4 against -9.3 ps,
 the same scan path); electrical, IR and the grid still pass.
+
+Run engine-21: whole sign-off on the engine of run engine-19
+-------------------------------------------------------------
+
+``signoff run signoff/rdoq_engine.toml -j 4 --record`` on the same engine
+(run engine-19, its ECO result in ``eco/``) and the same committed hand-off
+views, this time to its end, beside the top's route and ECO on 8 threads.
+It took 4,977 s and reads SIGNOFF OPEN: 27 checks pass, slack and clocks
+are open, and frozen, antenna, levels and faults do not apply. Its figures
+are on record in ``runs/signoff.csv``::
+
+   PASS  size, structure, placement, design, crossings, equiv, lvs, grid,
+         electrical, parasitics, corners, power, bench, ir, macros,
+         coverage, constrained, sdc, rtl, gatesim, drc, mutants, goals
+   OPEN  slack        31 of 36 items passed
+           fail setup/func/SS: -0.044311 ns, 11 of 37220 endpoints miss
+           fail hold/func/FF and hold/shift/FF: -0.010422 ns,
+             context_cost_n[4] to context_cost_n[15] (SI) in g_context[75]
+           fail hold/func/TT and hold/shift/TT: -0.001404 ns, the same path
+   OPEN  clocks       8 of 10 items passed
+           fail slew/func/TT and slew/shift/TT: 77.265 ps (at most 60),
+             u_ctx_unit.g_context[75].context_cost_n[13]/CLK; 2 of 18221 pins over
+
+The slack figures repeat those of run engine-20. The clock-pin slew is
+5.7 ps worse than in run engine-16 (77.3 against 71.6 ps) on the same small
+gated leaf of ``g_context[75]``, which the ECO of run engine-19 changed with
+its one clock buffer (``eco_clock_buffer_0``); the leaf's wires were not
+read in this run, so the cause of the 5.7 ps is not named here. Mutants: 7 survivors in all, within the
+bars (sign-off ``mutants`` passes).

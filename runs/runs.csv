@@ -41,3 +41,4 @@ engine-18,rdoq_engine,closing ECO round on engine-16 (patch routed clean; extrac
 top-15,tobol_rdoq,route and ECO on engine-16's views; sign-off stopped by a machine restart,-0.0947,,-0.0086,0,0,,,,closure.rst
 engine-19,rdoq_engine,empty build folder at cd407e0: route as engine-16; ECO kept after four patch-route attempts,-0.0443,,-0.0117,0,0,,,,rdoq_engine_eco.rst
 engine-20,rdoq_engine,sign-off run on engine-19 (not ended when recorded; slack open),-0.0443,,-0.0104,0,0,,,,rdoq_engine_signoff.rst
+engine-21,rdoq_engine,whole sign-off on engine-19 recorded (OPEN on slack and clocks),-0.0443,,-0.0104,0,0,15585,,89471,rdoq_engine_signoff.rst

@@ -7,13 +7,13 @@ rdoq_engine,core_area_um2,26806.7
 rdoq_engine,die_area_um2,27518.6
 rdoq_engine,excepted_endpoints,0
 rdoq_engine,exceptions,2
-rdoq_engine,hold_slack_ns,-0.009303
+rdoq_engine,hold_slack_ns,-0.010422
 rdoq_engine,period_ns,1.111
-rdoq_engine,power_mw,39.0618
-rdoq_engine,setup_slack_ns,-0.04321
+rdoq_engine,power_mw,39.0602
+rdoq_engine,setup_slack_ns,-0.044311
 rdoq_engine,synth_cells,89471
 rdoq_engine,timed_endpoints,74808
-rdoq_engine,wire_length_um,648084
+rdoq_engine,wire_length_um,648003
 tobol_rdoq,bench_coefs_per_cycle,11.02
 tobol_rdoq,bench_cycles,33149
 tobol_rdoq,cell_area_um2,4799.25
