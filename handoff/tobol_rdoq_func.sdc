@@ -29,13 +29,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Core clock ports
-set core [list -clock clk -reference_pin [get_pins {u_level_merge.gen_engine[0].u_assembly.beat_data[233]$_DFFE_PP_/CLK}]]
+set core [list -clock clk -reference_pin [get_pins {u_write_path.u_input_skid.out_data[296]$_DFFE_PP_/CLK}]]
 
 # Coefficient stream
 set_input_delay {*}$core -max 500 [get_ports -filter "direction == input" coef_*]
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" coef_*]
-set_output_delay {*}$core -max 500 [get_ports coef_ready]
-set_output_delay {*}$core -min 0 [get_ports coef_ready]
+set_output_delay {*}$core -max 500 [get_ports -filter "direction == output" coef_*]
+set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" coef_*]
 
 # Level stream
 set_input_delay {*}$core -max 450 [get_ports level_ready]
@@ -63,6 +63,14 @@ set_input_delay {*}$core -min 0 [get_ports [concat scan_en $core_scan_in]]
 set_output_delay {*}$core -max 556 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
+# Cut the setup of scan data in the functional mode
+# Scan data is captured only while scan_en is 1, and this mode holds scan_en
+# at 0 on every scan flop, which flat timing checks pin by pin. The kit's scan
+# flops check SI setup without a condition, so the case value alone leaves
+# the path from these ports across the die to an engine's first scan flop
+# timed at the core period. Its setup is timed in shift; hold stays checked.
+set_false_path -setup -from [get_ports $core_scan_in]
+
 # Core reset
 # The pin is bounded by a maximum delay that ignores clock latency, so its
 # input delay counts from the clock edge itself. Against the mean register
@@ -71,7 +79,7 @@ set_input_delay -clock clk -max 0 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 
 # APB clock ports
-set apb [list -clock pclk -reference_pin [get_pins {u_apb_regs.read_data[10]$_SDFF_PN0_/CLK}]]
+set apb [list -clock pclk -reference_pin [get_pins {u_apb_regs.ctu_count[29]$_SDFFE_PN0P_/CLK}]]
 
 # APB
 set_input_delay {*}$apb -max 5000 [get_ports -filter "direction == input" apb_*]

@@ -127,6 +127,25 @@ of the checks that had ended, slack, electrical and IR passed every item
 ``scan_in`` ports, which the func SDC cuts and sign-off therefore took as
 asynchronous: they now stand as a static crossing in func.
 
+Run top-16 rebuilt the top on the views of run engine-19, with the flow
+SDC's 65 ps setup uncertainty at the engines' clock pins, from the clock
+tree database on (every earlier stage's inputs were unchanged). Global
+route read -110.4 ps of setup at SS before repair; setup repair reached
+-10.1 ps on its one remaining endpoint, the flow-only path into
+``u_engine1/scan_in[2]``, and 571 hold buffers followed. After the clock-pin
+buffers, legalization and the incremental global route, the stage read
+-123.6 ps at SS; that figure was not traced to its path in this run.
+Detailed routing ended at 0 violations, and extraction read +3.8 ps setup
+and +2.4 ps hold at SS, -5.2 ps hold at FF (worst on the coefficient inputs into the input skid,
+``coef_data[223]``). The ECO found 88 endpoints under its hold margin and
+inserted 81
+hold buffers and 3 slew buffers (84 changed cells) to an estimate of +3.8 ps
+setup and +21.3 ps hold at SS and +8.0 ps hold at FF. Its patch route met
+DRT-1231 on an unchanged flop's SE pin
+(``u_level_merge.gen_engine[0].u_assembly.u_quarter_skid.spare_data[72]``)
+in its first attempt; the stage dropped that cell's 24 nets as well and
+routed its 476 nets to 0 violations in the second.
+
 Flat timing
 -----------
 
