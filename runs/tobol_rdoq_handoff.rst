@@ -139,3 +139,54 @@ Not checked
   targets, only their scripts on the hand-off inputs (above), and
   ``flat_timing.tcl`` at func and SS alone.
 * No whole sign-off run was made; ``rebuilt`` alone was run.
+
+Run handoff-2
+-------------
+
+``make -j 4 handoff-files handoff-check`` on the engine of run engine-19
+(``eco/6_final.odb``) and the top of run top-16 (``final/6_1_names.odb``),
+then the views and reports copied into ``handoff/``. It took 23 minutes
+beside the engine's closing ECO round.
+
+.. code-block:: text
+
+   gds: rdoq_engine has 224 cells, 2 empty SRAM models (fakeram_256x128, fakeram_256x64)
+   gds: tobol_rdoq has 252 cells, 3 empty SRAM models (fakeram_256x128, fakeram_256x64, fakeregfile_128x64)
+   GDS PASS
+   link: 4 engines, 434733 leaf instances, 0 without a Liberty cell
+   LINK PASS
+
+Clock taps and targets, extracted, midway between early and late:
+
+.. code-block:: text
+
+   SS: Tap spread: 2.0 ps (at most 15 ps at SS)
+   SS: clk      78801      547.7      710.9    163.2
+   FF: clk      78801      347.9      482.2    134.3
+
+Across the engine boundaries, in ps (worst of the four engines):
+
+=====================  =========  =========  =========  =========
+Mode and corner        Hold in    Hold out   Setup in   Setup out
+=====================  =========  =========  =========  =========
+func, SS               +115.8     +15.7      +8.2       +58.3
+func, FF               +21.8      +33.3      +457.3     +224.1
+shift, SS              +115.3     +46.1      +3828.5    +9027.6
+shift, FF              +21.9      +46.6      +4287.8    +9334.2
+=====================  =========  =========  =========  =========
+
+Every boundary now closes in both modes at both corners. The setup misses
+at SS in func of run handoff-1 (-104.7 ps from ``scan_in``, -45.8 ps into
+the read ports from ``u_core_reset_sync``) are gone: the first through the
+func SDC's cut of the scan data ports, the second through the top flow's
+65 ps setup uncertainty at the engines' clock pins. The worst of them is
+now +8.2 ps, the same reset synchronizer into ``u_engine1``'s
+``u_fetch.latched_luma[5]``. Inside the levels the reports read the
+engine's own hold miss at FF in func, -10.4 ps on
+``g_context[75].context_cost_n[15]/SI`` in each engine, as sign-off does
+(run engine-21); at SS the worst inside is +12.4 ps.
+
+The tree targets are further off than in run handoff-1: insertion 710.9
+against 684.2 ps and skew 163.2 against 144.8 ps at SS, since the engine's
+tree on the current netlist sits 382 to 544 ps below its tap (see the
+clock rows in ``signoff/pending``).
