@@ -64,9 +64,12 @@ check-floorplan: rdoq_engine-place
 ci: mutants rdoq_engine-place early check-floorplan
 
 # Every level to GDS, then sign-off and the project's own checks
-# Each verdict is printed; the target fails if any of them failed.
+# The hand-off views are built first, because sign-off compares them with the
+# committed ones. Each verdict is printed, and the target fails if any of them
+# failed.
 signoff: rdoq_engine-gds rdoq_engine-views tobol_rdoq-gds
 	@status=0; \
+	$(MAKE) --no-print-directory handoff-files || status=1; \
 	signoff run signoff/rdoq_engine.toml -j $(NUM_CORES) --out build/signoff/rdoq_engine || status=1; \
 	signoff run signoff/tobol_rdoq.toml -j $(NUM_CORES) --out build/signoff/tobol_rdoq || status=1; \
 	$(MAKE) -k check-floorplan check-all || status=1; \

@@ -35,7 +35,7 @@ The supply pins are the M9 straps of each rail (see Power).
 
 Every signal pin is on the north or south edge. Coordinates below are the
 left edges of the pin shapes, from the macro's origin, as placed in run
-top-13.
+top-16 (abstract of run handoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -47,15 +47,15 @@ top-13.
    * - north
      - ``apb_*``, ``pclk``, ``presetn``, ``rst_n``
      - M5
-     - 192.144 to 207.504
+     - 189.072 to 204.432
    * - north
      - ``coef_*``
      - M5
-     - 208.896 to 266.112
+     - 205.824 to 269.184
    * - north
      - ``scan_en``, ``scan_in[18:0]``, ``test_mode``
      - M5
-     - 267.312 to 271.152
+     - 270.384 to 274.224
    * - north
      - ``clk``
      - M7
@@ -86,13 +86,11 @@ M5 pins are 0.024 um wide on a 0.192 um step and M7 pins 0.032 um wide on a
 pins, and the clock pin sits between the two ``recon`` groups on the
 spine's centre line (237.6 um).
 
-The top of run top-13 predates ``coef_slots_free`` and ``coef_queue_free``
-(32 pins). The floorplan stage places them on the north edge with every other
-``coef_*`` port, in one M5 group in name order centred on the spine, and it
-places the APB, reset and scan groups from the ends of that group. The
-``coef_*`` group therefore widens and its neighbours move outward when the
-top is rebuilt. Take the coordinates of the north-edge M5 pins from the
-rebuilt abstract, not from this table.
+The ``coef_*`` group holds ``coef_slots_free`` and ``coef_queue_free``
+(32 pins) with the stream's own ports. The floorplan stage places every
+``coef_*`` port in one M5 group in name order centred on the spine, and it
+places the APB, reset and scan groups from the ends of that group, so a
+change to the ``coef_*`` ports moves its neighbours as well.
 
 Clocks
 ------
@@ -106,11 +104,11 @@ Clocks
      - Note
    * - ``clk``
      - 1.111 ns (900 MHz), 10 ns in shift
-     - 69,129 register and memory clock pins (run handoff-1)
+     - 78,801 register and memory clock pins (run handoff-2)
      - one H-tree tap per engine, and the top's own tree
    * - ``pclk``
      - 10 ns (100 MHz), asynchronous to ``clk``
-     - 207 (run handoff-1)
+     - 207 (run handoff-2)
      - the APB registers and their synchronizers
 
 ``clk`` enters on M7 at the spine's north end and reaches a tap at each
@@ -118,7 +116,7 @@ engine's clock pin through a scripted H-tree (see *Tobol-RDOQ specification
 and plan*, Clock tree). The figures below are the arrivals after the ``clk``
 port with extracted parasitics and the 5% derates of the functional mode,
 midway between early and late (``taps_ss.rpt``, ``taps_ff.rpt``, run
-handoff-1):
+handoff-2):
 
 .. list-table::
    :header-rows: 1
@@ -128,35 +126,37 @@ handoff-1):
      - FF
      - Target
    * - Engine taps
-     - 168.1 to 170.6 ps
-     - 119.0 to 121.0 ps
+     - 165.3 to 167.4 ps
+     - 115.8 to 117.6 ps
      - within 15 ps at SS
    * - ``clk`` insertion delay
-     - 684.2 ps
-     - 476.0 ps
+     - 710.9 ps
+     - 482.2 ps
      - at most 595 ps
    * - ``clk`` skew
-     - 144.8 ps
-     - 141.8 ps
+     - 163.2 ps
+     - 134.3 ps
      - at most 100 ps
    * - ``pclk`` sinks
-     - 94.8 to 98.5 ps
-     - 56.4 to 60.2 ps
+     - 95.3 to 98.1 ps
+     - 56.7 to 59.9 ps
      -
 
-The taps meet their target. Insertion delay at SS and skew at both corners
-miss, because each engine's own gated tree adds 371 to 514 ps after its tap.
-These misses stand in ``signoff/pending``.
+The taps meet their target, with a spread of 2.0 ps at SS. Insertion delay
+at SS and skew at both corners miss, because each engine's own gated tree
+adds 382.3 to 543.5 ps after its tap at SS (256.2 to 364.7 ps at FF). These
+misses stand in ``signoff/pending``.
 
 The port budgets below count from the clock arrival at one register of the
 macro, the one nearest the mean arrival of its clock (``-reference_pin`` in
-the hand-off SDC). The top's registers see ``clk`` about 640 ps after the
-port at SS (run top-11, estimated wires). Balance your clock so that the
-registers that face the macro's ports arrive with them, or add the offset to
-your own budgets. Note that the clock tree arcs of the macro's Liberty views
-do not give this figure, because ``write_timing_model`` mixes the engines'
-clock pins with the top's registers there (152.3 and 158.8 ps at SS). Take
-it from the tap report.
+the hand-off SDC). The top's registers see ``clk`` 653.9 to 690.0 ps after
+the port at SS (run top-16, ``clock_tree.rpt`` of its clock tree stage,
+estimated wires). Balance your clock so that the registers that face the
+macro's ports arrive with them, or add the offset to your own budgets. Note
+that the clock tree arcs of the macro's Liberty views (149.7 and 155.7 ps at
+SS, run handoff-2) do not give the macro's insertion delay, because
+``write_timing_model`` mixes the engines' clock pins with the top's registers
+there. Take the insertion delay from the tap report.
 
 Resets
 ------
@@ -247,9 +247,13 @@ budget is the delay outside the macro, counted from the reference register
 
 The ``clk`` to ``pclk`` crossings are bounded to 1.111 ns inside the macro
 and need nothing from you. Every stream port and sideband output meets a
-register at the port. In the top's own sign-off run, hold misses by 6 to
-12 ps from ``coef_data`` into the input skid (run top-13), so treat the
-minimum of 0 on ``coef_*`` as unmet until that is repaired.
+register at the port. The top's last sign-off (run top-13) read hold misses
+of 6 to 12 ps from ``coef_data`` into the input skid. The flat reports of
+run handoff-2, which time the top after its ECO stage, meet hold at every
+endpoint inside the top at SS and FF, and the worst at SS is +14.8 ps at the
+input skid (``u_write_path.u_input_skid``). The minimum of 0 on ``coef_*``
+is therefore met in flat timing, but the top's own sign-off has not yet been
+run on the database of run top-16.
 
 Coefficient stream
 ------------------
@@ -381,8 +385,11 @@ Pass-through bus
 ``recon_out`` is ``recon_in`` two ``clk`` cycles later. The first register
 stage is placed in rows at the spine's north end, close to ``recon_in``, and
 the second at its south end, close to ``recon_out``. The 257 wires between
-them run on M7 and M6 (run top-11). Neither stage has a reset, so the bus
-carries whatever it holds during reset as well.
+them run mostly on M7. The global route of run top-16 gave their guides
+77,730 um on M7, 14,723 um on M5 and 3,312 um on M6, and 1,449 to 1,605 um
+on each of M1 to M4 (``route.log``). The routed wires were not measured.
+Neither stage has a reset, so the bus carries whatever it holds during reset
+as well.
 
 Registers
 ---------
@@ -498,23 +505,27 @@ There are 19 chains:
      - Flops
    * - 4e to 4e+3, in engine e (0 to 3)
      - ``clk``
-     - about 3,950 each (run engine-7)
+     - 4,555 in 4e to 4e+2 and 4,556 in 4e+3 (run engine-19)
    * - 16 and 17, top
      - ``clk``
-     - 2,938 and 2,939 (run top-11)
+     - 2,948 and 2,949 (run top-16)
    * - 18, top
      - ``pclk``
-     - 202 (run top-11)
+     - 202 (run top-16)
 
 To shift, set ``scan_en`` = 1 and ``test_mode`` = 1 and run both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, so you control each
 domain's reset from its pin, and both resets must be held released while
 shifting. Hold ``scan_en`` and ``test_mode`` at 0 in functional mode. A scan
-flop (``SDFHx*``) has only an inverting output, so a chain can invert. The
-order of each chain and the inversion at each flop are written by the build
-to ``build/rdoq_engine/scan/chains.txt`` and
-``build/tobol_rdoq/scan/chains.txt``, and chain 17 inverts from ``scan_in``
-to ``scan_out`` (run top-11).
+flop (``SDFHx*``) has only an inverting output, so the shifted bit inverts
+at every flop and a chain of odd length inverts from ``scan_in`` to
+``scan_out``. The build writes the order of each chain to
+``build/rdoq_engine/scan/chains.txt`` and
+``build/tobol_rdoq/scan/chains.txt``, whose last column is 1 at a flop that
+holds the complement of the bit shifted in. The length and end-to-end
+inversion of every chain are listed in
+``build/tobol_rdoq/scan/chain_list.txt``. In run top-16 chain 17 and chains
+4e to 4e+2 invert, and chains 4e+3, 16 and 18 do not.
 
 Views
 -----
@@ -530,12 +541,13 @@ and sign-off all read it. Each stage repairs the routed database on its
 extracted parasitics and routes the patch in a session of its own. The
 engine's stage extracts its patched database again and keeps the patch only
 when setup and hold are no worse than on the routed database, which
-otherwise stands in its place; a patch route that stays stuck also leaves
+otherwise stands in its place. A patch route that stays stuck also leaves
 the routed database standing. A closing engine round on the first round's
 extraction (``make rdoq_engine-eco-final``) is a target of its own and not
-part of the chain. The views
-of run handoff-1 were built before the stage was in the chain, from the
-routed databases of runs engine-9 and top-11.
+part of the chain. The views of run handoff-2 are built from the ECO stages'
+results, the engine's ``eco/6_final.odb`` of run engine-19 and the top's
+``final/6_1_names.odb`` of run top-16, which is its ECO result with unique
+names.
 
 .. list-table::
    :header-rows: 1
@@ -591,7 +603,7 @@ from the engine register nearest its mean clock arrival:
      - func, in and out
      - shift, in and out
    * - Read ports
-     - ``rd_*``, ``slot_free``
+     - ``rd_*``, ``slot_written``, ``slot_free``
      - 300 ps
      - 5 ns
    * - Descriptors and credits
@@ -625,8 +637,9 @@ therefore one spine register (about 50 ps from clock to output at SS), at
 most 20 um of wire behind a ``BUFx2`` (about 40 ps), the spine register's
 setup, and the offset between the top's clock and the engine's mean register
 arrival. The H-tree pads the top's tree until the top's registers meet the
-engines' mean: run top-11 put the top's registers at 639.3 ps and the
-engines' at about 635.1 ps at SS, 4 ps apart. The data ports get 300 ps
+engines' mean: the clock tree stage of run top-16 put the top's registers at
+665.7 ps on average and the engines' at about 657.0 ps at SS, 9 ps apart
+(estimated wires). The data ports get 300 ps
 outside (27% of the period), which leaves 776 ps inside after the 35 ps
 setup uncertainty. Configuration, status, reset and test ports cross the
 spine from its north end, so they get half the period (555 ps). In shift
@@ -637,7 +650,7 @@ clocked at the engine's mean arrival.
 The flat design confirms each budget where the slack across the engine's
 boundary is positive at SS and FF. The table gives the worst slack over the
 four engines in the functional mode, from ``hold_ss_func.rpt`` and
-``hold_ff_func.rpt`` (run handoff-1):
+``hold_ff_func.rpt`` (run handoff-2):
 
 .. list-table::
    :header-rows: 1
@@ -648,57 +661,87 @@ four engines in the functional mode, from ``hold_ss_func.rpt`` and
      - Out of the engine, hold SS / FF
      - Out of the engine, setup SS / FF
    * - Read ports
-     - +194.9 / +47.1
-     - -45.8 / +432.0
-     - +59.0 / +56.3
-     - +464.6 / +710.8
+     - +145.2 / +21.9
+     - +8.2 / +459.6
+     - +46.1 / +46.6
+     - +357.7 / +630.5
    * - Descriptors and credits
-     - +224.2 / +61.3
-     - +174.5 / +607.8
-     - +144.4 / +95.2
-     - +520.3 / +736.4
+     - +201.2 / +50.0
+     - +164.1 / +588.7
+     - +105.1 / +82.9
+     - +384.4 / +656.3
    * - Level ports
-     - +215.3 / +49.2
-     - -19.4 / +448.7
-     - +50.9 / +53.4
-     - +340.9 / +558.3
+     - +163.9 / +28.8
+     - +29.7 / +457.3
+     - +61.3 / +57.7
+     - +287.4 / +541.0
    * - Context handoff
-     - +112.7 / +6.2
-     - +40.3 / +528.3
-     - +23.7 / +34.8
-     - +245.9 / +559.6
+     - +141.7 / +21.8
+     - +123.7 / +574.1
+     - +15.7 / +33.3
+     - +138.6 / +445.2
    * - Configuration and status
-     - +260.2 / +86.4
-     - +153.3 / +551.5
-     - +119.2 / +90.5
-     - +465.6 / +683.3
+     - +217.4 / +61.7
+     - +230.3 / +615.7
+     - +133.9 / +99.4
+     - +433.0 / +666.4
    * - Scan chains
-     - +143.7 / +55.9
-     - -104.7 / +83.6
-     - +214.6 / +116.6
-     - +41.5 / +216.1
+     - +115.8 / +48.3
+     - not timed
+     - +180.2 / +98.8
+     - +58.3 / +224.1
 
-All slacks are in ps. Hold is met at every boundary at both corners, and the
-least margin is +6.2 ps (the context import of ``u_engine1`` at FF), so the
-minimum budgets of 0 are confirmed. Setup misses at SS on the read ports of
-every engine (-24.7 to -45.8 ps, worst at ``u_engine1``) and on the level port
-of ``u_engine3`` (-19.4 ps). The worst path of each starts at the second stage
-of the core reset synchronizer (``u_core_reset_sync``) and reaches the
-engine's port through the spine's logic. The 300 ps budget was derived for
-one spine register and a short wire, and the released reset does not fit it.
-Until the reset release is repaired or given a budget of its own, flat setup
-on these two interfaces is open. The scan input of ``u_engine1`` misses by
-104.7 ps at SS on the path from the top's ``scan_in`` pin to the first flop
-of an engine chain, a test path that the functional mode times with half the
-period.
+All slacks are in ps. Every boundary closes at both corners, so every budget
+is confirmed, except the setup of the scan inputs, which this mode does not
+time (see below). The least hold margin is +15.7 ps (the context export of
+``u_engine0`` at SS), which confirms the minimum budgets of 0. The worst
+setup into an engine is +8.2 ps at SS, on the path from the second stage of
+the core reset synchronizer (``u_core_reset_sync``) through the spine's logic
+to the read port of ``u_engine1``. The released reset also gives the worst
+setup into the descriptor, level and context ports at SS.
 
-In the shift mode (``hold_ss_shift.rpt``, ``hold_ff_shift.rpt``) hold is met
-at every boundary at both corners, with +44.2 ps as the least margin (the
-context import at FF), and setup leaves at least 3.8 ns of the 10 ns period.
-The report found no timed path from the engines' ``scan_out`` to the top's
-``scan_out`` pins in this mode, so those wires are not confirmed here.
+These paths close because the top flow repairs every path into an engine
+with 65 ps of setup uncertainty at the engines' clock pins instead of the
+clock's 35 ps. The engine's Liberty views fold its own clock tree into each
+input's setup arc but carry no OCV of that tree, because
+``write_timing_model`` ignores ``set_timing_derate``. Flat timing derates the
+tree, so a path into an engine reads worse there than in the top's own
+timing. The extra 30 ps is about 5% of the engine's tree at SS. The sign-off
+modes and the hand-off SDC keep 35 ps.
 
-Hold inside each level is reported in the same files. The misses there are
-the levels' own and stand in ``signoff/pending``: the engine's scan paths in
-its context unit (-10.7 ps at FF) and the top's coefficient inputs (-19.9 ps
-at SS), both in the functional mode.
+The func SDC cuts setup from the scan data ports (``scan_in[17:0]``) and
+keeps their hold. Scan data is captured only while ``scan_en`` is 1, which
+this mode holds at 0, but the kit's scan flops check setup at SI without a
+condition. The path from those ports to an engine's first scan flop is
+therefore timed for setup in the shift mode alone.
+
+In the shift mode (``hold_ss_shift.rpt``, ``hold_ff_shift.rpt``, run
+handoff-2) hold is met at every boundary at both corners, with +21.9 ps as
+the least margin (the read port of ``u_engine2`` at FF), and setup leaves at
+least 3.8 ns of the 10 ns period. The report found no timed path from the
+engines' ``scan_out`` to the top's ``scan_out`` pins in this mode, so those
+wires are not confirmed here.
+
+Hold inside each level is reported in the same files. The table gives the
+worst slack of each level in ps (run handoff-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - func, SS / FF
+     - shift, SS / FF
+   * - ``rdoq_engine``, each of 4
+     - +12.4 / -10.4
+     - +27.1 / +9.6
+   * - ``tobol_rdoq``
+     - +14.8 / +3.3
+     - +14.3 / +3.3
+
+The one miss is the engine's own, at the scan input of
+``g_context[75].context_cost_n[15]`` in its context unit, and it stands in
+``signoff/pending``. The engine's own sign-off reads the same -10.4 ps at FF
+on that path in the shift mode as well (run engine-21), where the flat
+report gives the engine a worst of +9.6 ps. The top's worst at FF is at a
+bank's read address (``gen_bank[4]``), so that figure rests on the fakeram
+model and is an estimate.

@@ -1,11 +1,4 @@
-# rdoq_engine closing ECO round on the patched and extracted engine
-#
-# The first round (eco.tcl) repairs on the routed wires, and its new nets are
-# valued with the wire load model (EST-0027): it estimated -13.3 ps setup at
-# SS and +8.0 ps hold at FF, and extraction then read -43.2 ps and -10.6 ps
-# (run engine-16). This round starts from that extraction and repairs with
-# margins over the gap seen (30 ps setup, 10 ps hold). Only the few
-# endpoints that still miss are touched.
+# rdoq_engine closing ECO round
 
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/eco_nets.tcl
@@ -38,15 +31,16 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Repair hold on the extracted engine
+# The first round values its new nets with the wire load model (EST-0027),
+# its one clock buffer too: it estimated +8.0 ps of hold at FF, and
+# extraction read -11.7 ps on the scan path into the flop that buffer clocks
+# (run engine-19). Here that net is extracted. Setup is left alone, because
+# the tree's spread sets its misses, and the closing round of run engine-18,
+# which also repaired setup and added clock buffers, read worse in both.
+# The hold margin stays near the first round's: at 20 ps, 13,972 endpoints
+# at FF fell under it.
 global_route -start_incremental
-# Clock pins that read over 60 ps at TT in sign-off (71.6 ps, run engine-17)
-# read under 60 ps at SS in the first round's session, so this round picks
-# pins from 50 ps at SS.
-sharpen_clock_pins $block 50 eco_final_clock
-repair_design
-repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 80
-# The hold margin stays near the first round's: at 20 ps, 13,972 endpoints at
-# FF fell under it.
 repair_timing -hold -hold_margin 10 -max_utilization 80
 report_corners "eco final: after repair, extracted parasitics on untouched nets"
 
