@@ -194,7 +194,7 @@ TOP_ROUTE_COMMAND = INPUT=$(TOP_PNR)/4_cts.odb FINAL_DIR=$(TOP_FINAL) REPORT_DIR
 TOP_ECO_DIR := $(TOP_BUILD)/eco
 TOP_SIGNED := $(TOP_ECO_DIR)/6_final.odb
 TOP_ECO_INPUTS = $(TOP_ROUTED) $(TOP_FINAL)/6_final.spef $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) flow/scripts/corners.tcl \
-  flow/tobol_rdoq/engine_libs.tcl flow/scripts/eco_nets.tcl flow/tobol_rdoq/eco.tcl flow/scripts/eco_route.tcl \
+  flow/tobol_rdoq/engine_libs.tcl flow/scripts/eco_nets.tcl flow/tobol_rdoq/slow_drivers.tcl flow/tobol_rdoq/eco.tcl flow/scripts/eco_route.tcl \
   flow/scripts/eco_route.sh flow/scripts/eco_unblock.tcl
 TOP_ECO_COMMAND = INPUT=$(TOP_ROUTED) SPEF_FILE=$(TOP_FINAL)/6_final.spef ECO_DIR=$(TOP_ECO_DIR) REPORT_DIR=$(TOP_REPORTS) \
   SDC_FILE=$(TOP_FLOW_SDC) PASS_LAYERS=M6-M7 $(TOP_CORNER_OPENROAD) flow/tobol_rdoq/eco.tcl && \

@@ -3,6 +3,7 @@
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source flow/tobol_rdoq/engine_libs.tcl
 source $::env(FLOW_SCRIPTS)/eco_nets.tcl
+source flow/tobol_rdoq/slow_drivers.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -46,6 +47,7 @@ global_route -start_incremental
 # sign-off allows 60 ps at TT.
 sharpen_clock_pins $block 60 eco_clock
 repair_design
+strengthen_slow_drivers $block
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -max_buffer_percent 8
 set locked {}

@@ -1,0 +1,61 @@
+# Slow driver repair
+
+# Upsize drivers whose output still misses the slew limit
+# repair_design leaves some driver pins over the limit on extracted wires,
+# such as an INVx2 into an engine's input port 32 um away (327 ps at SS
+# against 320, run top-16). Each such cell takes the next larger size of its
+# own kind and flavor.
+proc strengthen_slow_drivers {block} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      if {[lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  set resized 0
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set term_name [string range $pin [expr {$slash + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(.*)x([0-9p]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> kind size flavor]} {
+      continue
+    }
+    set current [string map {p .} $size]
+    set best ""
+    set best_size 0
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        if {[regexp {^(.*)x([0-9p]+)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> other_kind other_size other_flavor]
+            && $other_kind eq $kind && $other_flavor eq $flavor} {
+          set value [string map {p .} $other_size]
+          if {$value > $current && ($best eq "" || $value < $best_size)} {
+            set best $master
+            set best_size $value
+          }
+        }
+      }
+    }
+    if {$best ne ""} {
+      puts "slow drivers: $inst_name $master_name to [$best getName]"
+      $inst swapMaster $best
+      incr resized
+    }
+  }
+  puts "slow drivers: [llength $pins] pins over the slew limit, $resized cells upsized"
+  return $resized
+}
