@@ -134,3 +134,52 @@ read::
 
 So the top's FAIL of run top-13 comes from the engine's verdict line alone;
 a whole run of the top has not been repeated since.
+
+Run top-17: whole sign-off on the top of run top-16
+----------------------------------------------------
+
+``signoff run signoff/tobol_rdoq.toml -j 8 --record`` on the top of run
+top-16 (ECO result with unique names) and the engine of run engine-19, with
+the hand-off views of run handoff-2 committed. It took 6,986 s beside the
+project's own checks and, for part of it, the engine's closing ECO round,
+an accidental engine sign-off and the start of a release build, so its
+times are long. It reads SIGNOFF FAIL::
+
+   PASS  lock, rebuilt (12 of 12), size, structure, design, equiv, rtl,
+         bench (16 of 16), placement, coverage, gatesim, mutants,
+         crossings (8 of 8), lvs, power, parasitics, slack (42 of 42),
+         corners, constrained, clocks (16 of 16), exceptions, sdc, grid,
+         ir, macros, routing, drc, goals (2 of 2)
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst _40957_/Y 0.3271 ns (at most 0.32)
+           fail slew/shift/SS: the same pin
+   FAIL  levels       0 of 1 items passed
+           fail rdoq_engine: no run of its own has judged this GDS
+   SIGNOFF FAIL tobol_rdoq (not signed off): 28 passed; failed: electrical, levels
+
+Worst setup slack is +28.3 ps at SS and worst hold slack +3.3 ps at FF
+(func; the hold path ends at a bank's read address, so it is an estimate).
+Size passes at 24,891 cells at synthesis, and ``goals`` passes with the
+workload's 13.62 coefficients a cycle. Every item of ``clocks`` passes at
+the top.
+
+``levels`` failed, and ``power`` and ``ir`` ran without the engines, for one
+cause outside the design: while this run was in its first hour, a dry run of
+``make signoff`` (``make -n``) executed the target's recipe line, since it
+calls ``$(MAKE)``, and started an engine sign-off into
+``build/signoff/rdoq_engine``. That emptied the folder of run engine-21
+before it was stopped. The top's ``power`` then took no figure for the four
+engines (102.7 mW, of which 80.0 mW are the eight banks), and ``ir`` fed
+the grid with that current alone (1.04% on VDD, 1.46% on VSS), so neither
+figure holds for the macro. Both figures are in ``runs/signoff.csv`` as
+this run recorded them. The engine's sign-off was run again (run engine-22)
+to restore its report.
+
+The slew miss is a real one. ``_40957_`` is an ``INVx2_ASAP7_75t_R`` that
+drives ``u_engine3/rd_rsp_data[127]`` 32 um away. The route stage's
+extraction read the same 327.1 ps, and the ECO's ``repair_design`` found 4
+slew violations and left this driver pin alone, with or without a 10%
+slew margin (trial sessions on the routed database). The ECO stage now
+upsizes every driver whose own output still misses the limit after
+``repair_design`` to the next size of its kind; in a trial session
+``INVx3_ASAP7_75t_R`` cleared it.

@@ -11,24 +11,22 @@ after it.
 
 ![Routed top level: the four engines as hardened blocks, the spine's banks and the M7 pass-through wires](runs/tobol_rdoq_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. This
-round changed the RTL (the sustained rate, from 11.02 to 13.62 coefficients
-a cycle), the engine's clock tree, the ECO stage, the top's power grid and
-the flat constraints. The engine on the current RTL routes to 0 markers,
-and its whole `signoff run`, recorded as run engine-17, reads SIGNOFF OPEN:
-27 checks pass, DRC, LVS, IR, equivalence, gate-level simulation and
-electrical among them, and slack and clocks stay open. A rebuild from an
-empty build folder (run engine-19) repeated that route exactly, and its ECO,
-which keeps clock wires, routed its patch clean on the fourth attempt, to
--44.3 ps setup at SS and -11.7 ps hold at FF extracted. The top's rebuild on
-it was started but had not ended when these records were written, so no
-top figure below comes from it. The top's figures below come
-from run top-13 on an earlier engine; run top-15, the top rebuilt on the
-engine of run engine-16, passed slack, electrical and IR in a sign-off that
-a machine restart stopped before it ended, so it is not on record. The RTL,
-bench, mutant and coverage figures are from the current RTL. Open items
-stand in `signoff/pending` with their figures, and `runs/closure.rst` gives
-each class of miss with its cause and fix.
+The design is **not signed off**, and release 1.0 has not been made. Both
+levels were rebuilt on the current RTL and flow. The engine (run engine-19)
+routes to 0 markers, and its whole `signoff run`, recorded as run engine-21,
+reads SIGNOFF OPEN: 27 checks pass, DRC, LVS, IR, equivalence, gate-level
+simulation, mutants and electrical among them, and slack and clocks stay
+open on its own misses (-44.3 ps setup at SS in the lanes, -10.4 ps hold at
+FF on one scan path, two clock pins at 77.3 ps). The top on those views (run
+top-16) routes to 0 markers, and its whole `signoff run`, recorded as run
+top-17, passes slack (+28.3 ps setup at SS, +3.3 ps hold at FF), clocks, IR
+(1.46%), LVS and crossings; it fails electrical on one driver 7 ps over the
+slew limit, which the top's ECO stage now repairs (TOP17_VERDICT). Across
+the engine boundaries every path closes in both modes at SS and FF (run
+handoff-2); flat timing misses only on the engine's own paths, and the clock
+tree's insertion delay and skew stay open. Open items stand in
+`signoff/pending` with their figures, and `runs/closure.rst` gives each
+class of miss with its cause and fix.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -36,26 +34,26 @@ each class of miss with its cause and fix.
 | Bench runs against the reference model | all pass | 12 of 12 | `make bench`, current RTL |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off `mutants`, current RTL |
 | Coverage of lines and branches | 90% each | 99.7% and 98.8% | sign-off `coverage`, current RTL |
-| Engine size | at most 115,500 cells (1.5 times the planned 77,000) | 89,471 cells (pass) | sign-off `size`, run engine-16 |
+| Engine size | at most 115,500 cells (1.5 times the planned 77,000) | 89,471 cells (pass) | sign-off `size`, run engine-21 |
 | Top's own size | at most 37,500 cells (1.5 times the planned 25,000) | 26,803 cells at synthesis | sign-off `size`, run top-13 |
 | Start utilization of a partition | 54% | 58.6%, above the planned 54% because the outline is locked | `make check-floorplan`, run engine-16 |
-| Routed worst setup slack at SS, engine | 0 | -44.3 ps on 11 lane endpoints, set by the tree's spread (open) | sign-off `slack`, run engine-20 on the engine of run engine-19 |
-| Routed worst hold slack at FF, engine | 0 | -10.4 ps on one scan path (open) | sign-off `slack`, run engine-20 on the engine of run engine-19 |
-| Routed worst setup slack, top | 0 | +2.3 ps | sign-off `slack`, run top-13 |
-| Routed worst hold slack, top | 0 | -12.1 ps at FF (coefficient inputs); -4.0 ps in the trial with the new margins | sign-off `slack`, run top-13; route stage, run top-14 |
-| Flat setup and hold across both levels | closed | hold between partitions and the spine met in both modes at SS and FF (worst +6.2 ps); setup misses at SS from the reset synchronizer into the engines' read and level ports (-45.8 ps), caused by the engine's views carrying no OCV of its tree (open; the top's flow now repairs them with a margin, not yet rebuilt) | `make check-flat-timing`, runs engine-12 and top-13; flat reports, run handoff-1 |
-| Clock-pin slew at TT | at most 60 ps | engine 71.6 ps, 2 of 18,221 pins over (open); top 41.7 ps | sign-off `clocks`, run engine-16; sign-off `clocks`, run top-13 |
+| Routed worst setup slack at SS, engine | 0 | -44.3 ps on 11 lane endpoints, set by the tree's spread (open) | sign-off `slack`, run engine-21 |
+| Routed worst hold slack at FF, engine | 0 | -10.4 ps on one scan path (open) | sign-off `slack`, run engine-21 |
+| Routed worst setup slack, top | 0 | +28.3 ps at SS | sign-off `slack`, run top-17 |
+| Routed worst hold slack, top | 0 | +3.3 ps at FF (bank read address, estimate) | sign-off `slack`, run top-17 |
+| Flat setup and hold across both levels | closed | every path between the partitions and the spine closes in func and shift at SS and FF (worst setup +8.2 ps, hold +15.7 ps); the whole flat design misses -48.1 ps setup at SS and -10.4 ps hold at FF on the engine's own paths (open) | flat reports, run handoff-2; `make check-flat-timing` on runs engine-19 and top-16 |
+| Clock-pin slew at TT | at most 60 ps | engine 77.3 ps, 2 of 18,221 pins over (open); top passes | sign-off `clocks`, runs engine-21 and top-17 |
 | Channels between partitions | at most 12 um | 10 um | `make check-top-floorplan` |
-| Tap arrivals at SS | within 15 ps | 2.5 ps (1.5 ps in the trial) | `make check-clocks`, runs engine-12 and top-13; run top-14 |
-| Insertion delay | at most 595 ps | 684.2 ps at SS; about 730 ps with the engine tree of run engine-16 (open) | `make check-clocks`, runs engine-12 and top-13; run top-14 |
-| Clock skew | at most 100 ps | 144.8 ps at SS, 141.8 ps at FF; the engine's own spread 143 ps at SS in run engine-16 (open) | `make check-clocks`, runs engine-12 and top-13 |
-| Hold buffers | under 10% of cell area | 3.54% engine, 3.30% top | `make check-hold-buffers`, runs engine-12 and top-13 |
-| SLVT cells | at most 35% | 15.7% engine, 12.5% top | `make check-slvt`, runs engine-12 and top-13 |
+| Tap arrivals at SS | within 15 ps | 2.0 ps | tap report, run handoff-2 |
+| Insertion delay | at most 595 ps | 710.9 ps at SS (open) | tap report, run handoff-2 |
+| Clock skew | at most 100 ps | 163.2 ps at SS, 134.3 ps at FF (open) | tap report, run handoff-2 |
+| Hold buffers | under 10% of cell area | 3.20% engine, 4.39% top | `make check-hold-buffers`, runs engine-19 and top-16 |
+| SLVT cells | at most 35% | 14.8% engine, 19.0% top | `make check-slvt`, runs engine-19 and top-16 |
 | No unknown control output after reset | none | none (464 samples) | `make check-four-state`, current RTL |
 | Scan shift through every chain | all 19 chains | all 19 pass | `make check-scan-shift`, runs engine-12 and top-13 |
-| Detailed routing | no marker | 0 engine (run engine-16), 0 top (run top-11) | `runs/runs.csv` |
-| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | 0.42% engine; top 6.5% with the old grid, 1.31% with the re-planned M8, M9 and bumps (estimates) | sign-off `ir`, runs engine-16, top-13, ir-5 |
-| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs`, runs engine-16, top-13 |
+| Detailed routing | no marker | 0 engine, 0 top | sign-off `routing`, runs engine-21 and top-17 |
+| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | engine passes its 0.5% (run engine-21, whose figure was not kept; 0.42% in run engine-16); top 1.04% VDD, 1.46% VSS (estimates) | sign-off `ir`, runs engine-21 and top-17 |
+| DRC and LVS | clean | engine pass; top LVS pass, DRC TOP17_DRC | sign-off `drc`, `lvs`, runs engine-21 and top-17 |
 
 Figures that rest on the fakeram models, which have an abstract layout and a
 typical timing view only, are estimates: every bank, cost-store and
