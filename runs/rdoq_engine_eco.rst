@@ -181,3 +181,20 @@ times the new clock net and the leaf it splits on estimates, and the
 extracted capture clock comes later. The fix for a next round is to leave
 clock pins to the route stage, before detailed routing, so that the ECO
 repairs hold against a routed clock; it was not run.
+
+Closing round on run engine-19, hold only (not finished)
+--------------------------------------------------------
+
+The hold miss of run engine-19 sits behind the first round's one clock
+buffer (``eco_clock_buffer_0``, 40 ps at FF), which that round valued with
+the wire load model. The closing round (``make rdoq_engine-eco-final``,
+outside the chain) was changed to repair hold alone on the first round's
+extraction, where that buffer's net is extracted, with no clock buffer and
+no setup repair. It inserted 122 hold buffers (162 changed cells, 1,194 more
+nets beside them) to an estimate of -44.3 ps setup at SS and +10.0 ps hold
+at FF. Its patch route reached 0 violations after 24 minutes and wrote its
+database, and the session was then killed by the kernel's out-of-memory
+killer (15.6 GB peak, beside the top's sign-off and an accidental engine
+sign-off). ``eco_keep.sh`` then left the first round's database in
+``eco_final/``, so no extraction of the patch exists, and the round is not
+on record as an improvement. It was not run again in this session.

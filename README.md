@@ -19,9 +19,12 @@ simulation, mutants and electrical among them, and slack and clocks stay
 open on its own misses (-44.3 ps setup at SS in the lanes, -10.4 ps hold at
 FF on one scan path, two clock pins at 77.3 ps). The top on those views (run
 top-16) routes to 0 markers, and its whole `signoff run`, recorded as run
-top-17, passes slack (+28.3 ps setup at SS, +3.3 ps hold at FF), clocks, IR
-(1.46%), LVS and crossings; it fails electrical on one driver 7 ps over the
-slew limit, which the top's ECO stage now repairs (TOP17_VERDICT). Across
+top-17, reads SIGNOFF FAIL with 28 checks passed, slack (+28.3 ps setup at
+SS, +3.3 ps hold at FF), clocks, DRC, LVS, crossings and the throughput goal
+among them. It fails electrical on one driver 7 ps over the slew limit,
+which the top's ECO stage now repairs, and levels, because the engine's
+report was missing during that run (see `runs/tobol_rdoq_signoff.rst`),
+which also left the engines out of its power and IR figures. Across
 the engine boundaries every path closes in both modes at SS and FF (run
 handoff-2); flat timing misses only on the engine's own paths, and the clock
 tree's insertion delay and skew stay open. Open items stand in
@@ -35,7 +38,7 @@ class of miss with its cause and fix.
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off `mutants`, current RTL |
 | Coverage of lines and branches | 90% each | 99.7% and 98.8% | sign-off `coverage`, current RTL |
 | Engine size | at most 115,500 cells (1.5 times the planned 77,000) | 89,471 cells (pass) | sign-off `size`, run engine-21 |
-| Top's own size | at most 37,500 cells (1.5 times the planned 25,000) | 26,803 cells at synthesis | sign-off `size`, run top-13 |
+| Top's own size | at most 37,500 cells (1.5 times the planned 25,000) | 24,891 cells at synthesis (pass) | sign-off `size`, run top-17 |
 | Start utilization of a partition | 54% | 58.6%, above the planned 54% because the outline is locked | `make check-floorplan`, run engine-16 |
 | Routed worst setup slack at SS, engine | 0 | -44.3 ps on 11 lane endpoints, set by the tree's spread (open) | sign-off `slack`, run engine-21 |
 | Routed worst hold slack at FF, engine | 0 | -10.4 ps on one scan path (open) | sign-off `slack`, run engine-21 |
@@ -52,8 +55,8 @@ class of miss with its cause and fix.
 | No unknown control output after reset | none | none (464 samples) | `make check-four-state`, current RTL |
 | Scan shift through every chain | all 19 chains | all 19 pass | `make check-scan-shift`, runs engine-12 and top-13 |
 | Detailed routing | no marker | 0 engine, 0 top | sign-off `routing`, runs engine-21 and top-17 |
-| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | engine passes its 0.5% (run engine-21, whose figure was not kept; 0.42% in run engine-16); top 1.04% VDD, 1.46% VSS (estimates) | sign-off `ir`, runs engine-21 and top-17 |
-| DRC and LVS | clean | engine pass; top LVS pass, DRC TOP17_DRC | sign-off `drc`, `lvs`, runs engine-21 and top-17 |
+| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | engine passes its 0.5% (run engine-21, whose figure was not kept; 0.42% in run engine-16); top 1.31% per rail on the re-planned grid with the engines' current (estimate); run top-17 read 1.46% without the engines' current, which does not hold | sign-off `ir`, runs engine-21, ir-5 and top-17 |
+| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs`, runs engine-21 and top-17 |
 
 Figures that rest on the fakeram models, which have an abstract layout and a
 typical timing view only, are estimates: every bank, cost-store and
