@@ -146,6 +146,13 @@ DRT-1231 on an unchanged flop's SE pin
 in its first attempt; the stage dropped that cell's 24 nets as well and
 routed its 476 nets to 0 violations in the second.
 
+Run top-18 repeated the ECO stage of run top-16 on the same routed
+database with the step that upsizes slow drivers (see run top-17 in
+*tobol_rdoq: first sign-off runs*). The repair was the same, 81 hold buffers and 3 slew
+buffers, and ``_40957_`` became ``INVx3_ASAP7_75t_R`` (85 changed cells).
+The patch route met the same DRT-1231 in its first attempt and routed its
+480 nets to 0 violations in the second.
+
 Flat timing
 -----------
 
