@@ -9,20 +9,20 @@ Four ``rdoq_engine`` partitions sit around a spine of eight SRAM banks, and
 an SoC with two encode pipes places two of these macros.
 
 The macro is not signed off, and neither level has a SIGNOFF PASS. The
-engine reads SIGNOFF OPEN (run engine-14), open on slack, clocks, electrical
-and size. The top reads SIGNOFF FAIL (run top-13), failing only on the
-engine's earlier verdict and open on slack, electrical, IR drop, size and the
-throughput goal. DRC and LVS pass at both levels. The misses that matter to
-you are given under each heading below and stand in ``signoff/pending``.
+engine reads SIGNOFF OPEN (run engine-21), open on its own setup and hold
+slack and on two clock pins over the slew limit. The top reads SIGNOFF FAIL
+(run top-17), on one driver over the slew limit, which its ECO stage now
+repairs, and on the engine's report, which was missing during that run.
+Slack, clocks, DRC, LVS and the throughput goal pass at the top. The misses
+that matter to you are given under each heading below and stand in
+``signoff/pending``.
 
-The figures in these notes come from the recorded runs that the README names,
-and each figure names its run. Those runs predate the sideband ports, the
-64-entry TU queue and header FIFO, the top's new M8 and M9 mesh and bumps, and
-the timing ECO stage in the chain. Both levels are being rebuilt on the
-current RTL. Run handoff-1 is the hand-off build of the routed databases of
-runs engine-9 and top-11, recorded in *tobol_rdoq: hand-off views and
-reports*, so the views in ``handoff/`` have no pins for ``coef_slots_free``
-and ``coef_queue_free`` yet.
+The figures in these notes come from the current RTL and flow: the engine
+of run engine-19, the top of run top-16 built on its views, and their
+hand-off build (run handoff-2, recorded in *tobol_rdoq: hand-off views and
+reports*), unless a figure names an older run. The power and IR figures
+still come from runs top-13 and ir-5, because the top's sign-off of run
+top-17 took no power for the engines.
 
 Outline and pins
 ----------------

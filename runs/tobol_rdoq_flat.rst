@@ -68,3 +68,43 @@ The taps meet their target. Insertion delay and skew miss, and both come from
 the engine's tree, which adds 371 to 514 ps after the taps through its clock
 gates; sign-off reads the engine's own skew as 142 ps (run engine-12). These
 stand in ``signoff/pending``.
+
+Runs engine-19 and top-16
+-------------------------
+
+``make -k check-floorplan check-all`` on the engine of run engine-19 and the
+top of run top-16 (before the top's ECO of run top-18), beside the top's
+sign-off run top-17. Every check's broken copy failed first, as it must.
+
+=====================  ==============================================  =========
+Check                  Figure                                          Verdict
+=====================  ==============================================  =========
+Engine floorplan       start utilization 58.9%, every item passes      PASS
+Top floorplan          8 banks in two columns, 1,252 ports on edges    PASS
+SLVT share             engine 14.8%, top 19.0% of cells                PASS
+Hold buffers           engine 3.20%, top 4.39% of cell area            PASS
+Four-state reset       stopped at compile, see below                   FAIL
+Flat timing, func SS   setup -48.1 ps, hold +12.4 ps                   FAIL
+Flat timing, func FF   setup +196.1 ps, hold -10.4 ps                  FAIL
+Flat timing, shift     setup +857.8 / +990.1 ps, hold +22.5 / +4.1 ps  PASS
+Clock targets, SS      taps 2.0 ps, insertion 710.9 ps, skew 163.2 ps  FAIL
+Clock targets, FF      insertion 482.2 ps, skew 134.3 ps               FAIL
+Scan shift             SCAN_SHIFT_RESULT
+=====================  ==============================================  =========
+
+Flat timing now closes every path between the engines and the spine in
+func at both corners (worst hold across a boundary +23.3 ps at SS, from
+``u_engine0``'s context export, and +25.7 ps at FF), and its func misses
+are the engine's own: the lane paths of its sign-off slack, read 3.8 ps
+worse under flat OCV (-48.1 against -44.3 ps), and the scan path into
+``g_context[75].context_cost_n[15]`` at FF (-10.4 ps), four copies each.
+The clock targets miss for the cause given in ``signoff/pending``.
+
+The four-state check stopped at compile: Icarus rejects the size casts of
+variable bit selects that the write path has had since commit b02cdf8
+(``7'(port_credit_taken[e])``), so the check had not run since that commit,
+and its broken copy "failed" for the same reason. The check now elaborates
+the whole top with Yosys's slang front end, as it already did the engine,
+and a step that stops is reported as no verdict. At commit 11607a4 it
+passes (464 samples, 0 with an unknown control output), and the broken copy
+fails on an unknown ``coef_ready``, as it must.
