@@ -46,3 +46,4 @@ top-16,tobol_rdoq,route and ECO on engine-19's views with the 65 ps flow margin 
 handoff-2,tobol_rdoq,hand-off views and flat reports (engine-19 and top-16),,,-0.0104,,,,,,tobol_rdoq_handoff.rst
 top-17,tobol_rdoq,whole sign-off on top-16 recorded (FAIL: one slew pin; levels without the engine's report),0.0283,,0.0033,0,0,4680,,24891,tobol_rdoq_signoff.rst
 top-18,tobol_rdoq,ECO of top-16 again with the slow-driver step (patch clean on the second attempt),,,,0,0,,,,closure.rst
+handoff-3,tobol_rdoq,hand-off views and flat reports (engine-19 and top-18),,,-0.0104,,,,,,tobol_rdoq_handoff.rst

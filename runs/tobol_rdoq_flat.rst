@@ -89,7 +89,7 @@ Flat timing, func FF   setup +196.1 ps, hold -10.4 ps                  FAIL
 Flat timing, shift     setup +857.8 / +990.1 ps, hold +22.5 / +4.1 ps  PASS
 Clock targets, SS      taps 2.0 ps, insertion 710.9 ps, skew 163.2 ps  FAIL
 Clock targets, FF      insertion 482.2 ps, skew 134.3 ps               FAIL
-Scan shift             SCAN_SHIFT_RESULT
+Scan shift             all 19 chains, 202 to 4,556 flops               PASS
 =====================  ==============================================  =========
 
 Flat timing now closes every path between the engines and the spine in

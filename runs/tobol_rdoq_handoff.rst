@@ -190,3 +190,11 @@ The tree targets are further off than in run handoff-1: insertion 710.9
 against 684.2 ps and skew 163.2 against 144.8 ps at SS, since the engine's
 tree on the current netlist sits 382 to 544 ps below its tap (see the
 clock rows in ``signoff/pending``).
+
+Run handoff-3
+-------------
+
+The same build on the top of run top-18 (the ECO with the slow-driver
+step). Only the top's Liberty views and one figure of the shift hold report
+at SS changed (a setup figure of 4,486.0 against 4,486.2 ps); every other
+view and report is as in run handoff-2.
