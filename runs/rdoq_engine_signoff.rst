@@ -260,3 +260,16 @@ gated leaf of ``g_context[75]``, which the ECO of run engine-19 changed with
 its one clock buffer (``eco_clock_buffer_0``); the leaf's wires were not
 read in this run, so the cause of the 5.7 ps is not named here. Mutants: 7 survivors in all, within the
 bars (sign-off ``mutants`` passes).
+
+Run engine-22: the same sign-off again
+--------------------------------------
+
+The report of run engine-21 was emptied by an accidental engine sign-off
+(see run top-17 in *tobol_rdoq: first sign-off runs*), and the top's
+``levels`` and ``power`` checks read that report. The same command was run
+again, with ``-j 6``, on the same databases and views. It took 3,859 s and
+read the same verdict and figures: SIGNOFF OPEN, 27 checks passed, slack
+and clocks open with the same paths (-44.3 ps setup at SS, -10.4 ps hold at
+FF, two clock pins at 77.3 ps at TT). The recorded figures in
+``runs/signoff.csv`` did not change. Static IR drop is 0.42% on VDD and
+0.29% on VSS (estimates), within the engine's 0.5%.

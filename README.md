@@ -55,7 +55,7 @@ class of miss with its cause and fix.
 | No unknown control output after reset | none | none (464 samples) | `make check-four-state`, current RTL |
 | Scan shift through every chain | all 19 chains | all 19 pass | `make check-scan-shift`, runs engine-19 and top-16 |
 | Detailed routing | no marker | 0 engine, 0 top | sign-off `routing`, runs engine-21 and top-17 |
-| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | engine passes its 0.5% (run engine-21, whose figure was not kept; 0.42% in run engine-16); top 1.31% per rail on the re-planned grid with the engines' current (estimate); run top-17 read 1.46% without the engines' current, which does not hold | sign-off `ir`, runs engine-21, ir-5 and top-17 |
+| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | engine 0.42% VDD, 0.29% VSS against its 0.5% (run engine-22); top 1.31% per rail on the re-planned grid with the engines' current (estimate); run top-17 read 1.46% without the engines' current, which does not hold | sign-off `ir`, runs engine-22, ir-5 and top-17 |
 | DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs`, runs engine-21 and top-17 |
 
 Figures that rest on the fakeram models, which have an abstract layout and a
