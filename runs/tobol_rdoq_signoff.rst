@@ -183,3 +183,30 @@ slew margin (trial sessions on the routed database). The ECO stage now
 upsizes every driver whose own output still misses the limit after
 ``repair_design`` to the next size of its kind; in a trial session
 ``INVx3_ASAP7_75t_R`` cleared it.
+
+Run top-19: whole sign-off on the top of run top-18
+----------------------------------------------------
+
+``signoff run signoff/tobol_rdoq.toml -j 8 --record`` on the top of run
+top-18 (the ECO with the slow-driver step), with the views of run handoff-3
+committed and the engine's report of run engine-22 in place. The checks
+that had ended when this section was written::
+
+   PASS  lock, rebuilt, size, structure, design, equiv, rtl, bench,
+         coverage, gatesim, grid, placement, crossings, mutants, lvs,
+         macros, parasitics, corners
+   PASS  power        4 of 4 items passed
+           note: each rdoq_engine counts with the 39.06 mW of its own run
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+
+Electrical now passes: the one slew miss of run top-17 is gone with the
+upsized driver. Slack is as in run top-17 (+28.3 ps setup at SS, +3.3 ps
+hold at FF, the hold path at a bank's read address, an estimate). With the
+engines' power counted, static IR drop is 1.42% on VDD and 1.46% on VSS,
+within the top's 2.5% (estimates), so the macro reads at most 1.88% with the
+engine's own 0.42%.
+
+Clocks, constraints, routing, DRC, levels, goals and the record had not
+ended when this section was written.

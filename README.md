@@ -24,7 +24,10 @@ SS, +3.3 ps hold at FF), clocks, DRC, LVS, crossings and the throughput goal
 among them. It fails electrical on one driver 7 ps over the slew limit,
 which the top's ECO stage now repairs, and levels, because the engine's
 report was missing during that run (see `runs/tobol_rdoq_signoff.rst`),
-which also left the engines out of its power and IR figures. Across
+which also left the engines out of its power and IR figures. The top
+rebuilt with that repair (run top-18) passes electrical, slack and IR with
+the engines' power in its sign-off, run top-19, whose remaining checks had
+not ended when these records were written. Across
 the engine boundaries every path closes in both modes at SS and FF (run
 handoff-2); flat timing misses only on the engine's own paths, and the clock
 tree's insertion delay and skew stay open. Open items stand in
@@ -55,7 +58,7 @@ class of miss with its cause and fix.
 | No unknown control output after reset | none | none (464 samples) | `make check-four-state`, current RTL |
 | Scan shift through every chain | all 19 chains | all 19 pass | `make check-scan-shift`, runs engine-19 and top-16 |
 | Detailed routing | no marker | 0 engine, 0 top | sign-off `routing`, runs engine-21 and top-17 |
-| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | engine 0.42% VDD, 0.29% VSS against its 0.5% (run engine-22); top 1.31% per rail on the re-planned grid with the engines' current (estimate); run top-17 read 1.46% without the engines' current, which does not hold | sign-off `ir`, runs engine-22, ir-5 and top-17 |
+| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | engine 0.42% VDD, 0.29% VSS against its 0.5%; top 1.42% VDD, 1.46% VSS (estimates) | sign-off `ir`, runs engine-22 and top-19 |
 | DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs`, runs engine-21 and top-17 |
 
 Figures that rest on the fakeram models, which have an abstract layout and a
