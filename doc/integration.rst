@@ -10,19 +10,20 @@ an SoC with two encode pipes places two of these macros.
 
 The macro is not signed off, and neither level has a SIGNOFF PASS. The
 engine reads SIGNOFF OPEN (run engine-21), open on its own setup and hold
-slack and on two clock pins over the slew limit. The top reads SIGNOFF FAIL
-(run top-17), on one driver over the slew limit, which its ECO stage now
-repairs, and on the engine's report, which was missing during that run.
-Slack, clocks, DRC, LVS and the throughput goal pass at the top. The misses
+slack and on two clock pins over the slew limit. The top reads SIGNOFF OPEN
+(run top-19) with 29 checks passed, slack, electrical, clocks, IR, DRC, LVS
+and the throughput goal among them, and only ``levels`` open, on the
+engine's verdict. The misses
 that matter to you are given under each heading below and stand in
 ``signoff/pending``.
 
 The figures in these notes come from the current RTL and flow: the engine
 of run engine-19, the top of run top-16 built on its views, and their
 hand-off build (run handoff-2, recorded in *tobol_rdoq: hand-off views and
-reports*), unless a figure names an older run. The power and IR figures
-still come from runs top-13 and ir-5, because the top's sign-off of run
-top-17 took no power for the engines.
+reports*), unless a figure names an older run. The power table under Power still
+comes from run top-13. Run top-19 reads 258.97 mW for the macro at TT, with
+each engine at 39.06 mW (run engine-22), and a static drop of 1.42% on VDD
+and 1.46% on VSS at the top, all estimates.
 
 Outline and pins
 ----------------

@@ -48,4 +48,4 @@ top-17,tobol_rdoq,whole sign-off on top-16 recorded (FAIL: one slew pin; levels 
 top-18,tobol_rdoq,ECO of top-16 again with the slow-driver step (patch clean on the second attempt),,,,0,0,,,,closure.rst
 handoff-3,tobol_rdoq,hand-off views and flat reports (engine-19 and top-18),,,-0.0104,,,,,,tobol_rdoq_handoff.rst
 engine-22,rdoq_engine,whole sign-off on engine-19 again (its report restored; OPEN on slack and clocks),-0.0443,,-0.0104,0,0,15585,,89471,rdoq_engine_signoff.rst
-top-19,tobol_rdoq,whole sign-off on top-18 (electrical passes; DRC and levels had not ended when recorded),0.0283,,0.0033,0,,,,24891,tobol_rdoq_signoff.rst
+top-19,tobol_rdoq,whole sign-off on top-18 recorded (OPEN on levels only; 29 checks pass),0.0283,,0.0033,0,,,,24891,tobol_rdoq_signoff.rst

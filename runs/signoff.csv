@@ -17,7 +17,7 @@ rdoq_engine,wire_length_um,648003
 tobol_rdoq,bench_coefs_per_cycle,13.62
 tobol_rdoq,bench_cycles,45741
 tobol_rdoq,bench_mixed_coefs_per_cycle,13.55
-tobol_rdoq,cell_area_um2,4680.33
+tobol_rdoq,cell_area_um2,4680.34
 tobol_rdoq,core_area_um2,167570
 tobol_rdoq,die_area_um2,169361
 tobol_rdoq,excepted_endpoints,606
@@ -25,8 +25,8 @@ tobol_rdoq,exceptions,19
 tobol_rdoq,hold_slack_ns,0.003258
 tobol_rdoq,max_delays_ns,1.111
 tobol_rdoq,period_ns,1.111
-tobol_rdoq,power_mw,102.73
+tobol_rdoq,power_mw,258.971
 tobol_rdoq,setup_slack_ns,0.028266
 tobol_rdoq,synth_cells,24891
 tobol_rdoq,timed_endpoints,29154
-tobol_rdoq,wire_length_um,545160
+tobol_rdoq,wire_length_um,545159

@@ -200,6 +200,10 @@ that had ended when this section was written::
    PASS  electrical   13 of 13 items passed
    PASS  slack        42 of 42 items passed
    PASS  ir           2 of 2 items passed
+   PASS  clocks (16 of 16), constrained, exceptions, sdc, routing, drc,
+         goals (2 of 2)
+   OPEN  levels       rdoq_engine's own report says OPEN
+   SIGNOFF OPEN tobol_rdoq (not signed off): 29 passed; open: levels
 
 Electrical now passes: the one slew miss of run top-17 is gone with the
 upsized driver. Slack is as in run top-17 (+28.3 ps setup at SS, +3.3 ps
@@ -208,5 +212,7 @@ engines' power counted, static IR drop is 1.42% on VDD and 1.46% on VSS,
 within the top's 2.5% (estimates), so the macro reads at most 1.88% with the
 engine's own 0.42%.
 
-Clocks, constraints, routing, DRC, levels, goals and the record had not
-ended when this section was written.
+The top's only open item is ``levels``, which carries the engine's OPEN of
+run engine-22, so the top reads PASS once the engine does. The macro's power
+is 258.97 mW at TT on the workload (estimate), recorded in
+``runs/signoff.csv``.

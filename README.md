@@ -25,9 +25,10 @@ among them. It fails electrical on one driver 7 ps over the slew limit,
 which the top's ECO stage now repairs, and levels, because the engine's
 report was missing during that run (see `runs/tobol_rdoq_signoff.rst`),
 which also left the engines out of its power and IR figures. The top
-rebuilt with that repair (run top-18) passes electrical, slack and IR with
-the engines' power in its sign-off, run top-19, whose remaining checks had
-not ended when these records were written. Across
+rebuilt with that repair (run top-18) reads SIGNOFF OPEN in its whole
+sign-off, recorded as run top-19: 29 checks pass, electrical, slack, IR
+with the engines' power, DRC and LVS among them, and only levels stays
+open, on the engine's own verdict. Across
 the engine boundaries every path closes in both modes at SS and FF (run
 handoff-2); flat timing misses only on the engine's own paths, and the clock
 tree's insertion delay and skew stay open. Open items stand in
@@ -41,14 +42,14 @@ class of miss with its cause and fix.
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off `mutants`, current RTL |
 | Coverage of lines and branches | 90% each | 99.7% and 98.8% | sign-off `coverage`, current RTL |
 | Engine size | at most 115,500 cells (1.5 times the planned 77,000) | 89,471 cells (pass) | sign-off `size`, run engine-21 |
-| Top's own size | at most 37,500 cells (1.5 times the planned 25,000) | 24,891 cells at synthesis (pass) | sign-off `size`, run top-17 |
+| Top's own size | at most 37,500 cells (1.5 times the planned 25,000) | 24,891 cells at synthesis (pass) | sign-off `size`, run top-19 |
 | Start utilization of a partition | 54% | 58.6%, above the planned 54% because the outline is locked | `make check-floorplan`, run engine-16 |
 | Routed worst setup slack at SS, engine | 0 | -44.3 ps on 11 lane endpoints, set by the tree's spread (open) | sign-off `slack`, run engine-21 |
 | Routed worst hold slack at FF, engine | 0 | -10.4 ps on one scan path (open) | sign-off `slack`, run engine-21 |
-| Routed worst setup slack, top | 0 | +28.3 ps at SS | sign-off `slack`, run top-17 |
-| Routed worst hold slack, top | 0 | +3.3 ps at FF (bank read address, estimate) | sign-off `slack`, run top-17 |
+| Routed worst setup slack, top | 0 | +28.3 ps at SS | sign-off `slack`, run top-19 |
+| Routed worst hold slack, top | 0 | +3.3 ps at FF (bank read address, estimate) | sign-off `slack`, run top-19 |
 | Flat setup and hold across both levels | closed | every path between the partitions and the spine closes in func and shift at SS and FF (worst setup +8.2 ps, hold +15.7 ps); the whole flat design misses -48.1 ps setup at SS and -10.4 ps hold at FF on the engine's own paths (open) | flat reports, run handoff-2; `make check-flat-timing` on runs engine-19 and top-16 |
-| Clock-pin slew at TT | at most 60 ps | engine 77.3 ps, 2 of 18,221 pins over (open); top passes | sign-off `clocks`, runs engine-21 and top-17 |
+| Clock-pin slew at TT | at most 60 ps | engine 77.3 ps, 2 of 18,221 pins over (open); top passes | sign-off `clocks`, runs engine-22 and top-19 |
 | Channels between partitions | at most 12 um | 10 um | `make check-top-floorplan` |
 | Tap arrivals at SS | within 15 ps | 2.0 ps | tap report, run handoff-2 |
 | Insertion delay | at most 595 ps | 710.9 ps at SS (open) | tap report, run handoff-2 |
@@ -57,17 +58,19 @@ class of miss with its cause and fix.
 | SLVT cells | at most 35% | 14.8% engine, 19.0% top | `make check-slvt`, runs engine-19 and top-16 |
 | No unknown control output after reset | none | none (464 samples) | `make check-four-state`, current RTL |
 | Scan shift through every chain | all 19 chains | all 19 pass | `make check-scan-shift`, runs engine-19 and top-16 |
-| Detailed routing | no marker | 0 engine, 0 top | sign-off `routing`, runs engine-21 and top-17 |
+| Detailed routing | no marker | 0 engine, 0 top | sign-off `routing`, runs engine-22 and top-19 |
 | Static IR drop | 3% per rail: 0.5% partition, 2.5% top | engine 0.42% VDD, 0.29% VSS against its 0.5%; top 1.42% VDD, 1.46% VSS (estimates) | sign-off `ir`, runs engine-22 and top-19 |
-| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs`, runs engine-21 and top-17 |
+| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs`, runs engine-22 and top-19 |
 
 Figures that rest on the fakeram models, which have an abstract layout and a
 typical timing view only, are estimates: every bank, cost-store and
 level-store path, the SRAM powers and the IR drop. The figures of this
 table come from the engine built at commit cd407e0 (run engine-19, RTL of
 b02cdf8) and the top built on it at commit c60a062 (run top-16, the same
-flow), with their hand-off build (run handoff-2) and sign-off runs engine-21
-and top-17 at commit b978f52, and the project's checks at that commit;
+flow), with their hand-off builds (runs handoff-2 and handoff-3), the top's ECO
+again at commit 5b9740d (run top-18), the sign-off runs engine-22 and
+top-19 at commit 455afdc, and the project's checks on runs engine-19 and
+top-16;
 rows that name an older run keep its figure. `runs/` holds
 the record of each run and `runs/signoff.csv` the recorded sign-off figures.
 
