@@ -141,8 +141,15 @@ ENGINE_STITCH_COMMAND = mkdir -p $(dir $(ENGINE_CHAINS)) && \
 
 ENGINE_CTS_INPUTS = $(ENGINE_PNR)/3_1_stitch.odb $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl flow/scripts/clock_tree.tcl \
   flow/rdoq_engine/cts.tcl
+# Clock gates whose loads spread wider than this reach (um) are cloned before
+# the tree, and delay chains are trimmed towards this arrival (ps at SS) after
+# it (flow/rdoq_engine/cts.tcl); empty leaves the stock balancing.
+ENGINE_GATE_REACH_UM ?=
+ENGINE_TREE_TRIM_PS ?=
 ENGINE_CTS_COMMAND = INPUT=$(ENGINE_PNR)/3_1_stitch.odb OUTPUT=$(ENGINE_PNR)/4_cts.odb \
-  SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/cts.tcl
+  SDC_FILE=$(ENGINE_FLOW_SDC) $(if $(ENGINE_GATE_REACH_UM),ENGINE_GATE_REACH_UM=$(ENGINE_GATE_REACH_UM)) \
+  $(if $(ENGINE_TREE_TRIM_PS),ENGINE_TREE_TRIM_PS=$(ENGINE_TREE_TRIM_PS)) \
+  $(ENGINE_OPENROAD) flow/rdoq_engine/cts.tcl
 
 ENGINE_ROUTE_INPUTS = $(ENGINE_PNR)/4_cts.odb $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl flow/scripts/eco_nets.tcl \
   flow/rdoq_engine/route.tcl

@@ -151,3 +151,92 @@ free clock. The next attempt has to change that structure: fewer, larger
 gated groups (one gate per FIFO instead of one per entry), or a tree built
 level by level by script with the gates as its second level, so that every
 register sits behind the same number of stages.
+
+Runs clk-3 to clk-7: where the depth comes from, gate clones and trimmed delay chains
+--------------------------------------------------------------------------------------
+
+Run clk-3 is the committed stage, stopped after the tree, on the stitched
+placement of a build from an empty folder at commit 41e906d (4 threads, by
+hand with the stage's command). Its tree equals that of run engine-16 to the
+tenth of a picosecond. ``flow/rdoq_engine/clock_paths.tcl`` (``INPUT`` a tree
+database) reports each register's arrival by gate and buffer levels, its
+arrival without the builder's delay buffers (the tree's own depth), and the
+stages above the latest registers::
+
+   clock_paths: own depth, 0.5 of the registers within 313.5 ps
+   clock_paths: own depth, 0.9 of the registers within 432.0 ps
+   clock_paths: own depth, 1 of the registers within 526.2 ps (g_lane\[0\].u_lane.buffer_y\[2\]$_DFF_P_/CLK)
+   clock_paths: late register u_cg_buffer.g_entry\[3\].g_word\[2\].group_data\[54\]$_DFF_P_/CLK at 585.0 ps, 317.1 ps of it the tree's own depth
+
+The latest registers are not deep: 268 ps of their 585 ps is balancing,
+twelve delay buffers in a row on one half of the tree below its root
+(``delaybuf_158_clk`` to ``delaybuf_169_clk``, 240 ps) and one more further
+down. The builder balances every branch to its deepest one, and that branch
+is the lane's CG buffer registers behind the lane gate and its buffer gate:
+the buffer gate stands at the centroid of registers placed in two groups
+113 um apart, and its own subtree spends 100 ps on a single wire from
+(48, 109) to (111, 59) um. Half of the registers need 314 ps of tree, and
+one gate's reach sets 526 ps for all of them. 126 of the 622 gates drive
+loads spread wider than 40 um.
+
+The fix is to clone such gates (``ENGINE_GATE_REACH_UM`` in the stage):
+each gate's loads are halved along the longer side of their box until each
+group fits the reach, no group has fewer than four loads, and each group
+gets a copy of the gate with the same clock, enable and test enable, at the
+group's centroid and sized by its fanout. The tree then carries the clock
+to each copy, as it does to the registers. The enables that now drive several
+copies are buffered by ``repair_design`` before the tree. With the deepest
+branch shorter, the builder's delay chains overshoot the branches they
+balance by 20 to 40 ps (registers below delay chains at 436 ps mean, against
+an own depth of at most 412 ps, run clk-5), so a second option
+(``ENGINE_TREE_TRIM_PS``) takes the last buffers out of each chain whose
+registers' mean lies over the target, from the root down, in two passes.
+The SRAM branches are chosen after the trim.
+
+Figures at the stage, on placement estimates, before repair unless noted;
+all times at SS unless FF is named, in ps, counted from the engine's clock
+port with its ``BUFx2`` driving cell. SRAM figures rest on the fakeram
+models and are estimates.
+
+==================================  ============  ===========  ===========  ===========  ===========
+Figure                              clk-3         clk-4        clk-5        clk-6        clk-7
+==================================  ============  ===========  ===========  ===========  ===========
+Gate reach, smallest group          none          40 um, 1     40 um, 4     40 um, 4     40 um, 4
+Trim target                         none          none         none         405          405
+Gates split, copies added           0             126, 477     126, 369     126, 369     126, 369
+Delay buffers (builder; trimmed)    183           428          273          273; 40      270; 41
+Own depth, all registers            526.2         411.0        412.5        not read     424.0 [1]_
+SS mean                             540.1         429.6        415.9        401.0        401.1
+SS earliest to latest               441.8-585.1   387.6-468.5  376.3-448.7  371.1-425.9  371.1-425.9
+SS spread                           143.3         81.0         72.4         54.8         54.8
+FF spread                           92.7          55.0         46.9         32.7         37.0
+Buffer levels above a register      5 to 20       4 to 15      4 to 13      not read     4 to 12
+Cost store, level store ahead (SS)  11, 54        41, 49       44, 41       not read     34, 43
+Hold buffers added by the repair    4,031         not run      not run      not run      2,830
+After repair, worst setup SS        -9.5          not run      not run      not run      -6.7
+After repair, worst hold SS, FF     21.4, 6.7     not run      not run      not run      16.5, 7.5
+After repair, SS mean, spread       537.5, 142.7  not run      not run      not run      399.2, 54.5
+After repair, FF spread             92.2          not run      not run      not run      37.2
+==================================  ============  ===========  ===========  ===========  ===========
+
+.. [1] After the repair; the other columns' own depth is before it.
+
+Runs clk-3 to clk-6 ran scratch copies of the stage on 4 or 3 threads and
+stopped after the tree; run clk-6 trimmed with a scratch script equal to the
+stage's trim. Run clk-7 is the stage as committed, with
+``ENGINE_GATE_REACH_UM=40`` and ``ENGINE_TREE_TRIM_PS=405``, run by hand on
+6 threads in a copy of that build folder, with its repair. The figures of run
+clk-3 after repair are those of the same build's own clock tree stage, which
+is the committed stage without the options. The builder's
+``-delay_buffer_derate 0.85`` changed nothing (the tree of run clk-5 again,
+to the tenth of a picosecond). The equivalence of the gate copies was
+checked once: sign-off's ``equiv`` check alone, on the tree of run clk-4
+(477 copies) against the same synthesised netlist, passed.
+
+The latest registers of run clk-7 carry no delay buffer: 424.0 ps is the
+tree's own depth to the lane's CG buffer registers, through the lane gate
+and its buffer gate. The mean of 401 ps and the spread of 55 ps meet the
+stage's aim of a 425 ps mean and come within 5 ps of its 50 ps spread. At
+the budget's 171 ps tap and the driving cell's 60 ps, the latest register
+would sit near 171 + 426 - 60 = 537 ps from the top's clock port, against
+595; routing added tens of ps before.

@@ -54,3 +54,8 @@ engine-24,rdoq_engine,closing round on engine-19: threshold swaps; clock regroup
 engine-25,rdoq_engine,whole sign-off on engine-24 recorded (SIGNOFF PASS; 29 checks pass),0.0018,,0.0065,0,0,15585,,83544,rdoq_engine_signoff.rst
 handoff-4,tobol_rdoq,hand-off views and flat reports (engine-24 and top-18; top GDS merged again),,,0.0033,,,,,,tobol_rdoq_handoff.rst
 top-20,tobol_rdoq,whole sign-off on top-18 with the engine of engine-24 recorded (SIGNOFF PASS; 30 checks pass),0.0283,,0.0033,0,0,4680,,24891,tobol_rdoq_signoff.rst
+clk-3,rdoq_engine,clock tree only (committed stage; depth read by clock_paths.tcl),,,,,not run,,,,rdoq_engine_clock_tree.rst
+clk-4,rdoq_engine,clock tree only (gate copies within 40 um; groups of 1),,,,,not run,,,,rdoq_engine_clock_tree.rst
+clk-5,rdoq_engine,clock tree only (gate copies within 40 um; groups of 4 or more),,,,,not run,,,,rdoq_engine_clock_tree.rst
+clk-6,rdoq_engine,clock tree only (clk-5 with delay chains trimmed towards 405 ps),,,,,not run,,,,rdoq_engine_clock_tree.rst
+clk-7,rdoq_engine,clock tree and repair (committed stage with ENGINE_GATE_REACH_UM=40 and ENGINE_TREE_TRIM_PS=405),-0.0067,,0.0075,,not run,,,,rdoq_engine_clock_tree.rst

@@ -46,6 +46,134 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $gates] clock gates sized in SLVT"
 
+# Clone each clock gate whose loads spread wider than a gate's reach
+# A gate at the centroid of loads spread over the partition needs a deep
+# subtree of its own, and the builder then delays every other branch to
+# match that subtree. ENGINE_GATE_REACH_UM sets the reach; without it no gate
+# is cloned. Loads are halved along the longer side of their box until each
+# group fits the reach, and no group has fewer than ENGINE_GATE_MIN_GROUP
+# loads. A clone has the gate's clock, enable and test enable, sits at the
+# centroid of its group, and is sized by its fanout like the others. Inner
+# gates are split first, so that an outer gate sees where they now stand.
+set gate_reach 0.0
+if {[info exists ::env(ENGINE_GATE_REACH_UM)] && $::env(ENGINE_GATE_REACH_UM) ne ""} {
+  set gate_reach $::env(ENGINE_GATE_REACH_UM)
+}
+set gate_min_group 4
+if {[info exists ::env(ENGINE_GATE_MIN_GROUP)] && $::env(ENGINE_GATE_MIN_GROUP) ne ""} {
+  set gate_min_group $::env(ENGINE_GATE_MIN_GROUP)
+}
+
+proc gate_loads {inst} {
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc split_loads {loads reach min_group} {
+  global dbu
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [clock_tree::pin_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {max($width, $height) <= $reach || [llength $loads] < 2 * $min_group} {
+    return [list $loads]
+  }
+  set index [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $loads {
+    lappend keyed [list [lindex [clock_tree::pin_xy $iterm] $index] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set low {}
+  set high {}
+  foreach item [lrange $keyed 0 [expr {$half - 1}]] {
+    lappend low [lindex $item 1]
+  }
+  foreach item [lrange $keyed $half end] {
+    lappend high [lindex $item 1]
+  }
+  concat [split_loads $low $reach $min_group] [split_loads $high $reach $min_group]
+}
+
+proc gate_size {fanout} {
+  if {$fanout <= 4} {
+    return 2
+  } elseif {$fanout <= 16} {
+    return 3
+  } elseif {$fanout <= 64} {
+    return 4
+  }
+  return 5
+}
+
+proc place_at_centroid {inst loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [clock_tree::pin_xy $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $loads]
+  set box [$inst getBBox]
+  $inst setLocation [expr {$sum_x / $count - ([$box xMax] - [$box xMin]) / 2}] \
+    [expr {$sum_y / $count - ([$box yMax] - [$box yMin]) / 2}]
+}
+
+if {$gate_reach > 0} {
+  set sinks [clock_tree::walk [$block findNet clk]]
+  set by_level {}
+  foreach inst $gates {
+    lappend by_level [list [dict get $sinks [$inst getName]/CLK gates] $inst]
+  }
+  set clones 0
+  set split 0
+  foreach item [lsort -integer -decreasing -index 0 $by_level] {
+    set inst [lindex $item 1]
+    set groups [split_loads [gate_loads $inst] $gate_reach $gate_min_group]
+    set out [[$inst findITerm GCLK] getNet]
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$index]
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$out getName]_clone_$index]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach iterm $group {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        $gate setPlacementStatus PLACED
+        lappend gates $gate
+        incr clones
+      }
+      $gate swapMaster [[ord::get_db] findMaster ICGx[gate_size [llength $group]]_ASAP7_75t_SL]
+      place_at_centroid $gate $group
+      incr index
+    }
+    if {$index > 1} {
+      incr split
+    }
+  }
+  puts "cts: $split gates with loads wider than $gate_reach um, $clones clones added"
+}
+
 # Place each clock gate at the centroid of what it drives
 # Placement leaves a gate near its enable logic, up to 76 um from its
 # registers, and the builder then spends a subtree on the distance. Inner
@@ -79,6 +207,13 @@ foreach item [lsort -integer -decreasing -index 0 $by_level] {
 detailed_placement
 set sinks [clock_tree::walk [$block findNet clk]]
 clock_tree::gate_distances $sinks "cts: after moving the gates"
+
+# Buffer the enables that now drive several clones
+if {$gate_reach > 0} {
+  estimate_parasitics -placement
+  repair_design -max_utilization 75
+  detailed_placement
+}
 
 # Derive the leaf clusters from the slew limit
 # Leaf nets route on the signal layers (two thirds of their length on M2 and
@@ -122,6 +257,128 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# Take delay buffers out of chains whose registers arrive late
+# The builder delays each branch to the latest branch's mean by its own delay
+# model, and overshoots it by up to a buffer: registers below delay chains
+# came 20 to 40 ps later than the branches they were balanced to (run clk-5).
+# ENGINE_TREE_TRIM_PS sets the arrival at SS to trim towards; without it
+# nothing is trimmed. Chains are taken from the root down. Each loses the
+# number of its last buffers that brings the mean of its registers nearest
+# the target, and a chain below one already trimmed waits for the next pass.
+proc clock_ss {pin} {
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  sta::time_sta_ui [dict get $arrival clk SS]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc is_delay_buffer {inst} {
+  expr {$inst ne "" && [string match delaybuf* [$inst getName]]}
+}
+
+proc delay_chains {} {
+  global block
+  set chains {}
+  foreach inst [$block getInsts] {
+    if {![is_delay_buffer $inst]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {[is_delay_buffer [net_driver $input]] && [llength [$input getITerms]] == 2} {
+      continue
+    }
+    set chain [list $inst]
+    while {1} {
+      set last [lindex $chain end]
+      set loads {}
+      foreach iterm [[[$last findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] ne $last} {
+          lappend loads [$iterm getInst]
+        }
+      }
+      if {[llength $loads] == 1 && [is_delay_buffer [lindex $loads 0]]} {
+        lappend chain [lindex $loads 0]
+      } else {
+        break
+      }
+    }
+    lappend chains [list [clock_ss [$inst getName]/A] $chain]
+  }
+  lsort -real -index 0 $chains
+}
+
+proc trim_delay_chains {target step} {
+  # Arrivals at the tree's own pins exist once the clock is measured
+  ::clock_arrival::measure clk
+  set removed 0
+  set moved {}
+  foreach item [delay_chains] {
+    set chain [lindex $item 1]
+    set sinks [clock_tree::walk [[[lindex $chain end] findITerm Y] getNet]]
+    set times {}
+    set below_trimmed 0
+    dict for {pin record} $sinks {
+      set inst [[dict get $record iterm] getInst]
+      if {[clock_tree::is_gate $inst] || [clock_tree::is_dummy $inst]} {
+        continue
+      }
+      if {[dict exists $moved $pin]} {
+        set below_trimmed 1
+        break
+      }
+      lappend times [clock_ss $pin]
+    }
+    if {$below_trimmed || [llength $times] == 0} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set count [expr {min(int(floor(($mean - $target) / $step + 0.5)), [llength $chain])}]
+    if {$count <= 0} {
+      continue
+    }
+    dict for {pin record} $sinks {
+      dict set moved $pin 1
+    }
+    foreach inst [lrange $chain end-[expr {$count - 1}] end] {
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  return $removed
+}
+
+if {[info exists ::env(ENGINE_TREE_TRIM_PS)] && $::env(ENGINE_TREE_TRIM_PS) ne ""} {
+  # A BUFx12 delay buffer with its wire adds 19.5 ps at SS
+  foreach pass {1 2} {
+    set removed [trim_delay_chains $::env(ENGINE_TREE_TRIM_PS) 19.5]
+    estimate_parasitics -placement
+    lassign [::clock_arrival::measure clk] name pins means
+    set times {}
+    dict for {pin arrivals} $pins {
+      lappend times [sta::time_sta_ui [dict get $arrivals SS]]
+    }
+    puts [format "cts: trim pass %d towards %.1f ps, %d delay buffers taken out, SS mean %.1f ps, from %.1f to %.1f ps" \
+      $pass $::env(ENGINE_TREE_TRIM_PS) $removed [sta::time_sta_ui [dict get $means SS]] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  }
+}
 
 # Clock the SRAMs ahead of their registers
 # Each SRAM gets a buffer on the ungated tree, on the net whose arrival at SS
