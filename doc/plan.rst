@@ -692,6 +692,19 @@ Elmore delay of a wire of length D that carries n register clock pins of
 of 16 sinks may span 26 um. These are the tree builder's cluster size and
 diameter.
 
+The tree builder delays every branch to its deepest one. In the signed-off
+engine that branch is a clock gate whose registers lie in two groups over
+100 um apart, and half of the registers' 540 ps at SS is balancing (run
+clk-3). The clock tree stage can therefore copy a gate whose loads spread
+wider than a reach (``ENGINE_GATE_REACH_UM``), one copy for each group of at
+least four loads within it, so that the tree carries the clock to each copy;
+and it can take the last buffers out of the builder's delay chains whose
+registers arrive over a target (``ENGINE_TREE_TRIM_PS``). With 40 um and
+405 ps the stage gives a mean of 401 ps and a spread of 55 ps at SS (run
+clk-7), within the 425 ps aim and 5 ps over the 50 ps one; routed and
+extracted, before any ECO round, 388 ps and 107 ps (160 ps without the
+options). Both options are off in the flow that built the signed-off engine.
+
 .. list-table::
    :header-rows: 1
 

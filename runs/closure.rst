@@ -39,6 +39,16 @@ top's H-tree matches its own registers and banks to that latency (taps 1.5
 ps apart, banks 67 ps ahead, run top-14), so the flat insertion stays near
 730 ps against 595.
 
+A fourth attempt (runs clk-3 to clk-7, same record) read the cause in the
+tree itself: half of the 540 ps is the builder delaying every branch to one
+clock gate whose registers lie over 100 um apart. The clock tree stage now
+copies such gates within a 40 um reach and trims the builder's delay chains,
+both as options that the signed-off build leaves off. On the engine alone,
+routed and extracted before any ECO round, the tree came out at 388.0 ps mean
+and 462.0 ps latest at SS with a 107.4 ps spread, against 524.8, 604.7 and
+160.3 ps without them. It has not been taken through the ECO rounds, the top
+or sign-off, so the two rows stay open.
+
 Engine timing and electrical
 ----------------------------
 

@@ -240,3 +240,43 @@ stage's aim of a 425 ps mean and come within 5 ps of its 50 ps spread. At
 the budget's 171 ps tap and the driving cell's 60 ps, the latest register
 would sit near 171 + 426 - 60 = 537 ps from the top's clock port, against
 595; routing added tens of ps before.
+
+Run clk-7 routed and extracted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run clk-7 went on through the committed route and extraction stages by hand
+(6 threads): global route after repair -18.8 ps setup at SS and -1.5 ps hold
+at FF, detailed routing to 0 violations in 86 minutes with the clock tree
+stage before it, and extracted timing before any ECO round::
+
+   extract: routed: SS worst setup slack -73.0 ps, worst hold slack 19.6 ps
+   extract: routed: FF worst setup slack 109.3 ps, worst hold slack -2.2 ps
+
+against -69.6 ps and -13.5 ps for the same stages without the options (run
+engine-19, repeated exactly in the build of run clk-3). ``clock_report.tcl``
+now also prints the insertion over the registers at each corner; on the
+extracted SPEF of each:
+
+=========================================  ====================  ==================
+Figure (extracted, before any ECO round)   without (engine-19)   clk-7
+=========================================  ====================  ==================
+SS mean                                    524.8                 388.0
+SS earliest to latest                      444.5 to 604.7        354.6 to 462.0
+SS spread                                  160.3                 107.4
+FF mean                                    323.5                 232.3
+FF spread                                  105.0                 78.0
+Cost store, level store clock at SS        529.9, 489.3          368.8, 343.7
+Clock pins over 60 ps at TT (worst)        0 (56.8)              2 (90.8)
+=========================================  ====================  ==================
+
+Routing widened the spread from 55 to 107 ps, against 143 to 160 ps
+without the options. The latest registers are context registers
+(``u_ctx_unit.g_context[*].context_state_n``) alone or in pairs on leaves up
+to 65 um wide, which the gate copies left on their gate because a group
+needs four loads; those leaves also carry the two clock pins over 60 ps at
+TT. Counted as in the flat figures (the engine's port driver adds about
+60 ps, the tap about 167 ps at SS in run handoff-4), the latest register
+would arrive near 167 + 462 - 60 = 569 ps against 595, and the skew would
+stay near the engine's own spread, about 107 ps against 100. Neither figure
+is measured on a flat design: the top was not rebuilt on this engine, and
+no ECO round ran on it.

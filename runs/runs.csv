@@ -58,4 +58,4 @@ clk-3,rdoq_engine,clock tree only (committed stage; depth read by clock_paths.tc
 clk-4,rdoq_engine,clock tree only (gate copies within 40 um; groups of 1),,,,,not run,,,,rdoq_engine_clock_tree.rst
 clk-5,rdoq_engine,clock tree only (gate copies within 40 um; groups of 4 or more),,,,,not run,,,,rdoq_engine_clock_tree.rst
 clk-6,rdoq_engine,clock tree only (clk-5 with delay chains trimmed towards 405 ps),,,,,not run,,,,rdoq_engine_clock_tree.rst
-clk-7,rdoq_engine,clock tree and repair (committed stage with ENGINE_GATE_REACH_UM=40 and ENGINE_TREE_TRIM_PS=405),-0.0067,,0.0075,,not run,,,,rdoq_engine_clock_tree.rst
+clk-7,rdoq_engine,clock tree; repair; route and extraction by hand (committed stages; ENGINE_GATE_REACH_UM=40 and ENGINE_TREE_TRIM_PS=405),-0.0730,,-0.0022,0,0,,,,rdoq_engine_clock_tree.rst

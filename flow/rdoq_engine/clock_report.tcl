@@ -30,4 +30,24 @@ clock_tree::levels $sinks $stage
 clock_tree::repeater_delays [[ord::get_db_block] findNet clk] $stage
 clock_tree::clusters $sinks $stage
 clock_tree::slews $sinks $stage 60
+
+# Insertion at each corner over the registers, and the SRAMs' clocks
+lassign [::clock_arrival::measure clk] name pins means
+foreach corner $corners {
+  set times {}
+  dict for {pin arrivals} $pins {
+    lappend times [dict get $arrivals $corner]
+  }
+  set low [sta::time_sta_ui [tcl::mathfunc::min {*}$times]]
+  set high [sta::time_sta_ui [tcl::mathfunc::max {*}$times]]
+  puts [format "clock_report: %s: insertion mean %.1f ps, from %.1f to %.1f ps over %d registers, spread %.1f ps" \
+    $corner [sta::time_sta_ui [dict get $means $corner]] $low $high [llength $times] [expr {$high - $low}]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set arrival [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0] rise]
+      puts [format "clock_report: %s: %s clock %.1f ps" $corner [$inst getName] \
+        [sta::time_sta_ui [dict get $arrival clk $corner]]]
+    }
+  }
+}
 report_corners $stage

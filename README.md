@@ -20,7 +20,8 @@ among them (+28.3 ps setup at SS, +3.3 ps hold at FF). The project's own
 checks pass on those databases, flat timing in both modes at SS and FF
 among them, except the clock tree's insertion delay (710.9 ps at SS
 against 595) and skew (163.1 ps at SS against 100), which stay open after
-three attempts. Release 1.0 has not been made: its build from an empty
+three attempts; a fourth, so far on the engine's tree alone (run clk-7),
+extracts that tree 143 ps earlier with a third less spread. Release 1.0 has not been made: its build from an empty
 folder takes longer than one working session (see below). Open items stand
 in `signoff/pending` with their figures, and `runs/closure.rst` gives each
 class of miss with its cause and fix.
@@ -42,8 +43,8 @@ class of miss with its cause and fix.
 | Clock-pin slew at TT | at most 60 ps | engine 53.2 ps, 0 of 18,221 pins over; top 19.1 ps | sign-off `clocks`, runs engine-25 and top-20 |
 | Channels between partitions | at most 12 um | 10 um | `make check-top-floorplan` |
 | Tap arrivals at SS | within 15 ps | 2.0 ps | tap report, run handoff-4 |
-| Insertion delay | at most 595 ps | 710.9 ps at SS (open) | tap report, run handoff-4; `make check-clocks` |
-| Clock skew | at most 100 ps | 163.1 ps at SS, 134.3 ps at FF (open) | tap report, run handoff-4; `make check-clocks` |
+| Insertion delay | at most 595 ps | 710.9 ps at SS (open); a fourth attempt, not yet through the whole flow, extracts the engine tree 143 ps earlier at its latest register (about 569 ps counted from the top) | tap report, run handoff-4; `make check-clocks`; engine tree, run clk-7 |
+| Clock skew | at most 100 ps | 163.1 ps at SS, 134.3 ps at FF (open); the fourth attempt extracts the engine's spread at 107.4 ps at SS | tap report, run handoff-4; `make check-clocks`; engine tree, run clk-7 |
 | Hold buffers | under 10% of cell area | 3.20% engine, 4.39% top | `make check-hold-buffers`, runs engine-24 and top-18 |
 | SLVT cells | at most 35% | 14.9% engine, 19.0% top | `make check-slvt`, runs engine-24 and top-18 |
 | No unknown control output after reset | none | none (464 samples) | `make check-four-state`, current RTL (check run of runs engine-24 and top-18) |
@@ -140,6 +141,16 @@ accounting (`make lost-cycles`) are described in `doc/verification.rst`.
 
 Each flow stage writes a database under `build/` and runs again only when the
 content of its inputs changes. `build/` is never committed.
+
+The engine's clock tree stage takes two options, off by default and off in
+the signed-off build: `ENGINE_GATE_REACH_UM` copies each clock gate whose
+loads spread wider than that reach, one copy for each group of loads within
+it, and `ENGINE_TREE_TRIM_PS` takes buffers out of the tree builder's delay
+chains whose registers arrive later than that, at SS. With
+`make rdoq_engine-gds ENGINE_GATE_REACH_UM=40 ENGINE_TREE_TRIM_PS=405` the
+engine's tree extracted at 388.0 ps mean and 107.4 ps spread at SS before any
+ECO round, against 524.8 and 160.3 without (run clk-7,
+`runs/rdoq_engine_clock_tree.rst`).
 
 ## Documents
 
