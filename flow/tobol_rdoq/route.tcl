@@ -98,10 +98,12 @@ foreach net [$block getNets] {
 puts "route: H-tree guides [guide_layers $tree_nets]"
 
 # Repair what the global route shows
-# Only the nets of moved or new cells are routed again.
+# The global route is made again in whole afterwards, as in the engine's route
+# stage: the incremental mode stopped on an overflowed edge count (GRT-0228,
+# usage 65535) when the release build reached this stage on the engine of its
+# closing ECO round.
 # The margins cover what detailed routing added to the estimate in run top-11:
 # 17 ps of hold at FF at the coefficient inputs and the slew of long nets.
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 8
@@ -110,7 +112,7 @@ repair_timing -hold -hold_margin 15 -max_buffer_percent 8
 # since the clock wires are estimated on M5 and route partly below it.
 sharpen_clock_pins $block 45 route_clock
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corners "route: global route after repair"
 tee -file $reports/global_route.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
