@@ -1,0 +1,68 @@
+Release 1.0 build from an empty folder (run release-1)
+======================================================
+
+A clone of the repository with an empty ``build/`` ran ``make signoff`` on
+this machine, 8 threads as the Makefile pins them, beside other runs of up
+to 6 threads (the clock tree trials of ``runs/rdoq_engine_clock_tree.rst``).
+Times are UTC on 2026-12-22, from the stage stamps of the build.
+
+Commit 41e906d
+--------------
+
+=======================  ===============  ==========================================
+Stage                    Done at          Result
+=======================  ===============  ==========================================
+engine synthesis         14:30 (4 min)    89,471 cells, as in run engine-25
+engine floorplan to      14:41 (11 min)
+placement and chains
+engine clock tree        about 15:25      as in run engine-16
+engine route             16:41 (56 min)   0 violations; the first start was stopped
+                                          by mistake after about 20 minutes and the
+                                          stage ran again from its start at 15:45
+engine extraction        16:43            -69.6 ps setup at SS, -13.5 ps hold at FF,
+                                          as in run engine-19
+engine first ECO round   17:39 (56 min)   patch routed at the fourth attempt;
+                                          -44.3 ps and -11.7 ps, as in run engine-19
+engine closing round     17:55 (16 min)   +1.8 ps setup at SS, +6.4 ps hold at FF,
+                                          as in run engine-24
+engine GDS and views     17:58
+top views to placement   18:05 (7 min)
+top H-tree and trees     18:10 (5 min)
+top route                stopped          GRT-0228 (horizontal edge usage 65535) at
+                                          the incremental global route after the
+                                          repair
+=======================  ===============  ==========================================
+
+Every engine stage repeated the records of runs engine-19 and engine-24 to
+the tenth of a picosecond, so the engine that sign-off passed in run
+engine-25 is what the committed flow builds. The top had never been built
+on that engine: run top-18 was built on the engine of the first ECO round,
+and only its GDS was merged again with the closing round's engine (run
+handoff-4). On the new views the top's route stage stopped in the
+incremental global route. The stage now routes globally in whole after its
+repair, as the engine's route stage already did (commit f29bf23).
+
+Commit f29bf23
+--------------
+
+The clone was brought to commit f29bf23 and ``make signoff`` ran again in
+the same folder at 18:21. The engine's clock tree stage ran again, since its
+script had changed (two options, off by default, commit aef7b84): it wrote a
+database identical byte for byte to the one before, so every later engine
+stage kept its result. The top's stages up to its trees kept theirs.
+
+=======================  ===============  ==========================================
+Stage                    Done at          Result
+=======================  ===============  ==========================================
+engine clock tree again  about 18:31      identical database
+top route                18:57 (26 min)   global route after repair -123.4 ps setup
+                                          at SS; 0 violations; extracted -109.1 ps
+                                          setup at SS and -3.3 ps hold at FF
+=======================  ===============  ==========================================
+
+The three failing setup endpoints of the extracted top are the scan inputs
+``scan_in[7]``, ``[5]`` and ``[4]`` into ``u_engine1`` (-109.1, -19.2 and
+-14.4 ps), which the flow's constraints time at the functional clock and
+which sign-off's ``func`` mode holds by case analysis; among the worst ten
+endpoints of each path group in the stage's report no other path misses
+setup at SS.
