@@ -64,15 +64,30 @@ check-floorplan: rdoq_engine-place
 ci: mutants rdoq_engine-place early check-floorplan
 
 # Every level to GDS, then sign-off and the project's own checks
-# The hand-off views are built first, because sign-off compares them with the
-# committed ones. Each verdict is printed, and the target fails if any of them
-# failed.
-signoff: rdoq_engine-gds rdoq_engine-views tobol_rdoq-gds
-	@status=0; \
-	$(MAKE) --no-print-directory handoff-files || status=1; \
-	signoff run signoff/rdoq_engine.toml -j $(NUM_CORES) --out build/signoff/rdoq_engine || status=1; \
-	signoff run signoff/tobol_rdoq.toml -j $(NUM_CORES) --out build/signoff/tobol_rdoq || status=1; \
-	$(MAKE) -k check-floorplan check-all || status=1; \
+# The hand-off views are built before each level's sign-off, because sign-off
+# compares them with the committed ones. The engine's sign-off runs beside
+# the top's build, which needs only the engine's GDS and views; the top's
+# sign-off needs the engine's verdict (levels), and the project's checks read
+# both sign-off runs' netlists and parasitics, so they come last, four at a
+# time. Each verdict is printed, and the target fails if any of them failed.
+SIGNOFF_LOGS := build/signoff-logs
+CHECK_JOBS ?= 4
+ENGINE_SIGNOFF_JOBS ?= 6
+
+signoff: rdoq_engine-gds rdoq_engine-views
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	echo "make signoff: rdoq_engine sign-off beside the top's build, log in $(SIGNOFF_LOGS)/rdoq_engine.log"; \
+	( $(MAKE) --no-print-directory handoff-engine-files && \
+	  signoff run signoff/rdoq_engine.toml -j $(ENGINE_SIGNOFF_JOBS) --out build/signoff/rdoq_engine ) \
+	  > $(SIGNOFF_LOGS)/rdoq_engine.log 2>&1 & engine=$$!; \
+	top=0; $(MAKE) --no-print-directory tobol_rdoq-gds && top=1 || status=1; \
+	wait $$engine || status=1; \
+	grep "^SIGNOFF" $(SIGNOFF_LOGS)/rdoq_engine.log || { tail -n 20 $(SIGNOFF_LOGS)/rdoq_engine.log; status=1; }; \
+	if [ $$top -eq 1 ]; then \
+	  $(MAKE) --no-print-directory handoff-files || status=1; \
+	  signoff run signoff/tobol_rdoq.toml -j $(NUM_CORES) --out build/signoff/tobol_rdoq || status=1; \
+	  $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) --output-sync=target check-floorplan check-all || status=1; \
+	fi; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every verdict passed"; else echo "make signoff: some verdicts failed"; fi; \
 	exit $$status
 

@@ -37,7 +37,7 @@ HANDOFF_REPORTS := $(HANDOFF)/taps_ss.rpt $(HANDOFF)/taps_ff.rpt \
 HANDOFF_BUILT := $(HANDOFF)/tobol_rdoq.gds $(HANDOFF)/rdoq_engine.gds $(HANDOFF)/tobol_rdoq_flat.v \
   $(HANDOFF)/tobol_rdoq_flat.link $(HANDOFF_ENGINE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_REPORTS)
 
-.PHONY: handoff handoff-files handoff-commit
+.PHONY: handoff handoff-files handoff-engine-files handoff-commit
 
 # Remove a view whose step failed, so that a rerun makes it again
 .DELETE_ON_ERROR:
@@ -49,6 +49,9 @@ handoff: rdoq_engine-gds rdoq_engine-views tobol_rdoq-gds
 	@echo "make handoff: every view and report is in $(HANDOFF)"
 
 handoff-files: $(HANDOFF_BUILT)
+
+# The engine's views alone, which its sign-off compares
+handoff-engine-files: $(HANDOFF_ENGINE_VIEWS)
 
 # Netlists and parasitics of each level
 # The SPEF's date line is blanked, as in the flow's extraction.

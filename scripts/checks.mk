@@ -99,9 +99,11 @@ check-flat-timing: check-flat-views
 	exit $$failed
 
 # Taps, insertion delay and skew at SS and FF
+# Its broken netlist has a name of its own, since check-flat-timing may be
+# writing the other one at the same time.
 check-clocks: check-flat-views
-	@tclsh tests/checks/break_netlist.tcl late_tap $(FLAT_TOP_NETLIST) $(FLAT_DIR)/tobol_rdoq_late_tap.v
-	$(call must_fail,clocks-late-tap,CLOCK TARGETS,$(FLAT_ENV) TOP_NETLIST=$(FLAT_DIR)/tobol_rdoq_late_tap.v \
+	@tclsh tests/checks/break_netlist.tcl late_tap $(FLAT_TOP_NETLIST) $(FLAT_DIR)/tobol_rdoq_late_tap_clocks.v
+	$(call must_fail,clocks-late-tap,CLOCK TARGETS,$(FLAT_ENV) TOP_NETLIST=$(FLAT_DIR)/tobol_rdoq_late_tap_clocks.v \
 	  CORNER=SS SDC=flow/constraints/tobol_rdoq_func.sdc $(CHECK_STA) scripts/clock_targets.tcl)
 	@failed=0; \
 	for corner in SS FF; do \
