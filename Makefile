@@ -67,10 +67,14 @@ ci: mutants rdoq_engine-place early check-floorplan
 # The hand-off views are built before each level's sign-off, because sign-off
 # compares them with the committed ones. The engine's sign-off runs beside
 # the top's build, which needs only the engine's GDS and views; the top's
-# sign-off needs the engine's verdict (levels), and the project's checks read
-# both sign-off runs' netlists and parasitics, so they come last, four at a
-# time. Each verdict is printed, and the target fails if any of them failed.
+# sign-off needs the engine's verdict (levels). The project's checks read
+# both levels' sign-off netlists and parasitics. They run four at a time
+# beside the top's sign-off, on those of a sign-off run of the parasitics
+# check alone (the same extraction, in a folder of its own); where that run
+# ends without its verdict or files, they wait for the whole run. Each
+# verdict is printed, and the target fails if any of them failed.
 SIGNOFF_LOGS := build/signoff-logs
+TOP_PARASITICS := build/signoff/tobol_rdoq_parasitics
 CHECK_JOBS ?= 4
 ENGINE_SIGNOFF_JOBS ?= 6
 
@@ -85,8 +89,21 @@ signoff: rdoq_engine-gds rdoq_engine-views
 	grep "^SIGNOFF" $(SIGNOFF_LOGS)/rdoq_engine.log || { tail -n 20 $(SIGNOFF_LOGS)/rdoq_engine.log; status=1; }; \
 	if [ $$top -eq 1 ]; then \
 	  $(MAKE) --no-print-directory handoff-files || status=1; \
-	  signoff run signoff/tobol_rdoq.toml -j $(NUM_CORES) --out build/signoff/tobol_rdoq || status=1; \
-	  $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) --output-sync=target check-floorplan check-all || status=1; \
+	  signoff run signoff/tobol_rdoq.toml --only parasitics --out $(TOP_PARASITICS) \
+	    > $(SIGNOFF_LOGS)/tobol_rdoq_parasitics.log 2>&1; \
+	  if grep -q "^SIGNOFF PARTIAL" $(SIGNOFF_LOGS)/tobol_rdoq_parasitics.log && \
+	     [ -f $(TOP_PARASITICS)/parasitics/SS.spef ] && [ -f $(TOP_PARASITICS)/parasitics/FF.spef ] && \
+	     [ -f $(TOP_PARASITICS)/layout/final.v ]; then \
+	    echo "make signoff: the project's checks beside the top's sign-off, on the parasitics of $(TOP_PARASITICS)"; \
+	    $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) --output-sync=target check-floorplan check-all \
+	      TOP_SIGNOFF=$(TOP_PARASITICS) > $(SIGNOFF_LOGS)/checks.log 2>&1 & checks=$$!; \
+	    signoff run signoff/tobol_rdoq.toml -j $(NUM_CORES) --out build/signoff/tobol_rdoq || status=1; \
+	    wait $$checks || status=1; cat $(SIGNOFF_LOGS)/checks.log; \
+	  else \
+	    echo "make signoff: no parasitics in $(TOP_PARASITICS), so the checks wait for the top's sign-off"; \
+	    signoff run signoff/tobol_rdoq.toml -j $(NUM_CORES) --out build/signoff/tobol_rdoq || status=1; \
+	    $(MAKE) --no-print-directory -k -j $(CHECK_JOBS) --output-sync=target check-floorplan check-all || status=1; \
+	  fi; \
 	fi; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every verdict passed"; else echo "make signoff: some verdicts failed"; fi; \
 	exit $$status
