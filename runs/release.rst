@@ -66,3 +66,47 @@ The three failing setup endpoints of the extracted top are the scan inputs
 which sign-off's ``func`` mode holds by case analysis; among the worst ten
 endpoints of each path group in the stage's report no other path misses
 setup at SS.
+
+Run release-2: the build again, on a new machine
+================================================
+
+The machine of run release-1 was shut down during the top's ECO stage and
+its folders were lost. A new clone at commit 6474655 (the flow of commit
+f29bf23) with an empty ``build/`` ran the engine's stages,
+``make rdoq_engine-gds rdoq_engine-views``, on 8 threads from 19:31 UTC on
+2026-12-22, and ``make signoff`` followed at 22:20 in the same folder, after
+the clone had been brought to commit f812d14, whose changes are the order of
+``make signoff``'s runs (the engine's sign-off beside the top's build, the
+project's checks beside the top's sign-off) and no input of any stage. Beside
+it ran a clock tree trial of 6 threads (run clk-9) and, for 22 minutes, a CI
+run of 8 threads. Times are the stage stamps of the build.
+
+=======================  ===============  ==========================================
+Stage                    Done at          Result
+=======================  ===============  ==========================================
+engine synthesis         19:34 (3 min)    89,471 cells
+engine floorplan to      19:45 (11 min)
+placement and chains
+engine clock tree        19:55 (10 min)
+engine route             20:57 (62 min)   0 violations
+engine extraction        20:58            -69.6 ps setup at SS, -13.5 ps hold at FF,
+                                          as in run engine-19
+engine first ECO round   21:58 (60 min)   patch routed at the fourth attempt;
+                                          -44.3 ps and -11.7 ps, as in run engine-19
+engine closing round     22:17 (19 min)   +1.8 ps setup at SS, +6.4 ps hold at FF,
+                                          as in run engine-24
+engine GDS and views     22:20            the engine's LEF, Liberty and SDC views
+                                          equal the committed ones byte for byte
+top views to placement   22:30 (10 min)
+top H-tree and trees     22:35 (5 min)
+top route                23:04 (29 min)   global route after repair -123.4 ps setup
+                                          at SS; 0 violations; extracted -107.8 ps
+                                          setup at SS, -3.2 ps hold at FF
+top ECO                  23:17 (13 min)   after repair -100.2 ps setup at SS,
+                                          +8.1 ps hold at FF (estimates before the
+                                          patch route)
+top names and GDS        23:18
+=======================  ===============  ==========================================
+
+The engine's build from an empty folder took 2 hours 49 minutes and the
+top's 58 minutes.
