@@ -280,3 +280,54 @@ would arrive near 167 + 462 - 60 = 569 ps against 595, and the skew would
 stay near the engine's own spread, about 107 ps against 100. Neither figure
 is measured on a flat design: the top was not rebuilt on this engine, and
 no ECO round ran on it.
+
+Run clk-9: the whole flow with both options, measured flat
+-----------------------------------------------------------
+
+A clone at commit 0741809 ran ``make rdoq_engine-gds rdoq_engine-views`` and
+then ``make tobol_rdoq-gds``, each with ``ENGINE_GATE_REACH_UM=40
+ENGINE_TREE_TRIM_PS=405`` and ``NUM_CORES=6`` (the stages that ORFS runs on
+8 threads), beside the release build of ``runs/release.rst`` (run release-2).
+Its clock tree stage repeated run clk-7 (369 gate copies). The figures below
+are the stages' own lines, ``clock_report.tcl`` on the databases and their
+extracted SPEF, and ``make check-clocks`` on the netlists and parasitics of a
+sign-off run of the ``parasitics`` check alone at each level (``--only
+parasitics``, folders of their own). No whole sign-off run was made on either
+level of this build.
+
+========================================  =====================  =====================
+Figure                                    release build          clk-9
+                                          (options off)
+========================================  =====================  =====================
+Engine extracted, before ECO (SS setup,   -69.6, -13.5           -44.0, -1.7
+FF hold, ps)
+Engine first ECO round                    patch stands:          patch worse (-219.5
+                                          -44.3, -11.7           setup); routed stands
+Engine closing round (SS setup, FF hold)  +1.8, +6.4             +11.3, +5.7
+Engine tree after closing round, SS       mean 524.9, 445.7 to   mean 386.8, 355.3 to
+                                          606.8, spread 161.1    446.1, spread 90.8
+Engine tree after closing round, FF       mean 330.8, spread     mean 237.3, spread
+                                          108.5                  64.2
+Engine clock pins over 60 ps at TT        0 (worst 53.2)         0 (worst 51.3)
+Top extracted, before ECO (SS setup,      -107.8, -3.2           -64.9, -8.3
+FF hold; flow constraints)
+Top ECO after repair (estimates)          -100.2, +8.1           -64.9, +8.1
+Flat insertion at SS (check-clocks)       710.9 (runs engine-24  551.4 (pass)
+                                          and top-18)
+Flat skew at SS                           163.1                  104.6 (fail)
+Flat insertion and skew at FF             482.2, 134.3           374.6, 98.1 (pass)
+Tap arrivals at SS                        2.0                    1.3
+========================================  =====================  =====================
+
+The top's setup figures in its own stages are the scan inputs into
+``u_engine1``, which the flow's constraints time at the functional clock
+(``runs/release.rst``). With both options the flat insertion delay meets its
+595 ps at SS for the first time, and the skew meets its 100 ps at FF and
+misses it by 4.6 ps at SS. The skew at SS runs from the engines' level store
+SRAM clocks, at 446.8 ps and ahead of the registers by the designed SRAM
+offset, to context registers (``u_ctx_unit.g_context[*].context_state_n``)
+at 551.4 ps, which sit alone or in pairs on clock gates whose loads spread
+wider than the reach and so keep their gate uncopied (groups need four
+loads). Either end can close the last 4.6 ps: copies of those gates for
+groups smaller than four, or an SRAM offset smaller by 5 ps, which the
+engine's hold margin into the SRAM inputs must then allow. Neither has run.
