@@ -11,7 +11,10 @@ an SoC with two encode pipes places two of these macros.
 Both levels are signed off. The engine's whole sign-off reads SIGNOFF PASS
 (run engine-25, on its closing ECO round, run engine-24), and the top's
 whole sign-off on that engine reads SIGNOFF PASS with 30 checks passed
-(run top-20). Flat timing closes in both modes at SS and FF. The clock
+(run top-20). Flat timing closed in both modes at SS and FF on those
+databases; on the release build (run release-2), where ``signoff run
+--release`` passes at both levels, flat setup in func at SS misses by
+39.0 ps on a reset path into an engine (``runs/release.rst``). The clock
 tree's insertion delay and skew miss their targets; these misses and what
 they mean to you are given under Clocks and stand in ``signoff/pending``.
 
@@ -19,7 +22,11 @@ The figures in these notes come from the current RTL and flow: the engine
 of run engine-24 (run engine-19 with its closing ECO round), the top of run
 top-18 built on the views of run engine-19, and their hand-off build (run
 handoff-4, recorded in *tobol_rdoq: hand-off views and reports*), unless a
-figure names an older run. The engine's views of run engine-24 differ from
+figure names an older run. The views and reports committed under
+``handoff/`` now come from the release build (run release-2): the same
+engine, and a top placed and routed on it by the current flow; its tap and
+hold reports show the boundary slacks of that build, the setup misses into
+``u_engine1``, ``u_engine0`` and ``u_engine3`` among them. The engine's views of run engine-24 differ from
 those the top was built on by under 0.32 ps in every timing arc and not at
 all in the abstract. The power table under Power still comes from run
 top-13. Run top-19 reads 258.97 mW for the macro at TT, with each engine at

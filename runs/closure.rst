@@ -207,6 +207,20 @@ setup uncertainty at their clock pins instead of the clock's 35 ps; sign-off's
 modes keep 35 ps. Hold needs no such margin here, since the route stage
 already repairs hold with 15 ps and flat hold across the boundaries passes.
 
+The release build (run release-2, ``runs/release.rst``) missed flat setup in
+func at SS again, by 39.0 ps (TNS -1,367.1 ps), in the same class: from
+``u_core_reset_sync.second_stage`` (clocked at 685.4 ps) through the top's
+reset gating and the engine's reset input into the fetch unit's synchronous
+reset logic, ending at ``u_engine1/u_fetch.latched_luma[4]`` (clocked at
+576.8 ps). That top was placed and routed for the first time on the engine
+of the closing ECO round, and its own sign-off passes the path (+7.2 ps worst
+setup at SS). The 108.6 ps between the two clock arrivals is the clock skew
+that stays open; the 65 ps margin at the engines' clock pins does not cover
+it for a path that also crosses about 600 ps of the engine's logic. Not
+fixed: the fixes at its cause are the skew (run clk-9 halves the engine's
+part of it), or a reset that reaches the engines from a register placed and
+clocked for them. Neither has run.
+
 Static IR drop
 --------------
 

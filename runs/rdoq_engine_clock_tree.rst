@@ -297,7 +297,8 @@ level of this build.
 
 ========================================  =====================  =====================
 Figure                                    release build          clk-9
-                                          (options off)
+                                          (run release-2,
+                                          options off)
 ========================================  =====================  =====================
 Engine extracted, before ECO (SS setup,   -69.6, -13.5           -44.0, -1.7
 FF hold, ps)
@@ -312,11 +313,10 @@ Engine clock pins over 60 ps at TT        0 (worst 53.2)         0 (worst 51.3)
 Top extracted, before ECO (SS setup,      -107.8, -3.2           -64.9, -8.3
 FF hold; flow constraints)
 Top ECO after repair (estimates)          -100.2, +8.1           -64.9, +8.1
-Flat insertion at SS (check-clocks)       710.9 (runs engine-24  551.4 (pass)
-                                          and top-18)
-Flat skew at SS                           163.1                  104.6 (fail)
-Flat insertion and skew at FF             482.2, 134.3           374.6, 98.1 (pass)
-Tap arrivals at SS                        2.0                    1.3
+Flat insertion at SS (check-clocks)       715.5                  551.4 (pass)
+Flat skew at SS                           164.1                  104.6 (fail)
+Flat insertion and skew at FF             486.6, 135.5           374.6, 98.1 (pass)
+Tap arrivals at SS                        3.0                    1.3
 ========================================  =====================  =====================
 
 The top's setup figures in its own stages are the scan inputs into

@@ -110,3 +110,73 @@ top names and GDS        23:18
 
 The engine's build from an empty folder took 2 hours 49 minutes and the
 top's 58 minutes.
+
+Verdicts
+--------
+
+The engine's hand-off views from this build equal the committed ones byte
+for byte. The top's differ from those committed before (run handoff-4, a
+top built on the engine of the first ECO round), so when ``make signoff``
+had built them, and before the top's sign-off started, they were committed
+as built (commit 5f1163b) and the clone brought to that commit; no stage
+input changed. ``signoff/tobol_rdoq.toml``'s ``rebuilt`` then passes 12 of
+12 items. The clone lies outside the project's folder, so ``lock`` reads
+N/A in its runs (no locked copy to compare); ``signoff lock`` passes in the
+project's checkout.
+
+=====================================================  =======  ==========================================
+Run                                                    Ended    Verdict
+=====================================================  =======  ==========================================
+``make signoff``: ``signoff run`` on the engine        22:56    **SIGNOFF PASS**, 29 checks; +1.8 ps setup
+(6 jobs, beside the top's build)                                at SS, +6.5 ps hold at FF, 39.07 mW;
+                                                                figures as in run engine-25
+``make handoff``                                       00:00    every view and report built; each report
+                                                                script fails on its broken input
+``signoff run --release`` on ``rdoq_engine.toml``      23:48    **SIGNOFF PASS**, 29 checks
+(4 jobs, during the top's build, before
+``make handoff``)
+``signoff run --release`` on ``tobol_rdoq.toml``       00:55    **SIGNOFF PASS**, 30 checks, levels among
+(8 jobs, 55 minutes)                                            them; +7.2 ps setup at SS, +4.7 ps hold
+                                                                at FF, 259.06 mW (estimates where the
+                                                                SRAMs count)
+``make signoff``: ``signoff run`` on the top           00:24    killed by the kernel for lack of memory
+                                                                (see below); no verdict
+``make signoff``: the project's checks                 see      below
+=====================================================  =======  ==========================================
+
+``make signoff``'s own run on the top was killed 24 minutes in: beside it
+ran the ``--release`` run on the same top, the project's checks four at a
+time, and the flat timing of run clk-9, which together took the machine's
+47 GB. The ``--release`` run checks everything that the plain run checks,
+on the same files, and passed. ``make signoff`` as committed runs one top
+sign-off beside the checks, which this machine holds.
+
+The project's checks, run by ``make signoff`` beside the top's sign-off on
+the netlist and parasitics of a ``--only parasitics`` run (12 minutes):
+
+=====================  ==============================================  =========
+Check                  Result                                          Verdict
+=====================  ==============================================  =========
+Engine floorplan       start utilization 58.9%, every item passes      PASS
+Top floorplan          8 banks in two columns, channels 2.2 to 10.0 um PASS
+SLVT share             engine 14.9%, top 19.2% of cells                PASS
+Hold buffers           engine 3.20%, top 4.23% of cell area            PASS
+Four-state reset       no unknown control output                       PASS
+Flat timing, func SS   setup -39.0 ps (TNS -1,367.1 ps), hold +10.3    FAIL
+Flat timing, func FF   setup +155.3 ps, hold +4.7 ps                   PASS
+Flat timing, shift     setup +878.0 / +998.3 ps, hold +10.8 / +4.7     PASS
+Clock targets, SS      taps 3.0 ps, insertion 715.5 ps, skew 164.1 ps  FAIL
+Clock targets, FF      insertion 486.6 ps, skew 135.5 ps               FAIL
+=====================  ==============================================  =========
+
+Each check's broken input failed first, as it must. The flat setup miss is
+new in this build. Its worst path starts at the top's core reset
+synchronizer (``u_core_reset_sync.second_stage``, clocked 685.4 ps after the
+clock port at SS) and ends at ``u_engine1/u_fetch.latched_luma[4]`` through
+the engine's reset input and the fetch unit's synchronous reset logic; the
+capturing register is clocked at 576.8 ps. The top's sign-off, which times
+the engine by its Liberty view, passes the same path; flat timing sees the
+108.6 ps between the late top register and an early engine register, which
+is the clock skew that stays open. Runs engine-24 and top-18 closed it
+(+1.8 ps flat), with a top placed and routed on the engine of the first ECO
+round. It is listed as a miss and has not been fixed.

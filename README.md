@@ -11,18 +11,19 @@ after it.
 
 ![Routed top level: the four engines as hardened blocks, the spine's banks and the M7 pass-through wires](runs/tobol_rdoq_route.png)
 
-Both levels are **signed off**. The engine's whole `signoff run` on its
-closing ECO round (run engine-24), recorded as run engine-25, reads SIGNOFF
-PASS with 29 checks passed (+1.8 ps setup at SS, +6.5 ps hold at FF, clock
-pins at most 53.2 ps at TT). The top's whole `signoff run` on that engine,
-recorded as run top-20, reads SIGNOFF PASS with 30 checks passed, levels
-among them (+28.3 ps setup at SS, +3.3 ps hold at FF). The project's own
-checks pass on those databases, flat timing in both modes at SS and FF
-among them, except the clock tree's insertion delay (710.9 ps at SS
-against 595) and skew (163.1 ps at SS against 100), which stay open after
-three attempts; a fourth, so far on the engine's tree alone (run clk-7),
-extracts that tree 143 ps earlier with a third less spread. Release 1.0 has not been made: its build from an empty
-folder takes longer than one working session (see below). Open items stand
+Both levels are **signed off**, and **release 1.0** is built (commit 5f1163b,
+run release-2). A clone with an empty `build/` built both levels to GDS with
+`make signoff`; on that build `signoff run --release` reads SIGNOFF PASS on
+the engine (29 checks: +1.8 ps setup at SS, +6.5 ps hold at FF) and on the
+top (30 checks, levels among them: +7.2 ps setup at SS, +4.7 ps hold at FF).
+The project's own checks on that build pass but three: the clock tree's
+insertion delay (715.5 ps at SS against 595) and skew (164.1 ps at SS and
+135.5 ps at FF against 100), open after four attempts, and flat setup in
+`func` at SS (-39.0 ps, new in this build: a path from the top's reset
+synchronizer into an engine register, which the skew makes late). A fifth
+clock attempt, the engine tree's gate copies and trimmed delay chains
+through the whole flow (run clk-9, not signed off), measures 551.4 ps of
+insertion at SS and 104.6 ps of skew at SS and 98.1 ps at FF. Open items stand
 in `signoff/pending` with their figures, and `runs/closure.rst` gives each
 class of miss with its cause and fix.
 
@@ -37,16 +38,16 @@ class of miss with its cause and fix.
 | Start utilization of a partition | 54% | 58.9%, above the planned 54% because the outline is locked | `make check-floorplan` on the floorplan of run engine-19 |
 | Routed worst setup slack at SS, engine | 0 | +1.8 ps (pass) | sign-off `slack`, run engine-25 |
 | Routed worst hold slack at FF, engine | 0 | +6.5 ps (pass) | sign-off `slack`, run engine-25 |
-| Routed worst setup slack, top | 0 | +28.3 ps at SS | sign-off `slack`, run top-20 |
-| Routed worst hold slack, top | 0 | +3.3 ps at FF (bank read address, estimate) | sign-off `slack`, run top-20 |
-| Flat setup and hold across both levels | closed | the whole flat design closes in func and shift at SS and FF: worst setup +1.8 ps at SS (the engine's lane path), worst hold +3.3 ps at FF (a bank's read address, estimate); every path between the partitions and the spine closes | `make check-flat-timing` on runs engine-24 and top-18 (parasitics of sign-off runs engine-25 and top-19); flat reports, run handoff-4 |
+| Routed worst setup slack, top | 0 | +7.2 ps at SS | sign-off `slack`, release run (`--release`) of run release-2 |
+| Routed worst hold slack, top | 0 | +4.7 ps at FF (estimate where a bank's timing counts) | sign-off `slack`, release run of run release-2 |
+| Flat setup and hold across both levels | closed | func at SS: setup -39.0 ps (open; top reset synchronizer into `u_engine1/u_fetch`, TNS -1,367.1 ps), hold +10.3 ps; func at FF +155.3 / +4.7 ps; shift at SS and FF closes (hold +10.8 and +4.7 ps); every hold path between the partitions and the spine closes | `make check-flat-timing` in `make signoff`, run release-2 (runs engine-24 and top-18 closed it at +1.8 ps) |
 | Clock-pin slew at TT | at most 60 ps | engine 53.2 ps, 0 of 18,221 pins over; top 19.1 ps | sign-off `clocks`, runs engine-25 and top-20 |
 | Channels between partitions | at most 12 um | 10 um | `make check-top-floorplan` |
-| Tap arrivals at SS | within 15 ps | 2.0 ps | tap report, run handoff-4 |
-| Insertion delay | at most 595 ps | 710.9 ps at SS (open); a fourth attempt, not yet through the whole flow, extracts the engine tree 143 ps earlier at its latest register (about 569 ps counted from the top) | tap report, run handoff-4; `make check-clocks`; engine tree, run clk-7 |
-| Clock skew | at most 100 ps | 163.1 ps at SS, 134.3 ps at FF (open); the fourth attempt extracts the engine's spread at 107.4 ps at SS | tap report, run handoff-4; `make check-clocks`; engine tree, run clk-7 |
-| Hold buffers | under 10% of cell area | 3.20% engine, 4.39% top | `make check-hold-buffers`, runs engine-24 and top-18 |
-| SLVT cells | at most 35% | 14.9% engine, 19.0% top | `make check-slvt`, runs engine-24 and top-18 |
+| Tap arrivals at SS | within 15 ps | 3.0 ps | `make check-clocks`, run release-2 |
+| Insertion delay | at most 595 ps | 715.5 ps at SS (open); 551.4 ps with the fifth attempt's options (run clk-9, not signed off) | `make check-clocks`, runs release-2 and clk-9 |
+| Clock skew | at most 100 ps | 164.1 ps at SS, 135.5 ps at FF (open); 104.6 ps at SS and 98.1 ps at FF with the fifth attempt's options | `make check-clocks`, runs release-2 and clk-9 |
+| Hold buffers | under 10% of cell area | 3.20% engine, 4.23% top | `make check-hold-buffers`, run release-2 |
+| SLVT cells | at most 35% | 14.9% engine, 19.2% top | `make check-slvt`, run release-2 |
 | No unknown control output after reset | none | none (464 samples) | `make check-four-state`, current RTL (check run of runs engine-24 and top-18) |
 | Scan shift through every chain | all 19 chains | all 19 pass, and the engine's 4 | `make check-scan-shift`, runs engine-24 and top-18 |
 | Detailed routing | no marker | 0 engine, 0 top | sign-off `routing`, runs engine-25 and top-20 |
@@ -55,38 +56,50 @@ class of miss with its cause and fix.
 
 Figures that rest on the fakeram models, which have an abstract layout and a
 typical timing view only, are estimates: every bank, cost-store and
-level-store path, the SRAM powers and the IR drop. The figures of this
-table come from the engine built at commit cd407e0 (run engine-19, RTL of
-b02cdf8) with its closing ECO round at commit 937ec3e (run engine-24), and
-the top built at commit c60a062 (run top-16, the same flow) with its ECO
-again at commit 5b9740d (run top-18), its GDS merged with that engine; the
-sign-off runs engine-25 and top-20, the hand-off build (run handoff-4) and
-the project's checks on runs engine-24 and top-18 ran on the flow and
-views of commit 937ec3e;
-rows that name an older run keep its figure. `runs/` holds
-the record of each run and `runs/signoff.csv` the recorded sign-off figures.
+level-store path, the SRAM powers and the IR drop. Rows that name run release-2 come
+from the release build: the flow of commit f29bf23, with `make signoff`'s
+order of commit f812d14 and the hand-off views of commit 5f1163b, neither of
+which changes a stage's input. The engine's figures in that build repeat
+runs engine-19, engine-24 and engine-25 to the tenth of a picosecond. Rows
+that name older runs keep their figures: the engine built at commit cd407e0
+(run engine-19, RTL of b02cdf8) with its closing ECO round at commit 937ec3e
+(run engine-24), and the top built at commit c60a062 (run top-16) with its
+ECO again at commit 5b9740d (run top-18), signed off as runs engine-25 and
+top-20. `runs/` holds the record of each run, `runs/release.rst` the
+release build, and `runs/signoff.csv` the recorded sign-off figures.
 
 ## Release 1.0
 
-Release 1.0 has not been made. It is built from a fresh clone with an empty
-`build/`: `make signoff` (both levels to GDS, the hand-off views, `signoff
-run` on each level and the project's checks), then `make handoff`, then
-`signoff run --release` on `signoff/rdoq_engine.toml` and
-`signoff/tobol_rdoq.toml`. From the stage times of runs engine-19, engine-24,
-top-16, top-18 and the sign-off runs engine-25 and top-19 on this machine,
-that takes about 6 hours for the engine to its closing ECO round (2.5 hours
-of routing and 2.7 hours of first ECO round among them), 6 hours for the top
-from synthesis, 0.4 hours for the hand-off views, 0.8 hours for the
-engine's sign-off, 2 hours for the top's and about an hour for the
-project's checks: about 16 hours, more than one working session. A clone
-made at commit 2385524 with an empty `build/` ran the engine's stages
-through clock tree synthesis; its route stage was stopped twice to free
-memory, and `make signoff` at commit 3ab7619 (the engine's stage inputs
-unchanged since 2385524) then ran its route and extraction: 0 violations,
-and a SPEF identical byte for byte to that of run engine-19, so the flow
-repeats exactly at its pinned thread count. It was stopped in the engine's
-first ECO stage before the session's end, so no release verdict exists yet.
-`--release` will fail while any row of `signoff/pending` stays open.
+Release 1.0 is commit 5f1163b. It was built in a fresh clone with an empty
+`build/` (run release-2, `runs/release.rst`), on 8 threads:
+`make rdoq_engine-gds rdoq_engine-views` and then `make signoff`
+(the engine 2 hours 49 minutes, the top 58 minutes, the hand-off views 36
+minutes), `make handoff`, and `signoff run --release` on
+`signoff/rdoq_engine.toml` and `signoff/tobol_rdoq.toml`: about 5 hours 25
+minutes from the empty folder to the last verdict, with the engine's
+sign-off beside the top's build.
+
+| Run | Verdict |
+|---|---|
+| `signoff run` on the engine, in `make signoff` | SIGNOFF PASS, 29 checks |
+| `make handoff` | every view and report built; the committed views pass `rebuilt` |
+| `signoff run --release` on the engine | SIGNOFF PASS, 29 checks |
+| `signoff run --release` on the top | SIGNOFF PASS, 30 checks (+7.2 ps setup at SS, +4.7 ps hold at FF, 259.06 mW, estimates where the SRAMs count) |
+| `signoff run` on the top, in `make signoff` | killed for lack of memory beside the `--release` run and a trial run; no verdict of its own |
+| the project's checks, in `make signoff` | all pass but flat setup in `func` at SS (-39.0 ps) and the clock targets (insertion 715.5 ps, skew 164.1 ps at SS and 135.5 ps at FF) |
+
+It holds the RTL, the constraints, the flow that builds both levels to GDS,
+the hand-off views and reports under `handoff/` (built again by `make
+handoff`: GDS, flat netlist, LEF, Liberty at SS, TT and FF, SPEF, and SDC in
+`func` and `shift`), and `doc/integration.rst`. Open in `signoff/pending`:
+`clock_insertion` and `clock_skew`. Open besides, as a listed miss: flat
+setup in `func` at SS, -39.0 ps from the top's core reset synchronizer into
+`u_engine1/u_fetch.latched_luma[4]`, whose top register is clocked 108.6 ps
+after the engine's; runs engine-24 and top-18 closed the same check at
++1.8 ps. The `record` check passes at both levels: the release build's
+main sign-off figures lie within 2% of `runs/signoff.csv`. `lock` reads N/A
+in the clone, which lies outside the project's folder; `signoff lock`
+passes in the checkout.
 
 ## RTL freeze
 
