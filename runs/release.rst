@@ -167,8 +167,7 @@ Flat timing, func FF   setup +155.3 ps, hold +4.7 ps                   PASS
 Flat timing, shift     setup +878.0 / +998.3 ps, hold +10.8 / +4.7     PASS
 Clock targets, SS      taps 3.0 ps, insertion 715.5 ps, skew 164.1 ps  FAIL
 Clock targets, FF      insertion 486.6 ps, skew 135.5 ps               FAIL
-Scan shift             the engine's 4 chains pass; the top's 19        see below
-                       chains not finished
+Scan shift             the engine's 4 chains and all 19 of the top's   PASS
 =====================  ==============================================  =========
 
 Each check's broken input failed first, as it must. The flat setup miss is
@@ -183,10 +182,9 @@ is the clock skew that stays open. Runs engine-24 and top-18 closed it
 (+1.8 ps flat), with a top placed and routed on the engine of the first ECO
 round. It is listed as a miss and has not been fixed.
 
-The scan shift check passed the engine's four chains (4,556 flops in chain
-3 among them). Its simulation of the flat top (19 chains) was still
-running when this record was written, 35 minutes after it started; the
-``make signoff`` that runs it had not ended, so the check has no verdict
-from this build. The plain sign-off run on the top, started again at 00:56
-after the release run had ended, had not ended either.
-
+The scan shift check passed the engine's four chains and all 19 of the
+top's (its flat simulation ended at 01:05, 41 minutes after it started).
+``make signoff`` then ended with "some verdicts failed": the killed top
+run, flat setup in func at SS and the clock targets. The plain sign-off run
+on the top, started again at 00:56 after the release run had ended, had not
+ended when this record was written.

@@ -49,7 +49,7 @@ class of miss with its cause and fix.
 | Hold buffers | under 10% of cell area | 3.20% engine, 4.23% top | `make check-hold-buffers`, run release-2 |
 | SLVT cells | at most 35% | 14.9% engine, 19.2% top | `make check-slvt`, run release-2 |
 | No unknown control output after reset | none | none (464 samples) | `make check-four-state`, current RTL (check run of runs engine-24 and top-18) |
-| Scan shift through every chain | all 19 chains | all 19 pass, and the engine's 4 | `make check-scan-shift`, runs engine-24 and top-18 |
+| Scan shift through every chain | all 19 chains | all 19 pass, and the engine's 4 | `make check-scan-shift`, run release-2 |
 | Detailed routing | no marker | 0 engine, 0 top | sign-off `routing`, runs engine-25 and top-20 |
 | Static IR drop | 3% per rail: 0.5% partition, 2.5% top | engine 0.42% VDD, 0.29% VSS against its 0.5%; top 1.42% VDD, 1.46% VSS; 1.84% and 1.75% in all (estimates) | sign-off `ir`, runs engine-25 and top-20 |
 | DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs`, runs engine-25 and top-20 |
@@ -86,7 +86,7 @@ sign-off beside the top's build.
 | `signoff run --release` on the engine | SIGNOFF PASS, 29 checks |
 | `signoff run --release` on the top | SIGNOFF PASS, 30 checks (+7.2 ps setup at SS, +4.7 ps hold at FF, 259.06 mW, estimates where the SRAMs count) |
 | `signoff run` on the top, in `make signoff` | killed for lack of memory beside the `--release` run and a trial run; no verdict of its own |
-| the project's checks, in `make signoff` | all pass but flat setup in `func` at SS (-39.0 ps) and the clock targets (insertion 715.5 ps, skew 164.1 ps at SS and 135.5 ps at FF) |
+| the project's checks, in `make signoff` (scan shift through all 19 top chains and the engine's 4 among them) | all pass but flat setup in `func` at SS (-39.0 ps) and the clock targets (insertion 715.5 ps, skew 164.1 ps at SS and 135.5 ps at FF) |
 
 It holds the RTL, the constraints, the flow that builds both levels to GDS,
 the hand-off views and reports under `handoff/` (built again by `make
