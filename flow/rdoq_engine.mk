@@ -143,9 +143,11 @@ ENGINE_CTS_INPUTS = $(ENGINE_PNR)/3_1_stitch.odb $(ENGINE_FLOW_SDC) flow/scripts
   flow/rdoq_engine/cts.tcl
 # Clock gates whose loads spread wider than this reach (um) are cloned before
 # the tree, and delay chains are trimmed towards this arrival (ps at SS) after
-# it (flow/rdoq_engine/cts.tcl); empty leaves the stock balancing.
-ENGINE_GATE_REACH_UM ?=
-ENGINE_TREE_TRIM_PS ?=
+# it (flow/rdoq_engine/cts.tcl); empty leaves the stock balancing. The values
+# are those of run clk-9, which brought the flat insertion delay from 710.9 to
+# 551.4 ps at SS.
+ENGINE_GATE_REACH_UM ?= 40
+ENGINE_TREE_TRIM_PS ?= 405
 ENGINE_CTS_COMMAND = INPUT=$(ENGINE_PNR)/3_1_stitch.odb OUTPUT=$(ENGINE_PNR)/4_cts.odb \
   SDC_FILE=$(ENGINE_FLOW_SDC) $(if $(ENGINE_GATE_REACH_UM),ENGINE_GATE_REACH_UM=$(ENGINE_GATE_REACH_UM)) \
   $(if $(ENGINE_TREE_TRIM_PS),ENGINE_TREE_TRIM_PS=$(ENGINE_TREE_TRIM_PS)) \

@@ -382,9 +382,11 @@ if {[info exists ::env(ENGINE_TREE_TRIM_PS)] && $::env(ENGINE_TREE_TRIM_PS) ne "
 
 # Clock the SRAMs ahead of their registers
 # Each SRAM gets a buffer on the ungated tree, on the net whose arrival at SS
-# is nearest the register mean less the offset. The 40 ps covers the SRAMs'
-# 50 ps hold at FF without hold buffers on their write data.
-set sram_offset 40.0
+# is nearest the register mean less the offset. The offset covers most of
+# the SRAMs' 50 ps hold at FF, and hold repair buffers the rest. It is 35 ps,
+# not the 40 ps of run clk-9, whose routed level store SRAM came 48 ps ahead
+# of the mean and was the earliest sink of the flat skew at SS (104.6 ps).
+set sram_offset 35.0
 set sram_buffer BUFx8_ASAP7_75t_SL
 set sram_buffer_delay 20.0
 lassign [::clock_arrival::measure clk] name pins means

@@ -26,8 +26,9 @@ puts "eco: recorded [dict size $before] signal nets"
 
 # Sharpen slow clock pins
 # Sign-off allows 60 ps at TT. The session has SS and FF, and slews at SS run
-# about a quarter above TT's, so pins are picked at SS from 60 ps.
-sharpen_clock_pins $block 60 eco_clock
+# about a quarter above TT's, so pins are picked at SS from 60 ps. As at the
+# route stage, a slow group gets a copy of its leaf's buffer.
+sharpen_clock_pins $block 60 eco_clock 1
 
 # Repair
 remove_fillers

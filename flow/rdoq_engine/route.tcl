@@ -29,8 +29,10 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
 repair_timing -hold -hold_margin 15 -max_utilization 75
 # Register clock pins at the end of long tree wires get a buffer of their own.
-# Sign-off allows 60 ps at TT; the estimate is taken at SS from 45 ps.
-sharpen_clock_pins [ord::get_db_block] 45 route_clock
+# Sign-off allows 60 ps at TT; the estimate is taken at SS from 45 ps. The
+# buffer copies the leaf's own buffer beside it, so that those registers are
+# not a stage later than their leaf (run clk-9).
+sharpen_clock_pins [ord::get_db_block] 45 route_clock 1
 detailed_placement
 global_route -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing

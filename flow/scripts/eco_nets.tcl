@@ -57,10 +57,19 @@ proc drop_changed_wires {block record} {
 
 # Give slow register clock pins a buffer of their own
 # Pins whose slew is over limit_ps (the worst corner loaded) are grouped by
-# net, and each group within 15 um of its first pin gets a BUFx4f at the
-# group's centre, fed from the same net. The new cells are placed but not
-# legalized. Returns the number of buffers added.
-proc sharpen_clock_pins {block limit_ps prefix} {
+# net, and each group within 15 um of its first pin gets a buffer at the
+# group's centre. By default the buffer is a BUFx4f fed from the same net, a
+# stage below the others on it, which makes the group about 35 ps later at SS
+# than the rest of its leaf (run clk-9: the 19 such buffers held the engine's
+# latest registers). With sibling set to 1, a group whose net is driven by a
+# clock buffer and drives only registers gets its BUFx4f fed from that
+# buffer's own input net instead, beside the leaf's buffer, so that it
+# arrives with the rest of its leaf; a group that holds every load of its net,
+# or whose net is driven by a clock gate or also drives tree cells, stays a
+# stage below.
+# The new cells are placed but not legalized. Returns the number of buffers
+# added.
+proc sharpen_clock_pins {block limit_ps prefix {sibling 0}} {
   set slow [dict create]
   foreach pin [sta::all_registers -clock_pins] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -72,8 +81,31 @@ proc sharpen_clock_pins {block limit_ps prefix} {
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
   set dbu [$block getDbUnitsPerMicron]
   set added 0
+  set siblings 0
   dict for {net_name iterms} $slow {
     set net [$block findNet $net_name]
+    # The leaf's driver, and the net that feeds it when it is a buffer
+    # A net that also drives tree cells is a trunk, not a leaf: a group on
+    # it stays a stage below, since its buffer's input can be levels earlier.
+    set feed NULL
+    set loads 0
+    set trunk 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          set feed [[$inst findITerm A] getNet]
+        }
+      } else {
+        incr loads
+        if {[regexp {^(BUF|HB|ICG)} [[$inst getMaster] getName]]} {
+          set trunk 1
+        }
+      }
+    }
+    if {$trunk} {
+      set feed NULL
+    }
     while {[llength $iterms] > 0} {
       lassign [[lindex $iterms 0] getAvgXY] ok sx sy
       set group {}
@@ -94,10 +126,17 @@ proc sharpen_clock_pins {block limit_ps prefix} {
         set cx [expr {$cx + $x}]
         set cy [expr {$cy + $y}]
       }
-      set inst [odb::dbInst_create $block $master ${prefix}_buffer_$added]
+      if {$sibling && $feed ne "NULL" && [llength $group] < $loads} {
+        set inst [odb::dbInst_create $block $master ${prefix}_buffer_$added]
+        [$inst findITerm A] connect $feed
+        set loads [expr {$loads - [llength $group]}]
+        incr siblings
+      } else {
+        set inst [odb::dbInst_create $block $master ${prefix}_buffer_$added]
+        [$inst findITerm A] connect $net
+      }
       set out_net [odb::dbNet_create $block ${prefix}_net_$added]
       $out_net setSigType CLOCK
-      [$inst findITerm A] connect $net
       [$inst findITerm Y] connect $out_net
       foreach iterm $group {
         $iterm disconnect
@@ -108,7 +147,7 @@ proc sharpen_clock_pins {block limit_ps prefix} {
       incr added
     }
   }
-  puts "clock pins: [dict size $slow] clock nets with pins over $limit_ps ps, $added buffers added"
+  puts "clock pins: [dict size $slow] clock nets with pins over $limit_ps ps, $added buffers added, $siblings of them beside their leaf's buffer"
   return $added
 }
 
