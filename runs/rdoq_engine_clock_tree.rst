@@ -331,3 +331,60 @@ wider than the reach and so keep their gate uncopied (groups need four
 loads). Either end can close the last 4.6 ps: copies of those gates for
 groups smaller than four, or an SRAM offset smaller by 5 ps, which the
 engine's hold margin into the SRAM inputs must then allow. Neither has run.
+
+Run clk-10: the late registers of run clk-9, found and fixed
+-------------------------------------------------------------
+
+The latest sinks of run clk-9 were read on its own databases with
+``report_checks -format full_clock_expanded`` and with every register clock
+pin's arrival at SS (the engine alone, its final SPEF, the flow's
+constraints and derates; scripts by hand, not committed). The latest,
+``u_ctx_unit.g_context[68].context_state_n[0]`` at 475.6 ps, has the same
+tree above it as at the clock tree stage (434.9 ps there) but for one cell:
+``route_clock_buffer_10``, a BUFx4f that the route stage's clock-pin step
+put below its leaf buffer, 37.9 ps at SS. That step gives a register clock
+pin whose slew on the global route is over 45 ps at SS a buffer of its own,
+a stage below the rest of its leaf. In run clk-9 it added 19 such buffers
+on 16 nets, and 6 of the 10 latest sinks sit below them; without them the
+latest sink would have been 9.5 ps earlier. The slow leaves are the
+builder's: two context registers 54 um apart on one leaf buffer below a
+gate copy, which kept a group of fewer than eight loads whole.
+
+Two fixes were judged on run clk-9's clock tree database, each by a global
+route and every register clock pin's arrival at SS on its estimate:
+
+=============================================  ===========================
+Trial (database of run clk-9, global route)    SS sinks, earliest to latest
+=============================================  ===========================
+Clock tree stage as in run clk-9               377.3 to 455.1 ps (77.8 ps),
+                                               registers only
+Gate copies for groups of two loads or more    366.5 to 455.5 ps (89.0 ps),
+(``ENGINE_GATE_MIN_GROUP=2``)                  registers only
+Route stage's clock-pin buffers, a stage       389.1 to 509.6 ps (120.5 ps),
+below their leaf (as in run clk-9)             SRAMs included
+The same buffers fed beside their leaf's       385.0 to 492.9 ps (107.9 ps):
+buffer, from its input net                     one register hung on a trunk
+                                               net came early
+The same, trunk nets kept a stage below        388.8 to 482.2 ps (93.4 ps),
+(the committed step)                           SRAMs included
+=============================================  ===========================
+
+Smaller gate copies widened the spread, so the copies keep groups of four.
+The clock-pin step now feeds each slow group's buffer from the input net of
+its leaf's buffer, beside it, when that buffer drives only registers and
+the group is not the whole leaf (``sharpen_clock_pins`` in
+``flow/scripts/eco_nets.tcl``, at the engine's route and ECO stages); the
+top's stages keep the buffer below. The level store SRAM, the earliest sink
+at SS, came 48 ps ahead of the register mean in run clk-9 against its
+designed 40 ps, so the SRAM offset is now 35 ps. Both options of run clk-9
+are the flow's defaults.
+
+Flat timing of run clk-9 in ``func`` at SS, ``scripts/flat_timing.tcl`` by
+hand on the netlists and parasitics of its ``--only parasitics`` runs, reads
++0.9 ps of setup and +0.9 ps of hold. The worst setup path is the class of
+the release build's miss: ``u_core_reset_sync.second_stage`` (clocked at
+543.5 ps) through the top's reset gating into ``u_engine3``'s read port
+and its fetch unit, ending at ``u_fetch.written_count[6]`` (clocked at
+560.6 ps), so the shorter engine tree turned the release build's -39.0 ps
+into a pass. The worst hold is the coefficient input ``coef_data[223]`` into
+the input skid. The other modes and corners were not run on this build.
