@@ -621,9 +621,9 @@ fifth branch from the centre feeds the top's own tree, whose insertion delay is
 set to match the partitions' tap-to-register latency. Partitions build their
 own trees below their taps.
 
-Every SRAM is clocked ahead of the registers that drive it, so that its
-50 ps hold (estimate) is met without hold buffers on its inputs. The offsets
-count in the skew target.
+Every SRAM is clocked ahead of the registers that drive it, so that most of
+its 50 ps hold (estimate) is met without hold buffers on its inputs, and
+hold repair buffers the rest. The offsets count in the skew target.
 
 Clock budget
 ~~~~~~~~~~~~
@@ -654,8 +654,8 @@ are at SS unless FF is named, and count from the core clock port of the top.
      - 50 ps
      - 35 ps
    * - Engine SRAM offset ahead of the mean
-     - 40 ps
-     - 28 ps
+     - 35 ps
+     - 24 ps
    * - Margin for routing, insertion
      - 30 ps
      - 20 ps
@@ -680,7 +680,7 @@ constraints' ``BUFx2`` driving cell, which adds about 60 ps to every arrival
 against the flat figures from the tap (run engine-9: earliest register
 429.0 ps at the stage, 371.3 ps after the tap). The stage therefore aims at a
 mean register arrival of at most 425 ps at SS, a spread of at most 50 ps, and
-SRAM clocks 40 ps ahead of the mean.
+SRAM clocks 35 ps ahead of the mean.
 
 Clock-pin slew is at most 60 ps at TT. Leaf nets, which drive registers, are
 left by the global router on the signal layers, and two thirds of their length
@@ -703,7 +703,17 @@ registers arrive over a target (``ENGINE_TREE_TRIM_PS``). With 40 um and
 405 ps the stage gives a mean of 401 ps and a spread of 55 ps at SS (run
 clk-7), within the 425 ps aim and 5 ps over the 50 ps one; routed and
 extracted, before any ECO round, 388 ps and 107 ps (160 ps without the
-options). Both options are off in the flow that built the signed-off engine.
+options). Both options are on in the flow since run clk-10.
+
+The route stage gives a register clock pin whose slew on the global route
+is over 45 ps at SS a BUFx4f of its own. Below its leaf buffer that buffer
+made its registers about 35 ps later than the rest of the leaf, and they
+were the latest sinks of run clk-9. The buffer is now fed from the input
+net of the leaf's buffer and placed at the slow group, so that the group
+arrives with its leaf; a group on a net that also drives tree cells keeps
+its buffer below, since that net's input can lie levels higher. The engine
+SRAM offset is 35 ps, because the routed level store SRAM of run clk-9
+came 48 ps ahead of the register mean against its designed 40 ps.
 
 .. list-table::
    :header-rows: 1
