@@ -388,3 +388,39 @@ and its fetch unit, ending at ``u_fetch.written_count[6]`` (clocked at
 560.6 ps), so the shorter engine tree turned the release build's -39.0 ps
 into a pass. The worst hold is the coefficient input ``coef_data[223]`` into
 the input skid. The other modes and corners were not run on this build.
+
+Run clk-10: the engine's stages with the committed fix
+------------------------------------------------------
+
+The engine's clock tree, route and extraction stages ran again on the
+placed database of run clk-9 (6 threads), with the flow of commit 9c8919e:
+the options on by default, the clock-pin buffers beside their leaf, and the
+SRAM offset of 35 ps. Figures are from the stages' logs and from
+``flow/rdoq_engine/clock_report.tcl`` on the routed database with its
+extracted parasitics (every register and SRAM clock pin of the engine,
+below the engine's clock port).
+
+=================================  ======================  ======================
+Figure                             Run clk-9               Run clk-10
+=================================  ======================  ======================
+Hold buffers at the clock tree     --                      2,758
+Route stage: clock-pin buffers     19 on 16 nets, all      18 on 16 nets, 12
+                                   a stage below           beside their leaf
+Extracted setup at SS, before ECO  -44.0 ps                -68.5 ps
+Extracted hold at FF, before ECO   -1.7 ps                 -2.9 ps
+Register sinks at SS               --                      354.4 to 437.2 ps
+                                                           (82.8 ps), mean 386.8
+Level store SRAM clock at SS       --                      347.9 ps
+Cost store SRAM clock at SS        --                      367.2 ps
+Level store to latest sink at SS   103.2 ps (final)        89.3 ps
+Register sinks at FF               --                      216.0 to 274.1 ps,
+                                                           level store 209.3 ps
+=================================  ======================  ======================
+
+One clock pin, ``u_ctx_unit.g_context[60].context_state_n[6]``, reads 91.8
+ps of slew at SS and 85.6 ps at FF (a leaf of two registers 57 um apart);
+the ECO stage sharpens every clock pin over 60 ps. The worse setup before
+the ECO is the ECO stage's to repair, as in run clk-9. The run stopped in
+its first ECO round when the machine was shut down, so run clk-10 has no
+ECO, GDS or flat figures; the whole flow ran again from an empty folder as
+run clk-11.
