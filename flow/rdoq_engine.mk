@@ -202,7 +202,7 @@ ENGINE_ECO_FINAL_COMMAND = mkdir -p $(ENGINE_REPORTS)/eco_final && \
   SDC_FILE=$(ENGINE_FUNC_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/extract.tcl > $(ENGINE_ECO_FINAL)/extract.log 2>&1 && \
   grep "^extract:" $(ENGINE_ECO_FINAL)/extract.log && \
   sed -i "s/^\*DATE .*/*DATE \"\"/" $(ENGINE_ECO_FINAL)/6_final.spef && \
-  flow/scripts/eco_choose.sh $(ENGINE_ECO)/extract.log $(ENGINE_ECO_FINAL)/extract.log $(ENGINE_ECO) $(ENGINE_ECO_FINAL); } || \
+  flow/scripts/eco_choose.sh $(ENGINE_ECO_FINAL)/before.log $(ENGINE_ECO_FINAL)/extract.log $(ENGINE_ECO) $(ENGINE_ECO_FINAL); } || \
   flow/scripts/eco_keep.sh $(ENGINE_ECO) $(ENGINE_ECO_FINAL); }
 
 # Stream the signed DEF with the kit's cells

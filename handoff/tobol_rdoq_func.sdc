@@ -29,7 +29,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Core clock ports
-set core [list -clock clk -reference_pin [get_pins {u_read_crossbar.response_data[434]$_DFF_P_/CLK}]]
+set core [list -clock clk -reference_pin [get_pins {u_read_crossbar.route[31]$_SDFF_PN0_/CLK}]]
 
 # Coefficient stream
 set_input_delay {*}$core -max 500 [get_ports -filter "direction == input" coef_*]
@@ -79,7 +79,7 @@ set_input_delay -clock clk -max 0 [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 
 # APB clock ports
-set apb [list -clock pclk -reference_pin [get_pins {u_apb_regs.tu_count[9]$_SDFFE_PN0P_/CLK}]]
+set apb [list -clock pclk -reference_pin [get_pins {u_apb_regs.ctu_count[13]$_SDFFE_PN0P_/CLK}]]
 
 # APB
 set_input_delay {*}$apb -max 5000 [get_ports -filter "direction == input" apb_*]

@@ -29,7 +29,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Core clock ports, half the period each way
-set core [list -clock clk -reference_pin [get_pins {u_read_crossbar.response_data[434]$_DFF_P_/CLK}]]
+set core [list -clock clk -reference_pin [get_pins {u_read_crossbar.route[31]$_SDFF_PN0_/CLK}]]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 18} {incr chain} {
@@ -46,7 +46,7 @@ set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # APB clock ports, half the period each way
-set apb [list -clock pclk -reference_pin [get_pins {u_apb_regs.tu_count[9]$_SDFFE_PN0P_/CLK}]]
+set apb [list -clock pclk -reference_pin [get_pins {u_apb_regs.ctu_count[13]$_SDFFE_PN0P_/CLK}]]
 set apb_inputs [get_ports {apb_* presetn scan_in[18]} -filter "direction == input"]
 set apb_outputs [get_ports {apb_* scan_out[18]} -filter "direction == output"]
 set_input_delay {*}$apb -max 5000 $apb_inputs

@@ -424,3 +424,30 @@ the ECO is the ECO stage's to repair, as in run clk-9. The run stopped in
 its first ECO round when the machine was shut down, so run clk-10 has no
 ECO, GDS or flat figures; the whole flow ran again from an empty folder as
 run clk-11.
+
+Run clk-11: the whole flow from an empty folder
+-----------------------------------------------
+
+Run clk-11 built both levels from an empty folder at commit 9de6846 (8
+threads), the flow of run clk-10, with the closing ECO round's slew repair
+added (``runs/rdoq_engine_eco.rst``). Its engine stages repeated run
+clk-10's figures to the tenth of a picosecond up to extraction.
+``flow/rdoq_engine/clock_report.tcl`` on the final engine database with its
+extracted parasitics (the engine alone, below its clock port; a session by
+hand, not a stage):
+
+=================================  ======================  ======================
+Figure                             SS                      FF
+=================================  ======================  ======================
+Register sinks                     354.1 to 437.4 ps       210.9 to 267.0 ps
+                                   (83.3 ps), mean 386.6   (56.2 ps), mean 231.3
+Level store SRAM clock             347.8 ps                205.2 ps
+Cost store SRAM clock              366.9 ps                216.5 ps
+Level store to the latest sink     89.6 ps                 61.8 ps
+Clock pins over 60 ps              2 of 18,327 (worst      --
+                                   73.5 ps, a tree load
+                                   cell on a 112 um leaf)
+=================================  ======================  ======================
+
+The ECO rounds moved the register sinks by under 1 ps against the routed
+database of run clk-10.

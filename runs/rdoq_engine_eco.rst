@@ -286,3 +286,80 @@ every corner and its abstract not at all; the top was not built again on
 them (``make tobol_rdoq-gds-merge`` merged the new engine GDS into the
 routed top of run top-18), and a build from an empty folder builds the top
 again from synthesis, since every top stage reads the engine's views.
+
+Run clk-11: the first round's patch discarded, slew repaired in the closing round
+===============================================================================
+
+Run clk-11 built the engine from an empty folder at commit 9de6846 on 8
+threads, the flow of run clk-10 (the clock tree options on by default).
+Every stage up to extraction repeated run clk-10's figures (2,758 hold
+buffers at the clock tree, -87.3 ps of setup at SS at global route, -68.5
+ps of setup at SS and -2.9 ps of hold at FF extracted).
+
+The first ECO round
+-------------------
+
+The round estimated +10.0 ps of setup at SS and +8.1 ps of hold at FF, and
+its patch of 407 nets (62 new) and 1,144 nets beside 162 changed cells
+routed at the third attempt, after DRT-1231 at the scan enable pins of
+``g_context[29].context_state_n[1]`` and ``g_context[12].context_cost_n[20]``,
+whose neighbouring nets were dropped and routed again. It extracted at
+-205.8 ps of setup at SS: every worst path runs from ``scan_en`` to the
+test enable of a context's copied clock gate, through a scan enable branch
+(``clone21060``, 20 loads) that routed again with 408 ps of slew at its
+far pins. The flow's constraints leave ``scan_en`` free and time it at the
+functional clock, so that shift paths get hold repair; sign-off's shift
+mode gives the same path 10 ns. ``eco_choose.sh`` compares the flow's
+figures, so it discarded the patch, and the routed database stood, with
+its 61 slew misses of the route stage (scan inputs of context registers
+and the enables of copied clock gates, up to 418.5 ps at SS against the 320
+ps limit), which the first round's patch had repaired. That the chooser
+reads the flow's constraints, where a path that only the shift mode times
+counts at the functional clock, stays a weakness of the first round; it
+was not changed in this run, because changing it builds that round again.
+
+The closing round
+-----------------
+
+As committed, the round's threshold swaps took setup at SS from -68.5 to
++10.5 ps, hold repair took hold at FF to +6.0 ps, and its patch extracted
+at +10.9 ps and +6.0 ps. Its chooser compared that patch with the first
+round's extraction log, which after a discarded patch holds the discarded
+patch's figures (-205.8 ps), not those of the database that stood. A
+sign-off run on that engine, stopped after its first checks, read FAIL on
+``electrical``: 60 data pins over 320 ps at SS in both modes (worst
+``g_context[45].context_state_n[1]`` SI, 418.4 ps); lock, rebuilt, size,
+placement, structure, crossings, design, equiv, lvs, parasitics, grid,
+slack, corners, coverage and bench passed.
+
+The round now repairs slew, and its chooser compares with its own figures
+before its moves (``before.log``, in the form of the extraction's lines).
+Where the repair may run in the session was found in five starts of the
+stage, each stopped at its first error:
+
+==========================================  ==================================
+Place of ``repair_design`` in the round     Result
+==========================================  ==================================
+After the swaps and setup repair, the       RSZ-0074 (``net10112``: its global
+whole global route first, then the          route reached 1 of its 3 pins)
+incremental router
+After the swaps and setup repair, no        crash in
+global route and no router                  ``GlobalRouter::getPinGridPositions``
+After the swaps and setup repair, the       RSZ-0074 on the same net
+incremental router without routes
+First of all, in its own incremental        GRT-0116 at the whole global route
+session, then the whole global route        that followed
+First of all, the incremental router open   17 slew misses repaired (13
+through every move, as in the first round   buffers, 4 cells resized)
+==========================================  ==================================
+
+The nets and cells that the repair changes are kept apart from the threshold
+swaps, which move no wire, so that only they and the later moves route
+again. With no margin, the round then read +10.7 ps of setup at SS after the
+swaps and +6.0 ps of hold at FF after 15 hold buffers; its patch of 79 nets
+(28 new) and 277 nets beside 32 changed cells routed clean at the third
+attempt (DRT-1231 at the same two pins first) and extracted at +9.7 ps and
++6.0 ps, but three pins stayed over the limit: ``g_context[45]``'s scan
+input at 323.9 ps and two enables of ``g_context[31]``'s clock gates at
+320.8 and 320.1 ps. The repair now aims 8% below the limit
+(``-slew_margin 8``).

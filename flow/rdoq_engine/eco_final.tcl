@@ -3,7 +3,7 @@
 # Works on the first round's extracted result, in the sign-off's functional
 # mode (scan enable and test mode held at 0; the shift mode's 10 ns clock
 # leaves its setup far from the limit, and its scan paths' hold is timed in
-# this mode too), with three moves, each at the
+# this mode too), with three moves and a slew repair, each at the
 # cause that the extraction of that round names (run engine-19, sign-off run
 # engine-21):
 # - Setup at SS, -44.3 ps on 11 lane endpoints (fetch_sig_select to
@@ -38,16 +38,64 @@ set reports $::env(REPORT_DIR)
 file mkdir $out $reports
 set block [ord::get_db_block]
 
-# A whole global route first, so that the incremental router starts from
-# every net's guides (see the top's ECO stage)
 remove_fillers
 set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
-global_route -congestion_report_file $reports/congestion_eco_final_base.rpt
 read_spef $::env(SPEF_FILE)
 # The SDC is read after the parasitics, so that the port budgets count from the
 # mean register arrival of the routed tree.
 read_sdc $::env(SDC_FILE)
 report_corners "eco final: before"
+# The patch of this round is judged against these figures, on the database
+# that the first round left: after a discarded patch, the first round's
+# extraction log holds the discarded patch's figures, not those of the
+# database that stands (run clk-11). The lines take the extraction's form,
+# which the chooser reads.
+set before_log [open $out/before.log w]
+foreach corner $corners {
+  puts $before_log [format "extract: routed: %s worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}
+close $before_log
+
+# Slew
+# The first round repairs slew, but where its patch is discarded the routed
+# database's slew misses stand: in run clk-11, 60 data pins over the 320 ps
+# limit at SS, the scan inputs of context registers far from the previous
+# register of their chain and the enables of copied clock gates, all from
+# the route stage. The repair buffers those nets on their extracted
+# parasitics, first of all the moves and as in the first round: the
+# incremental router starts without routes and stays open through every
+# move, and ends with the congestion that the patch route resolves. After
+# the threshold swaps, with or without a whole global route, the repair
+# stopped at RSZ-0074 on a net whose route did not reach all its pins, and
+# a whole global route after an incremental one ended congested (GRT-0116;
+# run clk-11). The nets and cells that it changes are kept apart, so that
+# they route again below, while the swaps, which move no wire, do not.
+set before_repair [record_nets $block]
+set masters_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_repair [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+# With no margin, three of those pins extracted 0.1 to 3.9 ps over the
+# limit after the patch route (run clk-11), so the repair aims 8% below it.
+repair_design -slew_margin 8 -max_utilization 80
+report_corners "eco final: after slew repair"
+set repaired_nets [dict create]
+dict for {name signature} [record_nets $block] {
+  if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne $signature} {
+    dict set repaired_nets $name 1
+  }
+}
+set repaired_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_repair $name] || [dict get $masters_repair $name] ne [[$inst getMaster] getName]} {
+    dict set repaired_cells $name 1
+  }
+}
+puts "eco final: slew repair changed [dict size $repaired_nets] nets and [dict size $repaired_cells] cells"
 
 # Setup by threshold swaps, on the extracted parasitics
 # The margin covers the change of the few nets that the clock and hold moves
@@ -61,6 +109,21 @@ set before [record_nets $block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+# The slew repair's nets and cells count as changed
+foreach name [dict keys $repaired_nets] {
+  if {[dict exists $before_repair $name]} {
+    dict set before $name [dict get $before_repair $name]
+  } else {
+    dict unset before $name
+  }
+}
+foreach name [dict keys $repaired_cells] {
+  if {[dict exists $masters_repair $name]} {
+    dict set masters $name [dict get $masters_repair $name]
+  } else {
+    dict unset masters $name
+  }
 }
 
 # What the swaps leave goes to the repair with its other moves. In run
@@ -78,7 +141,6 @@ regroup_clock_pins $block 55 eco_clock
 report_corners "eco final: after clock regrouping (regrouped leaves unrouted)"
 
 # Hold
-global_route -start_incremental
 repair_timing -hold -hold_margin 6 -max_utilization 80
 report_corners "eco final: after hold repair"
 

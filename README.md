@@ -142,7 +142,7 @@ accounting (`make lost-cycles`) are described in `doc/verification.rst`.
 | `make rdoq_engine-gds rdoq_engine-views` | engine scan chains, clock tree, routing, extraction, GDS, and its LEF and Liberty views, one session a corner |
 | `make tobol_rdoq-gds` | top scan chains, H-tree and register trees, routing, unique names, GDS |
 | `make rdoq_engine-eco`, `make tobol_rdoq-eco` | the timing ECO stages on the routed databases; the top's GDS, views and sign-off read its result, and the engine's closing round reads the engine's; the engine's patch is kept only where it improves on the routed database |
-| `make rdoq_engine-eco-final` | the closing engine ECO round on the first round's extraction (threshold swaps, repair of the rest, clock pins regrouped onto their gated clock's nearest leaf, hold), kept only where it improves on it; the engine's GDS, views and sign-off read its result |
+| `make rdoq_engine-eco-final` | the closing engine ECO round on the first round's extraction (slew repair, threshold swaps, repair of the rest, clock pins regrouped onto their gated clock's nearest leaf, hold), kept only where it improves on the database it started from; the engine's GDS, views and sign-off read its result |
 | `make tobol_rdoq-gds-merge` | the top's GDS stage alone on its routed database, to merge a new engine GDS after an engine ECO that leaves the engine's abstract unchanged; it stops if the abstract changed |
 | `make tobol_rdoq-bumps` | the bump feed points of `signoff/tobol_rdoq.toml`, from the top's power grid |
 | `make tobol_rdoq-ir-map` | `runs/tobol_rdoq_ir.png`, the drop by layer, after a sign-off run of the top |
@@ -155,14 +155,15 @@ accounting (`make lost-cycles`) are described in `doc/verification.rst`.
 Each flow stage writes a database under `build/` and runs again only when the
 content of its inputs changes. `build/` is never committed.
 
-The engine's clock tree stage takes two options, off by default and off in
-the signed-off build: `ENGINE_GATE_REACH_UM` copies each clock gate whose
-loads spread wider than that reach, one copy for each group of loads within
-it, and `ENGINE_TREE_TRIM_PS` takes buffers out of the tree builder's delay
-chains whose registers arrive later than that, at SS. With
-`make rdoq_engine-gds ENGINE_GATE_REACH_UM=40 ENGINE_TREE_TRIM_PS=405` the
-engine's tree extracted at 388.0 ps mean and 107.4 ps spread at SS before any
-ECO round, against 524.8 and 160.3 without (run clk-7,
+The engine's clock tree stage takes two options, on by default since run
+clk-10: `ENGINE_GATE_REACH_UM` (40 um) copies each clock gate whose loads
+spread wider than that reach, one copy for each group of loads within it,
+and `ENGINE_TREE_TRIM_PS` (405 ps) takes buffers out of the tree builder's
+delay chains whose registers arrive later than that, at SS. Given empty on
+make's command line (`ENGINE_GATE_REACH_UM= ENGINE_TREE_TRIM_PS=`), each is
+off, as in the build of release 1.0. With both on, the engine's tree
+extracted at 388.0 ps mean and 107.4 ps spread at SS before any ECO round,
+against 524.8 and 160.3 without (run clk-7,
 `runs/rdoq_engine_clock_tree.rst`).
 
 ## Documents
