@@ -8,31 +8,28 @@ edge, and passes the 257-bit reconstructed-pixel bus from north to south.
 Four ``rdoq_engine`` partitions sit around a spine of eight SRAM banks, and
 an SoC with two encode pipes places two of these macros.
 
-Both levels are signed off. The engine's whole sign-off reads SIGNOFF PASS
-(run engine-25, on its closing ECO round, run engine-24), and the top's
-whole sign-off on that engine reads SIGNOFF PASS with 30 checks passed
-(run top-20). Flat timing closed in both modes at SS and FF on those
-databases; on the release build (run release-2), where ``signoff run
---release`` passes at both levels, flat setup in func at SS misses by
-39.0 ps on a reset path into an engine (``runs/release.rst``). The clock
-tree's insertion delay and skew miss their targets; these misses and what
-they mean to you are given under Clocks and stand in ``signoff/pending``.
+Both levels are signed off. In run clk-11, a build of both levels from an
+empty folder with the engine's clock tree options on, the engine's whole
+sign-off reads SIGNOFF PASS with 29 checks passed, and the top's whole
+sign-off on that engine is given in ``runs/tobol_rdoq_signoff.rst``. On the
+same build the flat clock targets are met (540.8 ps of insertion delay at
+SS, 94.0 ps of skew at SS and 93.2 ps at FF) and the hand-off reports show
+every path between the partitions and the spine closing in hold at SS and
+FF in both modes. Release 1.0 (run release-2) was built before the clock
+tree options were on; its figures stand in ``runs/release.rst``.
 
-The figures in these notes come from the current RTL and flow: the engine
-of run engine-24 (run engine-19 with its closing ECO round), the top of run
-top-18 built on the views of run engine-19, and their hand-off build (run
-handoff-4, recorded in *tobol_rdoq: hand-off views and reports*), unless a
-figure names an older run. The views and reports committed under
-``handoff/`` now come from the release build (run release-2): the same
-engine, and a top placed and routed on it by the current flow; its tap and
-hold reports show the boundary slacks of that build, the setup misses into
-``u_engine1``, ``u_engine0`` and ``u_engine3`` among them. The engine's views of run engine-24 differ from
-those the top was built on by under 0.32 ps in every timing arc and not at
-all in the abstract. The power table under Power still comes from run
-top-13. Run top-19 reads 258.97 mW for the macro at TT, with each engine at
-39.06 mW (run engine-22), and a static drop of 1.42% on VDD and 1.46% on
-VSS at the top; run top-20 reads 259.0 mW with each engine at 39.07 mW (run
-engine-25) and the same drop, all estimates.
+The figures in these notes come from the current RTL and flow, in run
+clk-11, unless a figure names an older run. The views and reports committed
+under ``handoff/`` come from run clk-11. Its top was placed and routed on
+the engine views of the closing ECO round before that round's slew repair
+(``runs/rdoq_engine_eco.rst``); the repair left the engine's abstract
+unchanged, and ``make tobol_rdoq-gds-merge`` merged the repaired engine's
+GDS into the routed top. A build from an empty folder builds the top again
+on the repaired engine's views. The power table under Power still comes
+from run top-13. Run top-20 read 259.0 mW for the macro at TT with each
+engine at 39.07 mW (run engine-25); the engine of run clk-11 reads 43.29 mW
+on the same workload, and its static drop 0.34% on VDD and 0.30% on VSS,
+all estimates.
 
 Outline and pins
 ----------------
@@ -126,7 +123,7 @@ engine's clock pin through a scripted H-tree (see *Tobol-RDOQ specification
 and plan*, Clock tree). The figures below are the arrivals after the ``clk``
 port with extracted parasitics and the 5% derates of the functional mode,
 midway between early and late (``taps_ss.rpt``, ``taps_ff.rpt``, run
-handoff-2):
+clk-11):
 
 .. list-table::
    :header-rows: 1
@@ -136,32 +133,37 @@ handoff-2):
      - FF
      - Target
    * - Engine taps
-     - 165.3 to 167.4 ps
-     - 115.8 to 117.6 ps
+     - 161.7 to 166.0 ps
+     - 113.0 to 116.6 ps
      - within 15 ps at SS
+   * - Engine sinks after the tap
+     - 285.1 to 374.8 ps
+     - 184.7 to 250.1 ps
+     -
    * - ``clk`` insertion delay
-     - 710.9 ps
-     - 482.2 ps
+     - 540.8 ps
+     - 366.7 ps
      - at most 595 ps
    * - ``clk`` skew
-     - 163.2 ps
-     - 134.3 ps
+     - 94.0 ps
+     - 93.2 ps
      - at most 100 ps
    * - ``pclk`` sinks
-     - 95.3 to 98.1 ps
-     - 56.7 to 59.9 ps
+     - 95.3 to 97.1 ps
+     - 57.2 to 59.2 ps
      -
 
-The taps meet their target, with a spread of 2.0 ps at SS. Insertion delay
-at SS and skew at both corners miss, because each engine's own gated tree
-adds 382.3 to 543.5 ps after its tap at SS (256.2 to 364.7 ps at FF). These
-misses stand in ``signoff/pending``.
+Every target is met. The earliest ``clk`` sink at SS is an engine's level
+store SRAM, clocked ahead of its registers by design (446.8 ps); at FF it
+is a bank (273.5 ps). The latest at both corners is a context register of
+an engine (540.8 ps at SS). ``make check-clocks`` on the sign-off
+parasitics of run clk-11 reads the same figures.
 
 The port budgets below count from the clock arrival at one register of the
 macro, the one nearest the mean arrival of its clock (``-reference_pin`` in
-the hand-off SDC). The top's registers see ``clk`` 653.9 to 690.0 ps after
-the port at SS (run top-16, ``clock_tree.rpt`` of its clock tree stage,
-estimated wires). Balance your clock so that the registers that face the
+the hand-off SDC). The top's registers see ``clk`` 526.2 to 569.2 ps after
+the port at SS (run clk-11, ``clock_tree.rpt`` of its clock tree stage,
+estimated wires, which read the taps about 30 ps later than extraction). Balance your clock so that the registers that face the
 macro's ports arrive with them, or add the offset to your own budgets. Note
 that the clock tree arcs of the macro's Liberty views (149.7 and 155.7 ps at
 SS, run handoff-2) do not give the macro's insertion delay, because

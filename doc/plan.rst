@@ -715,6 +715,17 @@ its buffer below, since that net's input can lie levels higher. The engine
 SRAM offset is 35 ps, because the routed level store SRAM of run clk-9
 came 48 ps ahead of the register mean against its designed 40 ps.
 
+Routed and extracted in run clk-11, a build of both levels from an empty
+folder on this flow, the budget holds: taps at 161.7 to 166.0 ps at SS, the
+engines' sinks 285.1 to 374.8 ps after their taps, the latest register at
+540.8 ps (within 595 ps), and 94.0 ps of skew at SS and 93.2 ps at FF from
+the earliest sink, an engine's level store SRAM at SS and a bank at FF
+(``make check-clocks`` on the sign-off parasitics; estimates where an SRAM
+counts). Inside the engine the level store SRAM came 38.8 ps ahead of the
+register mean at SS against its designed 35 ps, and the register spread was
+83.3 ps at SS against the 50 ps aim: the tree builder's leaves, not the
+offsets, hold the remaining margin.
+
 .. list-table::
    :header-rows: 1
 

@@ -49,6 +49,18 @@ and 462.0 ps latest at SS with a 107.4 ps spread, against 524.8, 604.7 and
 160.3 ps without them. It has not been taken through the ECO rounds, the top
 or sign-off, so the two rows stay open.
 
+Run clk-9 took both options through the whole flow to GDS (551.4 ps of
+insertion and 104.6 ps of skew at SS): six of its ten latest sinks sat below
+buffers that the route stage's clock-pin step put a stage below their leaf.
+That step now feeds the buffer beside its leaf's buffer, and the engine
+SRAM offset is 35 ps (run clk-10, record *rdoq_engine: clock tree rebuilt
+against the budget*), and both options are on by default. Run clk-11 built
+both levels from an empty folder on that flow. ``make check-clocks`` on its
+sign-off parasitics passes: 540.8 ps of insertion delay at SS, 94.0 ps of
+skew at SS and 93.2 ps at FF, taps within 4.3 ps; the engine's own sinks
+span 89.6 ps from its level store SRAM to its latest register at SS. Both
+rows left ``signoff/pending``.
+
 Engine timing and electrical
 ----------------------------
 
@@ -239,3 +251,14 @@ routing again in a new session routed the patch clean (run engine-15), but
 that patch of 7,909 nets extracted 180 ps worse in setup, so the stage now
 discards a patch that leaves setup or hold worse than the routed database
 (record *rdoq_engine: timing ECO attempts*).
+
+In run clk-11 the first round's patch extracted 205.8 ps worse in the
+flow's constraints, on a scan enable path that the flow times at the
+functional clock and sign-off's shift mode at 10 ns, and was discarded; its
+slew repair went with it, and the routed database's 60 slew misses reached
+the closing round, which did not repair slew, and failed sign-off's
+``electrical``. The closing round now repairs slew first, with an 8% margin,
+and judges its patch against its own starting figures; the engine then
+passed sign-off (record *rdoq_engine: timing ECO attempts*, run clk-11).
+The first round's chooser still reads the flow's constraints: a weakness
+that stays listed there.
