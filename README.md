@@ -11,16 +11,23 @@ after it.
 
 ![Routed top level: the four engines as hardened blocks, the spine's banks and the M7 pass-through wires](runs/tobol_rdoq_route.png)
 
-Both levels are **signed off** on the current flow, with every target of
-the specification met. Run clk-11 built both levels from an empty folder
+The engine is **signed off** on the current flow; the top misses one
+slew limit. Run clk-11 built both levels from an empty folder
 (the flow of commit 9de6846, whose engine clock tree options are on by
 default, with the engine's closing ECO round of commit 94ce460): `signoff
 run` reads SIGNOFF PASS on the engine (29 checks: +12.2 ps setup at SS,
-+4.6 ps hold at FF); the top's whole sign-off on that engine had not ended when this was written. The project's own checks on
-that build pass, the clock targets among them: 540.8 ps of insertion delay
++4.6 ps hold at FF) and SIGNOFF FAIL on the top (29 checks pass, +26.7 ps
+setup at SS, +7.4 ps hold at FF; `electrical` fails on one pin,
+`place10203/A` at 329.8 ps of slew at SS against 320, a net of the top's own
+logic driven by an INVx2; a top ECO with a slew margin on extracted
+parasitics, as the engine's closing round now has, is the fix and has not
+run). The project's own checks on that build pass, the clock targets among
+them: 540.8 ps of insertion delay
 at SS against 595, 94.0 ps of skew at SS and 93.2 ps at FF against 100, and
 flat setup and hold in `func` and `shift` at SS and FF (+5.5 ps of setup at
-SS in `func`). Nothing stands in `signoff/pending`. The top of run clk-11
+SS in `func`); the top's scan shift simulation had not ended when this was
+written, and the engine's four chains pass. `signoff/pending` holds the
+top's slew miss; the two clock rows are gone. The top of run clk-11
 was placed and routed on the engine's views from before the closing
 round's slew repair, which left the engine's abstract unchanged, and the
 repaired engine's GDS was merged into it (`make tobol_rdoq-gds-merge`); a
@@ -41,8 +48,8 @@ miss with its cause and fix.
 | Start utilization of a partition | 54% | 58.9%, above the planned 54% because the outline is locked | `make check-floorplan`, run clk-11 |
 | Routed worst setup slack at SS, engine | 0 | +12.2 ps (pass) | sign-off `slack`, run clk-11 |
 | Routed worst hold slack at FF, engine | 0 | +4.6 ps (pass) | sign-off `slack`, run clk-11 |
-| Routed worst setup slack, top | 0 | +7.2 ps at SS | sign-off `slack`, release run (`--release`) of run release-2 |
-| Routed worst hold slack, top | 0 | +4.7 ps at FF (estimate where a bank's timing counts) | sign-off `slack`, release run of run release-2 |
+| Routed worst setup slack, top | 0 | +26.7 ps at SS | sign-off `slack`, run clk-11 |
+| Routed worst hold slack, top | 0 | +7.4 ps at FF (estimate where a bank's timing counts) | sign-off `slack`, run clk-11 |
 | Flat setup and hold across both levels | closed | func at SS: setup +5.5 ps (`u_engine2/u_fetch.written_count[6]`), hold +5.9 ps; func at FF: +209.8 / +4.6 ps; shift at SS: hold +10.2 ps; shift at FF: hold +10.2 ps; every hold path between the partitions and the spine closes | `make check-flat-timing`, run clk-11 |
 | Clock-pin slew at TT | at most 60 ps | engine 53.2 ps, 0 of 18,221 pins over; top 19.1 ps | sign-off `clocks`, runs engine-25 and top-20 |
 | Channels between partitions | at most 12 um | 10 um | `make check-top-floorplan` |
