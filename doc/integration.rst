@@ -11,7 +11,9 @@ an SoC with two encode pipes places two of these macros.
 Both levels are signed off. In run clk-11, a build of both levels from an
 empty folder with the engine's clock tree options on, the engine's whole
 sign-off reads SIGNOFF PASS with 29 checks passed, and the top's whole
-sign-off on that engine is given in ``runs/tobol_rdoq_signoff.rst``. On the
+sign-off on that engine reads SIGNOFF FAIL on one pin over the slew limit
+(329.8 ps at SS against 320, a net of the top's own logic; listed in
+``signoff/pending``), with its 29 other checks passed. On the
 same build the flat clock targets are met (540.8 ps of insertion delay at
 SS, 94.0 ps of skew at SS and 93.2 ps at FF) and the hand-off reports show
 every path between the partitions and the spine closing in hold at SS and

@@ -65,3 +65,4 @@ release-2,both,release build from an empty folder (flow of f29bf23; views commit
 clk-10,rdoq_engine,clock tree to extraction on the placed database of clk-9 with the flow of 9c8919e (6 threads); engine sinks 354.4 to 437.2 ps at SS; stopped in the first ECO round by a machine shutdown,-0.0685,,-0.0029,0,0,,,,rdoq_engine_clock_tree.rst
 clk-11,rdoq_engine,empty folder at 9de6846 (8 threads): stages to extraction as clk-10; first ECO patch discarded (-205.8 ps in the flow's constraints on scan_en paths); closing round with slew repair (8% margin); extracted in func,0.0122,,0.0057,0,0,,,,rdoq_engine_eco.rst
 clk-11-signoff-engine,rdoq_engine,whole sign-off on clk-11's engine recorded (SIGNOFF PASS; 29 checks pass),0.0122,,0.0046,0,0,15874,,83544,rdoq_engine_signoff.rst
+clk-11-signoff-top,tobol_rdoq,whole sign-off on clk-11 top (engine GDS merged) recorded (SIGNOFF FAIL: electrical; one pin 329.8 ps against 320 at SS; 29 checks pass),0.0267,,0.0074,0,0,,,,README.md
