@@ -46,7 +46,10 @@ global_route -start_incremental
 # Register clock pins over 60 ps at SS get a buffer of their own, since
 # sign-off allows 60 ps at TT.
 sharpen_clock_pins $block 60 eco_clock
-repair_design
+# Slew is repaired with an 8% margin: nets that the patch routes again read
+# global-route estimates here, and one such net extracted 9.8 ps over the
+# 320 ps limit after the patch route (place10203/A, run clk-11).
+repair_design -slew_margin 8
 strengthen_slow_drivers $block
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 8 -max_buffer_percent 8

@@ -1,6 +1,6 @@
 # Slow driver repair
 
-# Upsize drivers whose output still misses the slew limit
+# Upsize drivers whose output or load pins still miss the slew limit
 # repair_design leaves some driver pins over the limit on extracted wires,
 # such as an INVx2 into an engine's input port 32 um away (327 ps at SS
 # against 320, run top-16). Each such cell takes the next larger size of its
@@ -16,6 +16,7 @@ proc strengthen_slow_drivers {block} {
     }
   }
   set resized 0
+  set done {}
   foreach pin $pins {
     set slash [string last / $pin]
     set inst_name [string range $pin 0 [expr {$slash - 1}]]
@@ -24,13 +25,38 @@ proc strengthen_slow_drivers {block} {
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
     }
-    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+    if {$inst eq "NULL"} {
       continue
     }
     set iterm [$inst findITerm $term_name]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+    if {$iterm eq "NULL"} {
       continue
     }
+    # A load pin over the limit takes its net's driver. Skipping load pins
+    # left place10203/A at 329.8 ps at SS (run clk-11): its INVx2 driver
+    # was never upsized, as the violator list names only the load.
+    if {![$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver "NULL"
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+          break
+        }
+      }
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set inst_name [$inst getName]
+    }
+    if {[[$inst getMaster] getType] ne "CORE" || [lsearch -exact $done $inst_name] >= 0} {
+      continue
+    }
+    lappend done $inst_name
     set master_name [[$inst getMaster] getName]
     if {![regexp {^(.*)x([0-9p]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> kind size flavor]} {
       continue
