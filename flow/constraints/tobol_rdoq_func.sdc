@@ -18,6 +18,15 @@ set_case_analysis 0 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Slew limit on every pin, the engines' inputs among them
+# The engine's timing views carry no slew limit of their own, so without
+# this one neither the repair nor the check sees an engine input: on the
+# routed top of run clk-12, 56 engine inputs read over 320 ps at SS (scan
+# and configuration wires across the die, up to 986.5 ps at
+# u_engine1/scan_in[1]), against the BUFx2 driver of the engine's port
+# budgets. 320 ps is the kit's own limit on its cells' inputs.
+set_max_transition 320 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
