@@ -427,5 +427,31 @@ foreach corner $corners {
 close $output
 report_clock_skew
 
+# Unique names for the inserted buffers
+# insert_buffer appends one number to both the buffer's and the net's name.
+# The extraction of the route stage then writes nodes such as
+# bank_clock_root11792:158, which the SPEF reader takes for pins of the
+# buffer and drops (STA-1652): the bank clock's root net read 4.8 fF there
+# against 25.3 fF in sign-off's extraction, each bank's clock arrived about
+# 30 ps early at FF in the route and ECO stages, and a hold miss at a bank's
+# read address (-1.6 ps at FF, run clk-14) stayed hidden from the ECO's
+# repair. Each such buffer takes the suffix _inst here, as the names stage
+# does for the buffers that later stages insert.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] eq "NULL"} {
+    continue
+  }
+  set new_name ${name}_inst
+  if {[$block findInst $new_name] ne "NULL" || [$block findNet $new_name] ne "NULL"} {
+    error "htree: $new_name is taken"
+  }
+  $inst rename $new_name
+  incr renamed
+}
+puts "htree: $renamed buffers renamed, since a net had their name"
+
 write_db $::env(OUTPUT)
 puts "htree: wrote $::env(OUTPUT)"
