@@ -52,9 +52,10 @@ sharpen_clock_pins $block 60 eco_clock
 repair_design -slew_margin 8
 strengthen_slow_drivers $block
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# Hold takes the route stage's 15 ps margin: the nets that the patch routes
-# again read estimates here, and at 8 ps a bank's read address came out of
-# the patch route 9.8 ps worse, at -1.8 ps at FF (run clk-13).
+# Hold takes the route stage's 15 ps margin. At 8 ps a bank's read address
+# missed by 1.8 ps at FF (run clk-13), and at 15 ps by 1.6 ps (run clk-14):
+# the margin was not the cause. The SPEF read here had lost part of the bank
+# clock's wires, and the tree stage now renames the buffers behind that.
 repair_timing -hold -hold_margin 15 -max_buffer_percent 8
 set locked {}
 foreach inst [$block getInsts] {
