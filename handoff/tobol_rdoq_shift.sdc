@@ -18,6 +18,15 @@ set_case_analysis 1 [get_ports test_mode]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Slew limit on every pin, the engines' inputs among them
+# The engine's timing views carry no slew limit of their own, so without
+# this one neither the repair nor the check sees an engine input: on the
+# routed top of run clk-12, 56 engine inputs read over 320 ps at SS (scan
+# and configuration wires across the die, up to 986.5 ps at
+# u_engine1/scan_in[1]), against the BUFx2 driver of the engine's port
+# budgets. 320 ps is the kit's own limit on its cells' inputs.
+set_max_transition 320 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -29,7 +38,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Core clock ports, half the period each way
-set core [list -clock clk -reference_pin [get_pins {u_read_crossbar.route[31]$_SDFF_PN0_/CLK}]]
+set core [list -clock clk -reference_pin [get_pins {u_write_path.descriptor_valid[2]$_SDFF_PN0_/CLK}]]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 18} {incr chain} {
@@ -46,7 +55,7 @@ set_output_delay {*}$core -max 5000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # APB clock ports, half the period each way
-set apb [list -clock pclk -reference_pin [get_pins {u_apb_regs.ctu_count[13]$_SDFFE_PN0P_/CLK}]]
+set apb [list -clock pclk -reference_pin [get_pins {u_apb_regs.tu_count[9]$_SDFFE_PN0P_/CLK}]]
 set apb_inputs [get_ports {apb_* presetn scan_in[18]} -filter "direction == input"]
 set apb_outputs [get_ports {apb_* scan_out[18]} -filter "direction == output"]
 set_input_delay {*}$apb -max 5000 $apb_inputs

@@ -190,6 +190,28 @@ buffers, and ``_40957_`` became ``INVx3_ASAP7_75t_R`` (85 changed cells).
 The patch route met the same DRT-1231 in its first attempt and routed its
 480 nets to 0 violations in the second.
 
+Run clk-11's top missed the slew limit on one load pin (329.8 ps at SS):
+the ECO's upsizing step read the violator list, which names load pins,
+and skipped every pin that was not a driver's output. It now upsizes the
+net's driver of such a pin, and ``repair_design`` takes an 8% slew margin
+(run clk-12). Rebuilt on the repaired engine's views, the top then showed
+a class that no check had seen: 56 engine input pins over 320 ps at SS, up
+to 986.5 ps on a scan wire of 340 um, since the engine's Liberty views carry
+no slew limit and neither the flow nor sign-off limits a pin without one.
+The top's three SDCs now set 320 ps on the whole design (run clk-13), and
+every pin met it at every corner (worst 290.1 ps). That build missed hold
+by 1.8 ps at FF at a bank's read address. The ECO's hold margin went from 8
+to the route stage's 15 ps (run clk-14), and the pin still missed by 1.6 ps,
+with no hold buffer on its path: the ECO had read 17.9 ps of slack there.
+The cause was in the SPEF that the route stage writes and the ECO reads.
+``insert_buffer`` gives a buffer and its net the same name, so the SPEF
+reader took nodes of the H-tree's and bank clocks' nets for buffer pins and
+dropped them (STA-1652): the bank clock's root net read 4.8 fF against
+25.3 fF in sign-off's extraction, and bank 4's read clock arrived 31.6 ps
+early at FF. The tree stage now renames those buffers, as the names stage
+already did before sign-off (run clk-15, record *tobol_rdoq: first sign-off
+runs*).
+
 Flat timing
 -----------
 

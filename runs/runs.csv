@@ -66,3 +66,7 @@ clk-10,rdoq_engine,clock tree to extraction on the placed database of clk-9 with
 clk-11,rdoq_engine,empty folder at 9de6846 (8 threads): stages to extraction as clk-10; first ECO patch discarded (-205.8 ps in the flow's constraints on scan_en paths); closing round with slew repair (8% margin); extracted in func,0.0122,,0.0057,0,0,,,,rdoq_engine_eco.rst
 clk-11-signoff-engine,rdoq_engine,whole sign-off on clk-11's engine recorded (SIGNOFF PASS; 29 checks pass),0.0122,,0.0046,0,0,15874,,83544,rdoq_engine_signoff.rst
 clk-11-signoff-top,tobol_rdoq,whole sign-off on clk-11 top (engine GDS merged) recorded (SIGNOFF FAIL: electrical; one pin 329.8 ps against 320 at SS; 29 checks pass),0.0267,,0.0074,0,0,,,,README.md
+clk-11-release-engine,rdoq_engine,signoff run --release on the engine of clk-11 (4 jobs): SIGNOFF PASS 30 checks,0.0122,,0.0046,0,0,15874,,83544,tobol_rdoq_signoff.rst
+clk-12,tobol_rdoq,top from its views stage on the engine views of clk-11 at cc1f48d (8 threads): route extracted -132.1 ps setup at SS on flow-only scan paths; 56 engine inputs over 320 ps at SS unseen by repair and sign-off (up to 986.5 ps); stopped after its ECO,-0.1321,,-0.0010,0,0,,,,tobol_rdoq_signoff.rst
+clk-13,tobol_rdoq,top from synthesis at 9db9f67 with a design-wide 320 ps slew limit: route extracted -0.6 ps setup at SS and +0.2 ps hold at FF; ECO at an 8 ps hold margin; whole sign-off SIGNOFF FAIL on hold at FF (-1.8 ps at a bank's read address) and the stale pending row,0.0071,,-0.0018,0,0,4654,70.0,31309,tobol_rdoq_signoff.rst
+clk-14,tobol_rdoq,ECO again on clk-13's routed top at a48ddd6 (15 ps hold margin): 624 hold buffers; patch routed clean; hand-off reports -1.6 ps hold at FF at the same bank pin; cause: route-stage SPEF lost the bank clock's nodes (buffer and net of one name); no sign-off,,,-0.0016,0,0,,,,tobol_rdoq_signoff.rst

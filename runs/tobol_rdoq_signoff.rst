@@ -247,3 +247,86 @@ within its 2.5%, and 1.84% and 1.75% for the macro with the engine's own
 0.42% and 0.29%. The macro's power at TT on the workload is 259.0 mW, with
 each engine at 39.07 mW (estimates). The throughput goal reads 13.62
 coefficients a cycle and the die 169,362 um2.
+
+Runs clk-12 to clk-14: the top on the engine of run clk-11
+-----------------------------------------------------------
+
+The engine of run clk-11 signs off (``runs/rdoq_engine_signoff.rst``), and
+``signoff run signoff/rdoq_engine.toml --release -j 4`` on it reads
+**SIGNOFF PASS** with 30 checks (frozen, antenna, levels and faults do not
+apply; run clk-11-release-engine, on this machine, beside run clk-12). The
+top of run clk-11 had been placed and routed on the engine's views from
+before the closing round's slew repair. Three builds of the top on the
+repaired views followed, each from the stage that its change reached.
+
+Run clk-12 (commit cc1f48d, top from its views stage, 8 threads). The ECO
+now repairs slew with an 8% margin and upsizes the driver of any load pin
+over the limit, the cause of run clk-11's one slew miss (its violator list
+names loads, and the step skipped them). The route stage extracted
+-132.1 ps of setup at SS on paths from the top's ``scan_in`` ports into the
+engines' ``scan_in`` pins, which the flow's constraints time at the
+functional clock. Their wires crossed the die unbuffered: 979 ps of slew at
+``u_engine1/scan_in[1]``, after 340 um of wire behind one input buffer. A
+session on the routed database with a 320 ps limit on the whole design
+found 56 engine input pins over it at SS, up to 986.5 ps (scan, lambda,
+QP and read-response wires). Neither the flow's repair nor sign-off's
+``electrical`` saw them, since the engine's Liberty views carry no slew
+limit of their own, and the engine's port budgets assume a ``BUFx2``
+driver. The run was stopped after its ECO.
+
+Run clk-13 (commit 9db9f67, top from synthesis). The three top SDCs set
+``set_max_transition 320`` on the design, the kit's own limit on its
+cells' inputs, so that each stage repairs the engines' inputs and sign-off
+checks them. Synthesis, floorplan and grid repeated their results. The
+tree stage read -8.9 ps setup at SS after repair (-28.9 ps in run clk-12),
+and the route stage extracted -0.6 ps setup at SS and +0.2 ps hold at FF;
+the ECO reached +5.3 ps and +8.0 ps on estimates for the patch, which
+routed clean at its first attempt. Whole sign-off, ``-j 6 --record``,
+beside the project's checks (about 67 minutes)::
+
+   PASS  lock, rebuilt, size, structure, design, equiv, rtl, bench,
+         placement, crossings, coverage, gatesim, grid, lvs, power,
+         parasitics, corners, macros, mutants, clocks, constrained,
+         exceptions, sdc, ir, routing, drc, levels, goals
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row tobol_rdoq:electrical: remove the row
+   FAIL  slack        40 of 42 items passed
+           fail hold/func/FF: -0.001826 ns (at least 0), u_bank_arbiter.bank_read_address[29]$_DFF_P_/QN to gen_bank[4].u_bank.u_macro/raddr_in[1]; 1 of 13953 endpoints miss, by 0.001826 ns in all
+           fail hold/shift/FF: -0.001826 ns (at least 0), u_bank_arbiter.bank_read_address[29]$_DFF_P_/QN to gen_bank[4].u_bank.u_macro/raddr_in[1]; 1 of 13953 endpoints miss, by 0.001826 ns in all
+   SIGNOFF FAIL tobol_rdoq (not signed off): 28 passed; failed: slack, electrical
+
+Every pin now meets 320 ps at every corner (worst 290.1 ps at SS, on a
+cell of the top's own logic), so the pending row went. Setup is +7.1 ps at
+SS (``level_ready`` into the level merge's output skid). The hold miss is a
+bank's read address, an estimate since the bank has a typical view only;
+its cause was found in run clk-14. IR drop at the top is 1.58% on VDD and 1.57% on VSS with the
+engines' currents (estimates), clock pins at most 21.7 ps at TT, and the
+macro's power 275.6 mW at TT on the workload (estimate, each engine at the
+43.29 mW of its own run). The project's checks on its parasitics: flat
+func at SS +12.2 ps setup and +9.6 ps hold, at FF hold -1.8 ps on the same
+bank pin (FAIL in func and shift at FF); clock targets 542.7 ps insertion,
+94.0 ps skew at SS and 92.5 ps at FF, taps within 4.3 ps; hold buffers
+2.48% and 3.59%; scan shift through all 19 of the top's chains and the
+engine's four: PASS. Its figures were written to ``runs/signoff.csv`` and
+replaced by run clk-14's.
+
+Run clk-14 (commit a48ddd6, the ECO again on run clk-13's routed top, with
+the route stage's 15 ps hold margin in place of 8 ps). The ECO inserted 624
+hold buffers and its patch of 3,932 nets routed clean at the first attempt,
+but the hand-off reports still read -1.6 ps of hold at FF at the same bank
+pin, with no hold buffer on its path. Two sessions on the ECO's database
+with sign-off's SPEF, one with both corners loaded and one with FF alone,
+read the same -1.6 ps, in the func and in the flow SDC alike; a session on
+the route stage's database and SPEF, as the ECO reads them, read +17.9 ps
+for the same path. The launch register is clocked 10.7 ps later in
+sign-off's extraction and the bank's read clock 31.6 ps later: the bank
+clock's root net reads 4.8 fF in the route stage's SPEF and 25.3 fF in
+sign-off's. ``insert_buffer`` gives a buffer and its net the same name, and
+the SPEF reader took the net's nodes, such as ``bank_clock_root11792:158``,
+for pins of the buffer and dropped them (STA-1652, which the route and ECO
+logs print for the H-tree and bank clock nets). The tree stage now renames
+each such buffer with the suffix ``_inst`` before it writes its database,
+as the names stage does before sign-off (commit bb8c401). The run's
+sign-off was not started.
+
+Run clk-15 (commit bb8c401, the top from its tree stage).
