@@ -8,30 +8,23 @@ edge, and passes the 257-bit reconstructed-pixel bus from north to south.
 Four ``rdoq_engine`` partitions sit around a spine of eight SRAM banks, and
 an SoC with two encode pipes places two of these macros.
 
-Both levels are signed off. In run clk-11, a build of both levels from an
-empty folder with the engine's clock tree options on, the engine's whole
-sign-off reads SIGNOFF PASS with 29 checks passed, and the top's whole
-sign-off on that engine reads SIGNOFF FAIL on one pin over the slew limit
-(329.8 ps at SS against 320, a net of the top's own logic; listed in
-``signoff/pending``), with its 29 other checks passed. On the
-same build the flat clock targets are met (540.8 ps of insertion delay at
-SS, 94.0 ps of skew at SS and 93.2 ps at FF) and the hand-off reports show
-every path between the partitions and the spine closing in hold at SS and
-FF in both modes. Release 1.0 (run release-2) was built before the clock
-tree options were on; its figures stand in ``runs/release.rst``.
+Both levels are signed off. The engine of run clk-11 reads SIGNOFF PASS in
+its whole sign-off (29 checks) and in its release run (30 checks), and the
+top of run clk-15, built on that engine's views, reads SIGNOFF PASS in its
+whole sign-off (30 checks). On the same build the flat clock
+targets are met (542.7 ps of insertion delay at SS, 94.0 ps of skew at SS
+and 92.5 ps at FF, taps within 4.3 ps) and the hand-off reports show every
+path between the partitions and the spine closing in hold at SS and FF in
+both modes. Release 1.0 (run release-2) was built before the engine's
+clock tree options were on; its figures stand in ``runs/release.rst``.
 
-The figures in these notes come from the current RTL and flow, in run
-clk-11, unless a figure names an older run. The views and reports committed
-under ``handoff/`` come from run clk-11. Its top was placed and routed on
-the engine views of the closing ECO round before that round's slew repair
-(``runs/rdoq_engine_eco.rst``); the repair left the engine's abstract
-unchanged, and ``make tobol_rdoq-gds-merge`` merged the repaired engine's
-GDS into the routed top. A build from an empty folder builds the top again
-on the repaired engine's views. The power table under Power still comes
-from run top-13. Run top-20 read 259.0 mW for the macro at TT with each
-engine at 39.07 mW (run engine-25); the engine of run clk-11 reads 43.29 mW
-on the same workload, and its static drop 0.34% on VDD and 0.30% on VSS,
-all estimates.
+The figures in these notes come from the current RTL and flow, in runs
+clk-11 (engine) and clk-15 (top), unless a figure names an older run. The
+views and reports committed under ``handoff/`` come from those runs. The
+power table under Power still comes from run top-13. Run clk-15's sign-off
+reads 275.7 mW for the macro at TT on the workload, each engine at the
+43.29 mW of run clk-11, and the engine's static drop 0.34% on VDD and 0.30%
+on VSS, all estimates.
 
 Outline and pins
 ----------------
@@ -125,7 +118,7 @@ engine's clock pin through a scripted H-tree (see *Tobol-RDOQ specification
 and plan*, Clock tree). The figures below are the arrivals after the ``clk``
 port with extracted parasitics and the 5% derates of the functional mode,
 midway between early and late (``taps_ss.rpt``, ``taps_ff.rpt``, run
-clk-11):
+clk-15):
 
 .. list-table::
    :header-rows: 1
@@ -135,36 +128,36 @@ clk-11):
      - FF
      - Target
    * - Engine taps
-     - 161.7 to 166.0 ps
-     - 113.0 to 116.6 ps
+     - 163.7 to 168.0 ps
+     - 114.7 to 118.2 ps
      - within 15 ps at SS
    * - Engine sinks after the tap
      - 285.1 to 374.8 ps
      - 184.7 to 250.1 ps
      -
    * - ``clk`` insertion delay
-     - 540.8 ps
-     - 366.7 ps
+     - 542.7 ps
+     - 368.3 ps
      - at most 595 ps
    * - ``clk`` skew
      - 94.0 ps
-     - 93.2 ps
+     - 92.5 ps
      - at most 100 ps
    * - ``pclk`` sinks
-     - 95.3 to 97.1 ps
-     - 57.2 to 59.2 ps
+     - 95.4 to 98.9 ps
+     - 57.1 to 60.9 ps
      -
 
 Every target is met. The earliest ``clk`` sink at SS is an engine's level
-store SRAM, clocked ahead of its registers by design (446.8 ps); at FF it
-is a bank (273.5 ps). The latest at both corners is a context register of
-an engine (540.8 ps at SS). ``make check-clocks`` on the sign-off
-parasitics of run clk-11 reads the same figures.
+store SRAM, clocked ahead of its registers by design (448.8 ps); at FF it
+is a bank (275.8 ps). The latest at both corners is a context register of
+an engine (542.7 ps at SS). ``make check-clocks`` on the sign-off
+parasitics of run clk-15 reads the same figures.
 
 The port budgets below count from the clock arrival at one register of the
 macro, the one nearest the mean arrival of its clock (``-reference_pin`` in
-the hand-off SDC). The top's registers see ``clk`` 526.2 to 569.2 ps after
-the port at SS (run clk-11, ``clock_tree.rpt`` of its clock tree stage,
+the hand-off SDC). The top's registers see ``clk`` 524.0 to 560.5 ps after
+the port at SS (run clk-15, ``clock_tree.rpt`` of its clock tree stage,
 estimated wires, which read the taps about 30 ps later than extraction). Balance your clock so that the registers that face the
 macro's ports arrive with them, or add the offset to your own budgets. Note
 that the clock tree arcs of the macro's Liberty views (149.7 and 155.7 ps at
@@ -646,6 +639,14 @@ from the engine register nearest its mean clock arrival:
 
 Every input is driven by ``BUFx2_ASAP7_75t_R``, every output loads 4 fF, and
 every minimum is 0.
+
+The engine's Liberty views carry no slew limit on its pins. The top's SDCs
+therefore set 320 ps, the kit's limit on its cells' inputs, on every pin of
+the design, the engines' inputs among them, so that the top's repair and
+sign-off hold each engine input to it; before that limit, scan and
+configuration wires across the die reached 986.5 ps at an engine input
+(run clk-12). A design that places the engine elsewhere must hold its
+inputs to the same limit.
 
 The budgets come from the top's floorplan. Every engine port faces the spine
 across the 10 um channel, and the spine registers that meet the data ports

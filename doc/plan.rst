@@ -715,10 +715,11 @@ its buffer below, since that net's input can lie levels higher. The engine
 SRAM offset is 35 ps, because the routed level store SRAM of run clk-9
 came 48 ps ahead of the register mean against its designed 40 ps.
 
-Routed and extracted in run clk-11, a build of both levels from an empty
-folder on this flow, the budget holds: taps at 161.7 to 166.0 ps at SS, the
+Routed and extracted in run clk-15 (the engine of run clk-11, a build from
+an empty folder on this flow, and the top built on its views), the budget
+holds: taps at 163.7 to 168.0 ps at SS, the
 engines' sinks 285.1 to 374.8 ps after their taps, the latest register at
-540.8 ps (within 595 ps), and 94.0 ps of skew at SS and 93.2 ps at FF from
+542.7 ps (within 595 ps), and 94.0 ps of skew at SS and 92.5 ps at FF from
 the earliest sink, an engine's level store SRAM at SS and a bank at FF
 (``make check-clocks`` on the sign-off parasitics; estimates where an SRAM
 counts). Inside the engine the level store SRAM came 38.8 ps ahead of the

@@ -70,3 +70,5 @@ clk-11-release-engine,rdoq_engine,signoff run --release on the engine of clk-11 
 clk-12,tobol_rdoq,top from its views stage on the engine views of clk-11 at cc1f48d (8 threads): route extracted -132.1 ps setup at SS on flow-only scan paths; 56 engine inputs over 320 ps at SS unseen by repair and sign-off (up to 986.5 ps); stopped after its ECO,-0.1321,,-0.0010,0,0,,,,tobol_rdoq_signoff.rst
 clk-13,tobol_rdoq,top from synthesis at 9db9f67 with a design-wide 320 ps slew limit: route extracted -0.6 ps setup at SS and +0.2 ps hold at FF; ECO at an 8 ps hold margin; whole sign-off SIGNOFF FAIL on hold at FF (-1.8 ps at a bank's read address) and the stale pending row,0.0071,,-0.0018,0,0,4654,70.0,31309,tobol_rdoq_signoff.rst
 clk-14,tobol_rdoq,ECO again on clk-13's routed top at a48ddd6 (15 ps hold margin): 624 hold buffers; patch routed clean; hand-off reports -1.6 ps hold at FF at the same bank pin; cause: route-stage SPEF lost the bank clock's nodes (buffer and net of one name); no sign-off,,,-0.0016,0,0,,,,tobol_rdoq_signoff.rst
+clk-15,tobol_rdoq,top from its tree stage at c1fe00b on the engine of clk-11 (8 threads): route extracted -1.7 ps setup at SS and -4.6 ps hold at FF; ECO 699 hold buffers; patch routed clean; project's checks all pass (flat func SS +12.2 ps setup; 542.7 ps insertion; 94.0 / 92.5 ps skew; 19 top scan chains),0.0122,,0.0046,0,0,4701,,,tobol_rdoq_signoff.rst
+clk-15-signoff-top,tobol_rdoq,whole sign-off on clk-15 recorded (SIGNOFF PASS; 30 checks),0.0024,,0.0131,0,0,4701,,,tobol_rdoq_signoff.rst

@@ -17,16 +17,16 @@ rdoq_engine,wire_length_um,658232
 tobol_rdoq,bench_coefs_per_cycle,13.62
 tobol_rdoq,bench_cycles,45741
 tobol_rdoq,bench_mixed_coefs_per_cycle,13.55
-tobol_rdoq,cell_area_um2,4658.3
+tobol_rdoq,cell_area_um2,4701.07
 tobol_rdoq,core_area_um2,167570
 tobol_rdoq,die_area_um2,169361
 tobol_rdoq,excepted_endpoints,606
 tobol_rdoq,exceptions,19
-tobol_rdoq,hold_slack_ns,0.007363
+tobol_rdoq,hold_slack_ns,0.01314
 tobol_rdoq,max_delays_ns,1.111
 tobol_rdoq,period_ns,1.111
-tobol_rdoq,power_mw,275.84
-tobol_rdoq,setup_slack_ns,0.026654
+tobol_rdoq,power_mw,275.675
+tobol_rdoq,setup_slack_ns,0.002389
 tobol_rdoq,synth_cells,24891
 tobol_rdoq,timed_endpoints,29154
-tobol_rdoq,wire_length_um,541838
+tobol_rdoq,wire_length_um,542634

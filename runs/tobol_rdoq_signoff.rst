@@ -329,4 +329,44 @@ each such buffer with the suffix ``_inst`` before it writes its database,
 as the names stage does before sign-off (commit bb8c401). The run's
 sign-off was not started.
 
-Run clk-15 (commit bb8c401, the top from its tree stage).
+Run clk-15 (commit c1fe00b, whose only change after commit bb8c401 is a
+comment of the ECO script; the top from its tree stage, 8 threads). The
+tree stage renamed 29 buffers and repeated run clk-13's figures (-8.9 ps
+setup at SS after repair). The route stage's log no longer prints STA-1652,
+and its extraction now reads the bank inputs' hold as sign-off does:
+-1.7 ps setup at SS and -4.6 ps hold at FF. The ECO inserted 699 hold
+buffers to an estimated +10.0 ps setup at SS and +15.0 ps hold at FF, and
+its patch of 4,206 nets routed to 0 violations at the first attempt. The
+hand-off reports of this build (commit 4b4d992) read +4.6 ps of hold at FF
+in func (inside the engine, as in the engine's own run) and +19.9 ps at
+SS, with every path between the partitions and the spine closing.
+
+``signoff run signoff/tobol_rdoq.toml -j 8 --record`` on it, with the
+engine's report of run clk-11 in place and the project's checks beside it
+(about 66 minutes)::
+
+   PASS  lock, rebuilt, size, structure, equiv, design, rtl, crossings,
+         bench, coverage, gatesim, mutants, grid, parasitics, electrical,
+         slack, corners, placement, power, lvs, constrained, clocks,
+         exceptions, sdc, macros, ir, routing, drc, levels, goals
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS tobol_rdoq: 30 passed; not applicable: frozen, antenna, faults, record
+
+Slack: +2.4 ps setup at SS and +13.1 ps hold at FF (a scan path inside the read crossbar, ``response_data[420]`` into the scan input of ``response_data[429]``).
+Electrical: every pin within 320 ps at every corner, the engines' inputs
+among them (worst 290.1 ps at SS, on a cell of the top's own logic). Clock pins at most 21.7 ps at TT.
+Static IR drop at the top 1.58% on VDD and 1.57% on VSS with the
+engines' currents, and the macro's power 275.7 mW at TT on the workload
+(estimates). Its figures are on record in ``runs/signoff.csv``.
+
+The project's checks on the parasitics of a ``--only parasitics`` run of
+the same build all pass: flat timing in func at SS +12.2 ps setup and
++19.9 ps hold, at FF +190.7 ps and +4.6 ps; in shift hold +22.1 ps at SS
+and +10.8 ps at FF; insertion 542.7 ps and skew 94.0 ps at SS, 92.5 ps at
+FF, taps within 4.3 ps; hold buffers 2.48% (engine) and 4.57% (top) of cell
+area; SLVT 15.7% and 18.6% of cells; floorplans; four-state simulation;
+scan shift through the engine's four chains and all 19 of the top's. Each
+check failed first on its broken input, as it must.
+
+``signoff run --release`` on this top was not run: it cannot write the
+record in the same run, and the session's time went to the record run.

@@ -11,31 +11,30 @@ after it.
 
 ![Routed top level: the four engines as hardened blocks, the spine's banks and the M7 pass-through wires](runs/tobol_rdoq_route.png)
 
-The engine is **signed off** on the current flow; the top misses one
-slew limit. Run clk-11 built both levels from an empty folder
-(the flow of commit 9de6846, whose engine clock tree options are on by
-default, with the engine's closing ECO round of commit 94ce460): `signoff
-run` reads SIGNOFF PASS on the engine (29 checks: +12.2 ps setup at SS,
-+4.6 ps hold at FF) and SIGNOFF FAIL on the top (29 checks pass, +26.7 ps
-setup at SS, +7.4 ps hold at FF; `electrical` fails on one pin,
-`place10203/A` at 329.8 ps of slew at SS against 320, a net of the top's own
-logic driven by an INVx2; a top ECO with a slew margin on extracted
-parasitics, as the engine's closing round now has, is the fix and has not
-run). The project's own checks on that build pass, the clock targets among
-them: 540.8 ps of insertion delay
-at SS against 595, 94.0 ps of skew at SS and 93.2 ps at FF against 100, and
-flat setup and hold in `func` and `shift` at SS and FF (+5.5 ps of setup at
-SS in `func`); the top's scan shift simulation had not ended when this was
-written, and the engine's four chains pass. `signoff/pending` holds the
-top's slew miss; the two clock rows are gone. The top of run clk-11
-was placed and routed on the engine's views from before the closing
-round's slew repair, which left the engine's abstract unchanged, and the
-repaired engine's GDS was merged into it (`make tobol_rdoq-gds-merge`); a
-build from an empty folder builds the top again on the repaired views, and
-has not been run. **Release 1.0** (commit 5f1163b, run release-2) was built
-before the options were on; its clock targets and flat setup at SS were
-open, as its section below says. `runs/closure.rst` gives each class of
-miss with its cause and fix.
+Both levels are **signed off** on the current flow. The engine of run
+clk-11 (built from an empty folder with the flow of commit 9de6846 and the
+closing ECO round of commit 94ce460) reads SIGNOFF PASS in `signoff run`
+(29 checks: +12.2 ps setup at SS, +4.6 ps hold at FF) and in `signoff run
+--release` (30 checks, run clk-11-release-engine). The top of run clk-15,
+built on that engine's views with the flow of commit c1fe00b, reads
+SIGNOFF PASS in `signoff run` (30 checks: +2.4 ps setup at
+SS, +13.1 ps hold at FF), recorded in `runs/signoff.csv`. The
+project's own checks on that build pass: 542.7 ps of insertion delay at SS
+against 595, 94.0 ps of skew at SS and 92.5 ps at FF against 100, taps
+within 4.3 ps, flat setup and hold in `func` and `shift` at SS and FF
+(+12.2 ps of setup at SS, +4.6 ps of hold at FF), hold buffers, SLVT share,
+floorplans and four-state simulation; scan shift through all 19 of the top's chains and the engine's 4. `signoff/pending` is empty.
+On the way, runs clk-12 to clk-14 found two classes that no check had
+seen: the engine's timing views carry no slew limit, so 56 engine inputs
+reached up to 986.5 ps at SS unrepaired (the top's SDCs now limit every
+pin to 320 ps), and the route stage's SPEF had lost part of the bank
+clocks' wires, which hid a hold miss at a bank input from the ECO (the tree
+stage now gives its buffers unique names). `runs/closure.rst` gives each
+class of miss with its cause and fix. The figures below come from commit
+c1fe00b's flow unless a row names an older run. **Release 1.0** (commit
+5f1163b, run release-2) was built before the clock tree options were on;
+its clock targets and flat setup at SS were open, as its section below
+says.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,43 +43,43 @@ miss with its cause and fix.
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off `mutants`, current RTL |
 | Coverage of lines and branches | 90% each | 99.7% and 98.8% | sign-off `coverage`, current RTL |
 | Engine size | at most 115,500 cells (1.5 times the planned 77,000) | 89,471 cells at synthesis, 83,544 placed and routed, buffers and ties aside (pass) | sign-off `size`, run clk-11 |
-| Top's own size | at most 37,500 cells (1.5 times the planned 25,000) | 24,891 cells at synthesis (pass) | sign-off `size`, run top-20 |
+| Top's own size | at most 37,500 cells (1.5 times the planned 25,000) | 24,891 cells at synthesis (pass) | sign-off `size`, run clk-15 |
 | Start utilization of a partition | 54% | 58.9%, above the planned 54% because the outline is locked | `make check-floorplan`, run clk-11 |
 | Routed worst setup slack at SS, engine | 0 | +12.2 ps (pass) | sign-off `slack`, run clk-11 |
 | Routed worst hold slack at FF, engine | 0 | +4.6 ps (pass) | sign-off `slack`, run clk-11 |
-| Routed worst setup slack, top | 0 | +26.7 ps at SS | sign-off `slack`, run clk-11 |
-| Routed worst hold slack, top | 0 | +7.4 ps at FF (estimate where a bank's timing counts) | sign-off `slack`, run clk-11 |
-| Flat setup and hold across both levels | closed | func at SS: setup +5.5 ps (`u_engine2/u_fetch.written_count[6]`), hold +5.9 ps; func at FF: +209.8 / +4.6 ps; shift at SS: hold +10.2 ps; shift at FF: hold +10.2 ps; every hold path between the partitions and the spine closes | `make check-flat-timing`, run clk-11 |
-| Clock-pin slew at TT | at most 60 ps | engine 53.2 ps, 0 of 18,221 pins over; top 19.1 ps | sign-off `clocks`, runs engine-25 and top-20 |
+| Routed worst setup slack, top | 0 | +2.4 ps at SS (pass) | sign-off `slack`, run clk-15 |
+| Routed worst hold slack, top | 0 | +13.1 ps at FF (pass; estimate where a bank's timing counts) | sign-off `slack`, run clk-15 |
+| Flat setup and hold across both levels | closed | func at SS: setup +12.2 ps, hold +19.9 ps; func at FF: +190.7 / +4.6 ps; shift at SS: hold +22.1 ps; shift at FF: hold +10.8 ps; every hold path between the partitions and the spine closes | `make check-flat-timing`, run clk-15 |
+| Clock-pin slew at TT | at most 60 ps | engine 47.9 ps; top 21.7 ps | sign-off `clocks`, runs clk-11 and clk-15 |
 | Channels between partitions | at most 12 um | 10 um | `make check-top-floorplan` |
-| Tap arrivals at SS | within 15 ps | 4.3 ps | `make check-clocks`, run clk-11 |
-| Insertion delay | at most 595 ps | 540.8 ps at SS (pass; 715.5 ps in release 1.0) | `make check-clocks`, run clk-11 |
-| Clock skew | at most 100 ps | 94.0 ps at SS, 93.2 ps at FF (pass; 164.1 and 135.5 ps in release 1.0) | `make check-clocks`, run clk-11 |
-| Hold buffers | under 10% of cell area | 2.48% engine, 3.80% top | `make check-hold-buffers`, run clk-11 |
-| SLVT cells | at most 35% | 15.7% engine, 19.3% top | `make check-slvt`, run clk-11 |
-| No unknown control output after reset | none | none (464 samples) | `make check-four-state`, current RTL (check run of run clk-11) |
-| Scan shift through every chain | all 19 chains | all 19 pass, and the engine's 4 | `make check-scan-shift`, run release-2 |
-| Detailed routing | no marker | 0 engine, 0 top | sign-off `routing`, runs engine-25 and top-20 |
-| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | engine 0.42% VDD, 0.29% VSS against its 0.5%; top 1.42% VDD, 1.46% VSS; 1.84% and 1.75% in all (estimates) | sign-off `ir`, runs engine-25 and top-20 |
-| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs`, runs engine-25 and top-20 |
+| Tap arrivals at SS | within 15 ps | 4.3 ps | `make check-clocks`, run clk-15 |
+| Insertion delay | at most 595 ps | 542.7 ps at SS (pass; 715.5 ps in release 1.0) | `make check-clocks`, run clk-15 |
+| Clock skew | at most 100 ps | 94.0 ps at SS, 92.5 ps at FF (pass; 164.1 and 135.5 ps in release 1.0) | `make check-clocks`, run clk-15 |
+| Hold buffers | under 10% of cell area | 2.48% engine, 4.57% top | `make check-hold-buffers`, run clk-15 |
+| SLVT cells | at most 35% | 15.7% engine, 18.6% top | `make check-slvt`, run clk-15 |
+| No unknown control output after reset | none | none (464 samples) | `make check-four-state`, current RTL (check run of run clk-15) |
+| Scan shift through every chain | all 19 chains | all 19 pass, and the engine's 4 | `make check-scan-shift`, run clk-15 |
+| Detailed routing | no marker | 0 engine, 0 top | sign-off `routing`, runs clk-11 and clk-15 |
+| Static IR drop | 3% per rail: 0.5% partition, 2.5% top | engine 0.34% VDD, 0.30% VSS against its 0.5%; top 1.58% VDD, 1.57% VSS with the engines' currents (estimates) | sign-off `ir`, runs clk-11 and clk-15 |
+| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs`, runs clk-11 and clk-15 |
 
 Figures that rest on the fakeram models, which have an abstract layout and a
 typical timing view only, are estimates: every bank, cost-store and
 level-store path, the SRAM powers and the IR drop. Rows that name run
-clk-11 come from the build described above: the engine from the flow of
-commit 94ce460 (`runs/rdoq_engine_eco.rst`, `runs/rdoq_engine_clock_tree.rst`),
-the top from that of commit 9de6846 with the engine's GDS merged again, and
-the hand-off views and reports committed with them. Rows that name run release-2 come
-from the release build: the flow of commit f29bf23, with `make signoff`'s
-order of commit f812d14 and the hand-off views of commit 5f1163b, neither of
-which changes a stage's input. The engine's figures in that build repeat
-runs engine-19, engine-24 and engine-25 to the tenth of a picosecond. Rows
-that name older runs keep their figures: the engine built at commit cd407e0
-(run engine-19, RTL of b02cdf8) with its closing ECO round at commit 937ec3e
-(run engine-24), and the top built at commit c60a062 (run top-16) with its
-ECO again at commit 5b9740d (run top-18), signed off as runs engine-25 and
-top-20. `runs/` holds the record of each run, `runs/release.rst` the
-release build, and `runs/signoff.csv` the recorded sign-off figures.
+clk-11 come from the engine of that run: its stages from an empty folder at
+commit 9de6846 and its closing ECO round at commit 94ce460
+(`runs/rdoq_engine_eco.rst`, `runs/rdoq_engine_clock_tree.rst`). Rows that
+name run clk-15 come from the top built on that engine's views: the flow of
+commit 9db9f67 from synthesis to the tree (run clk-13), and of commit
+c1fe00b from the tree stage on (route, ECO, names, GDS; its only change
+after commit bb8c401 is a comment of the ECO script), with the hand-off
+views and reports of commit 4b4d992, built from both (`runs/tobol_rdoq_signoff.rst`,
+section *Runs clk-12 to clk-14*, and its sequel). A build from an empty
+folder at the current commit runs the same stages with the same inputs;
+it has not been run as a whole. Rows that name run release-2 come from the
+release build of release 1.0. `runs/` holds the record of each run,
+`runs/release.rst` the release build, and `runs/signoff.csv` the recorded
+sign-off figures.
 
 ## Release 1.0
 
@@ -114,6 +113,15 @@ after the engine's; runs engine-24 and top-18 closed the same check at
 main sign-off figures lie within 2% of `runs/signoff.csv`. `lock` reads N/A
 in the clone, which lies outside the project's folder; `signoff lock`
 passes in the checkout.
+
+## Since release 1.0
+
+Both levels now sign off on the current flow with `signoff/pending` empty:
+the engine of run clk-11 (`signoff run` and `signoff run --release`, both
+SIGNOFF PASS) and the top of run clk-15 (`signoff run --record`, SIGNOFF
+PASS, 30 checks). `signoff run --release` on the top has not been
+run on this build, and no build from an empty folder at the current commit
+has been run as a whole, so no release after 1.0 is named yet.
 
 ## RTL freeze
 
