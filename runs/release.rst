@@ -188,3 +188,36 @@ top's (its flat simulation ended at 01:05, 41 minutes after it started).
 run, flat setup in func at SS and the clock targets. The plain sign-off run
 on the top, started again at 00:56 after the release run had ended, had not
 ended when this record was written.
+
+Run release-3: ``--release`` on the top of run clk-15
+=====================================================
+
+``signoff run signoff/tobol_rdoq.toml --release -j 6 --out
+build/signoff/tobol_rdoq_release`` ran on 2026-12-23 from 18:48 to 20:07
+UTC (79 minutes, beside the engine stages of run release-4 on 8 threads),
+in the project's checkout at commit 75715db, on the build of run clk-15
+(the top's stages from synthesis to the tree at commit 9db9f67 and from
+the tree on at commit c1fe00b, every later commit changing no stage input)
+and on the engine of run clk-11, whose own ``--release`` run passed in run
+clk-11-release-engine.
+
+Verdict: **SIGNOFF PASS**, 31 checks passed, with ``frozen``, ``antenna``
+and ``faults`` not applicable (the configuration freezes nothing, the kit
+has no antenna rules, no fault is listed). ``lock`` passed 2 of 2 items,
+``rebuilt`` 12 of 12 (the committed hand-off views equal the built ones),
+``levels`` 1 of 1 and ``record`` 18 of 18 (every main figure within the
+bounds of ``runs/signoff.csv``). Its figures equal those of run
+clk-15-signoff-top: setup +2.4 ps at SS
+(``setup_slack_ns=0.002389``), hold +13.1 ps at FF
+(``hold_slack_ns=0.01314``), 275.68 mW (an estimate, since the SRAMs'
+power is what their views state), cell area 4701.1 um2, 542,630 um of
+wire, 29,154 timed endpoints, 19 exceptions. The longest check was
+``drc`` (4,721 s from the run's start).
+
+Run release-4: a build from an empty folder at commit 75715db
+=============================================================
+
+A clone of the repository at commit 75715db, with ``build/`` linked to an
+empty folder, started ``make signoff`` on 2026-12-23 at 18:49 UTC, on 8
+threads as the Makefile pins them. Its stages' times and verdicts are
+written here as they end.

@@ -119,9 +119,11 @@ passes in the checkout.
 Both levels now sign off on the current flow with `signoff/pending` empty:
 the engine of run clk-11 (`signoff run` and `signoff run --release`, both
 SIGNOFF PASS) and the top of run clk-15 (`signoff run --record`, SIGNOFF
-PASS, 30 checks). `signoff run --release` on the top has not been
-run on this build, and no build from an empty folder at the current commit
-has been run as a whole, so no release after 1.0 is named yet.
+PASS, 30 checks). `signoff run --release` on that top reads SIGNOFF PASS
+as well (31 checks, `lock`, `rebuilt`, `levels` and `record` among them;
+run release-3, `runs/release.rst`). A build from an empty folder at the
+current commit (run release-4) has started; until it ends, no release
+after 1.0 is named.
 
 ## RTL freeze
 
