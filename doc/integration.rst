@@ -20,8 +20,7 @@ clock tree options were on; its figures stand in ``runs/release.rst``.
 
 The figures in these notes come from the current RTL and flow, in runs
 clk-11 (engine) and clk-15 (top), unless a figure names an older run. The
-views and reports committed under ``handoff/`` come from those runs. The
-power table under Power still comes from run top-13. Run clk-15's sign-off
+views and reports committed under ``handoff/`` come from those runs. Run clk-15's sign-off
 reads 275.7 mW for the macro at TT on the workload, each engine at the
 43.29 mW of run clk-11, and the engine's static drop 0.34% on VDD and 0.30%
 on VSS, all estimates.
@@ -37,7 +36,7 @@ The supply pins are the M9 straps of each rail (see Power).
 
 Every signal pin is on the north or south edge. Coordinates below are the
 left edges of the pin shapes, from the macro's origin, as placed in run
-top-16 (abstract of run handoff-2).
+clk-15 (the committed abstract ``tobol_rdoq.lef``).
 
 .. list-table::
    :header-rows: 1
@@ -106,11 +105,11 @@ Clocks
      - Note
    * - ``clk``
      - 1.111 ns (900 MHz), 10 ns in shift
-     - 78,801 register and memory clock pins (run handoff-2)
+     - 78,801 register and memory clock pins (run clk-15)
      - one H-tree tap per engine, and the top's own tree
    * - ``pclk``
      - 10 ns (100 MHz), asynchronous to ``clk``
-     - 207 (run handoff-2)
+     - 207 (run clk-15)
      - the APB registers and their synchronizers
 
 ``clk`` enters on M7 at the spine's north end and reaches a tap at each
@@ -160,8 +159,8 @@ the hand-off SDC). The top's registers see ``clk`` 524.0 to 560.5 ps after
 the port at SS (run clk-15, ``clock_tree.rpt`` of its clock tree stage,
 estimated wires, which read the taps about 30 ps later than extraction). Balance your clock so that the registers that face the
 macro's ports arrive with them, or add the offset to your own budgets. Note
-that the clock tree arcs of the macro's Liberty views (149.7 and 155.7 ps at
-SS, run handoff-2) do not give the macro's insertion delay, because
+that the clock tree arcs of the macro's Liberty views (146.2 to 165.3 ps at
+SS, run clk-15) do not give the macro's insertion delay, because
 ``write_timing_model`` mixes the engines' clock pins with the top's registers
 there. Take the insertion delay from the tap report.
 
@@ -254,13 +253,12 @@ budget is the delay outside the macro, counted from the reference register
 
 The ``clk`` to ``pclk`` crossings are bounded to 1.111 ns inside the macro
 and need nothing from you. Every stream port and sideband output meets a
-register at the port. The top's last sign-off (run top-13) read hold misses
-of 6 to 12 ps from ``coef_data`` into the input skid. The flat reports of
-run handoff-2, which time the top after its ECO stage, meet hold at every
-endpoint inside the top at SS and FF, and the worst at SS is +14.8 ps at the
-input skid (``u_write_path.u_input_skid``). The minimum of 0 on ``coef_*``
-is therefore met in flat timing, but the top's own sign-off has not yet been
-run on the database of run top-16.
+register at the port. The top's own sign-off (run clk-15-signoff-top)
+meets hold at every endpoint at FF (+13.1 ps at worst), and the flat
+reports of run clk-15 meet hold at every endpoint inside the top at SS and
+FF; the worst at SS is +19.9 ps at the input skid
+(``u_write_path.u_input_skid``). The minimum of 0 on ``coef_*`` is
+therefore met.
 
 Coefficient stream
 ------------------
@@ -437,11 +435,12 @@ two M9 straps of its net and feeds both of them at five points along the pad.
 into ``[power]`` of ``signoff/tobol_rdoq.toml``, where you can read each
 pad's place.
 
-Power and current come from the sign-off power check of run top-13 at TT
-(0.7 V), which takes each engine at its own figure from run engine-12. They
-rest on the fakeram models' powers, so they are estimates. The check adds
-5 mW to the 5 mW of each bank's Liberty view, so every bank counts at 10 mW,
-twice the figure that the specification assumes.
+Power and current come from the sign-off power check of run
+clk-15-signoff-top at TT (0.7 V) on the workload, which takes each engine at
+its own figure from run clk-11. They rest on the fakeram models' powers, so
+they are estimates. The check adds 5 mW to the 5 mW of each bank's Liberty
+view, so every bank counts at 10 mW, twice the figure that the
+specification assumes.
 
 .. list-table::
    :header-rows: 1
@@ -450,52 +449,46 @@ twice the figure that the specification assumes.
      - Power
      - Current per rail
    * - Engine, each of 4
-     - 35.9 mW
-     - 51 mA
+     - 43.3 mW
+     - 62 mA
    * - Bank, each of 8
      - 10.0 mW
      - 14.3 mA
    * - Top's own cells
-     - 20.6 mW
-     - 29 mA
+     - 22.5 mW
+     - 32 mA
    * - Macro
-     - 244.3 mW
-     - 349 mA
+     - 275.7 mW
+     - 394 mA
 
-The spine draws 144 mA per rail, about 5.5 mA for each of its 26 bumps.
+The spine (the banks and the top's own cells) draws about 146 mA per rail,
+about 5.6 mA for each of its 26 bumps.
 
 Static IR drop is held to 3% per rail, 0.5% in an engine and 2.5% at the top,
 because the drops of the two levels add. The table gives the worst drop of
-each rail. Every figure is an estimate.
+each rail from the sign-off ``ir`` check, static, with the bumps' feed
+points as the only sources. Every figure is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Engine (run engine-12)
-     - Top, earlier grid (run top-13)
-     - Top, current grid (run ir-5)
+     - Engine (run clk-11)
+     - Top, with the engines' currents (run clk-15)
+     - Sum
    * - VDD
-     - 0.30%
-     - 6.49%
-     - 1.31% (9.15 mV)
+     - 0.34%
+     - 1.58% (11.0 mV)
+     - 1.92%
    * - VSS
-     - 0.27%
-     - 5.94%
-     - 1.31% (9.20 mV)
+     - 0.30%
+     - 1.57% (11.0 mV)
+     - 1.87%
 
-Run ir-5 is the sign-off ``ir`` check on the routed top of run top-13 with
-only its supply grid rebuilt on the current plan. Its signal wires and its
-supply shapes on M1 to M7 are those of run top-13. With the engine's own drop
-added, the macro reads about 1.6% against 3%. The worst nodes are the
-engines' supply pins and the spine's centre, and the banks read at most
-0.7%. The details are in *tobol_rdoq: static IR drop, grid and bumps
-re-planned*.
-
-Note that the current grid has not yet been through placement, routing, DRC
-or a grid check, and current density is not judged. The recorded databases
-still hold the earlier grid, so the drop of run top-13 stays in
-``signoff/pending`` until the top is rebuilt.
+The top's worst nodes are at the supply pins of ``u_engine1``, near
+(88.4, 90.0) um; the drop map by layer and its record are in
+*tobol_rdoq: static IR drop, grid and bumps re-planned*. Current density is
+not judged, because ASAP7 states no current limits.
 
 Scan and test
 -------------
@@ -512,13 +505,13 @@ There are 19 chains:
      - Flops
    * - 4e to 4e+3, in engine e (0 to 3)
      - ``clk``
-     - 4,555 in 4e to 4e+2 and 4,556 in 4e+3 (run engine-19)
+     - 4,555 in 4e to 4e+2 and 4,556 in 4e+3 (run clk-15)
    * - 16 and 17, top
      - ``clk``
-     - 2,948 and 2,949 (run top-16)
+     - 2,948 and 2,949 (run clk-15)
    * - 18, top
      - ``pclk``
-     - 202 (run top-16)
+     - 202 (run clk-15)
 
 To shift, set ``scan_en`` = 1 and ``test_mode`` = 1 and run both clocks at
 100 MHz. ``test_mode`` bypasses the reset synchronizers, so you control each
@@ -531,7 +524,7 @@ at every flop and a chain of odd length inverts from ``scan_in`` to
 ``build/tobol_rdoq/scan/chains.txt``, whose last column is 1 at a flop that
 holds the complement of the bit shifted in. The length and end-to-end
 inversion of every chain are listed in
-``build/tobol_rdoq/scan/chain_list.txt``. In run top-16 chain 17 and chains
+``build/tobol_rdoq/scan/chain_list.txt``. In run clk-15 chain 17 and chains
 4e to 4e+2 invert, and chains 4e+3, 16 and 18 do not.
 
 Views
@@ -554,9 +547,9 @@ ends in a closing round on the first round's extraction (``make
 rdoq_engine-eco-final``): threshold swaps on the paths under the setup
 margin, which move no wire, the repair of what is left, clock pins
 regrouped onto the nearest leaf of their gated clock, and hold with a 6 ps
-margin. The views of run handoff-4 are built from the final results, the
-engine's ``eco_final/6_final.odb`` of run engine-24 and the top's
-``final/6_1_names.odb`` of run top-18, which is its ECO result with unique
+margin. The committed views are built from the final results, the
+engine's ``eco_final/6_final.odb`` of run clk-11 and the top's
+``final/6_1_names.odb`` of run clk-15, which is its ECO result with unique
 names.
 
 .. list-table::
@@ -655,10 +648,10 @@ therefore one spine register (about 50 ps from clock to output at SS), at
 most 20 um of wire behind a ``BUFx2`` (about 40 ps), the spine register's
 setup, and the offset between the top's clock and the engine's mean register
 arrival. The H-tree pads the top's tree until the top's registers meet the
-engines' mean: the clock tree stage of run top-16 put the top's registers at
-665.7 ps on average and the engines' at about 657.0 ps at SS, 9 ps apart
-(estimated wires). The data ports get 300 ps
-outside (27% of the period), which leaves 776 ps inside after the 35 ps
+engines' mean: when the budgets were set, the clock tree stage of run
+top-16 put the top's registers at 665.7 ps on average and the engines' at
+about 657.0 ps at SS, 9 ps apart (estimated wires). The data ports get
+300 ps outside (27% of the period), which leaves 776 ps inside after the 35 ps
 setup uncertainty. Configuration, status, reset and test ports cross the
 spine from its north end, so they get half the period (555 ps). In shift
 every port gets half of the 10 ns period, as at the top. A minimum of 0
@@ -668,7 +661,7 @@ clocked at the engine's mean arrival.
 The flat design confirms each budget where the slack across the engine's
 boundary is positive at SS and FF. The table gives the worst slack over the
 four engines in the functional mode, from ``hold_ss_func.rpt`` and
-``hold_ff_func.rpt`` (run handoff-2):
+``hold_ff_func.rpt`` (run clk-15, the committed reports):
 
 .. list-table::
    :header-rows: 1
@@ -679,44 +672,47 @@ four engines in the functional mode, from ``hold_ss_func.rpt`` and
      - Out of the engine, hold SS / FF
      - Out of the engine, setup SS / FF
    * - Read ports
-     - +145.2 / +21.9
-     - +8.2 / +459.6
-     - +46.1 / +46.6
-     - +357.7 / +630.5
+     - +158.9 / +53.4
+     - +22.5 / +491.9
+     - +66.8 / +48.7
+     - +394.7 / +674.7
    * - Descriptors and credits
-     - +201.2 / +50.0
-     - +164.1 / +588.7
-     - +105.1 / +82.9
-     - +384.4 / +656.3
+     - +209.2 / +65.3
+     - +195.4 / +606.5
+     - +122.3 / +81.1
+     - +406.4 / +683.3
    * - Level ports
-     - +163.9 / +28.8
-     - +29.7 / +457.3
-     - +61.3 / +57.7
-     - +287.4 / +541.0
+     - +205.2 / +62.8
+     - +36.0 / +481.4
+     - +63.6 / +49.0
+     - +348.8 / +599.3
    * - Context handoff
-     - +141.7 / +21.8
-     - +123.7 / +574.1
-     - +15.7 / +33.3
-     - +138.6 / +445.2
+     - +132.4 / +35.6
+     - +202.2 / +566.6
+     - +56.3 / +42.3
+     - +43.4 / +420.3
    * - Configuration and status
-     - +217.4 / +61.7
-     - +230.3 / +615.7
-     - +133.9 / +99.4
-     - +433.0 / +666.4
+     - +174.6 / +48.7
+     - +290.3 / +643.9
+     - +152.9 / +96.5
+     - +419.6 / +666.6
    * - Scan chains
-     - +115.8 / +48.3
+     - +128.6 / +49.1
      - not timed
-     - +180.2 / +98.8
-     - +58.3 / +224.1
+     - +208.0 / +112.2
+     - +85.7 / +251.9
 
 All slacks are in ps. Every boundary closes at both corners, so every budget
 is confirmed, except the setup of the scan inputs, which this mode does not
-time (see below). The least hold margin is +15.7 ps (the context export of
-``u_engine0`` at SS), which confirms the minimum budgets of 0. The worst
-setup into an engine is +8.2 ps at SS, on the path from the second stage of
-the core reset synchronizer (``u_core_reset_sync``) through the spine's logic
-to the read port of ``u_engine1``. The released reset also gives the worst
-setup into the descriptor, level and context ports at SS.
+time (see below). The least hold margin is +35.6 ps (the context import of
+``u_engine1`` at FF, from the second stage of a handoff link), which
+confirms the minimum budgets of 0. The worst setup into an engine is
++22.5 ps at SS, on the path from the second stage of the core reset
+synchronizer (``u_core_reset_sync``) through the spine's logic to the read
+port of ``u_engine1``; the released reset also gives the worst setup into
+the descriptor and level ports at SS. The worst setup out of an engine is
++43.4 ps at SS, from the engine's own reset register (``u_engine3/rst``) into
+a handoff link's second stage.
 
 These paths close because the top flow repairs every path into an engine
 with 65 ps of setup uncertainty at the engines' clock pins instead of the
@@ -734,14 +730,16 @@ condition. The path from those ports to an engine's first scan flop is
 therefore timed for setup in the shift mode alone.
 
 In the shift mode (``hold_ss_shift.rpt``, ``hold_ff_shift.rpt``, run
-handoff-2) hold is met at every boundary at both corners, with +21.9 ps as
-the least margin (the read port of ``u_engine2`` at FF), and setup leaves at
-least 3.8 ns of the 10 ns period. The report found no timed path from the
-engines' ``scan_out`` to the top's ``scan_out`` pins in this mode, so those
-wires are not confirmed here.
+clk-15) hold is met at every boundary at both corners, with +43.8 ps as
+the least margin (``scan_in[12]`` into the first scan flop of
+``u_engine3`` at FF), and setup leaves at least 3.8 ns of the 10 ns period
+(+3,796.1 ps at SS, from ``rst_n`` into the read port of ``u_engine1``).
+The report found no timed path from the engines' ``scan_out`` to the top's
+``scan_out`` pins in this mode, so those wires are not confirmed here; the
+scan shift simulation (``make check-scan-shift``) shifts through them.
 
 Hold inside each level is reported in the same files. The table gives the
-worst slack of each level in ps (run handoff-4):
+worst slack of each level in ps (run clk-15):
 
 .. list-table::
    :header-rows: 1
@@ -750,15 +748,17 @@ worst slack of each level in ps (run handoff-4):
      - func, SS / FF
      - shift, SS / FF
    * - ``rdoq_engine``, each of 4
-     - +27.0 / +6.5
-     - +27.0 / +9.6
+     - +25.7 / +4.6
+     - +33.5 / +10.8
    * - ``tobol_rdoq``
-     - +14.6 / +3.3
-     - +14.3 / +3.3
+     - +19.9 / +13.1
+     - +22.1 / +13.1
 
 Every level meets hold at both corners in both modes. The engine's worst at
-FF is a scan input in its context unit (``g_context[25].context_cost_n[10]``),
-at the 6 ps margin that its closing ECO round repairs to; its own sign-off
-reads +6.5 ps there in both modes (run engine-25). The top's worst at FF is
-at a bank's read address (``gen_bank[4]``), so that figure rests on the fakeram
-model and is an estimate.
+FF in func is a scan input in a lane's loop register
+(``g_lane[0].u_lane.u_loop.state[24]``), +4.6 ps, the same worst slack
+as the engine's own sign-off at FF (run clk-11), whose closing ECO round
+repairs hold to a 6 ps margin. The top's worst at FF is a scan input of the read crossbar
+(``u_read_crossbar.response_data[429]``), +13.1 ps, the figure of the
+top's own sign-off (run clk-15-signoff-top); at SS it is the input skid of
+the write path (``u_write_path.u_input_skid``), +19.9 ps.
