@@ -298,6 +298,7 @@ tobol_rdoq-bumps: tobol_rdoq-floorplan
 # ir check's. Banks add power.macro_mw to their Liberty power, as that check
 # does, and each engine counts with its own run's power.
 TOP_IR_MAP_DB ?= $(TOP_NAMED)
+TOP_SIGNOFF_OUT ?= build/signoff/tobol_rdoq
 TOP_IR_MAP := $(TOP_REPORTS)/ir_map
 TOP_ENGINE_MW = $$(python3 -c 'import json; print(json.load(open("build/signoff/rdoq_engine/report.json"))["figures"]["power_mw"])')
 tobol_rdoq-ir-map:

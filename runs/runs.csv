@@ -73,3 +73,4 @@ clk-14,tobol_rdoq,ECO again on clk-13's routed top at a48ddd6 (15 ps hold margin
 clk-15,tobol_rdoq,top from its tree stage at c1fe00b on the engine of clk-11 (8 threads): route extracted -1.7 ps setup at SS and -4.6 ps hold at FF; ECO 699 hold buffers; patch routed clean; project's checks all pass (flat func SS +12.2 ps setup; 542.7 ps insertion; 94.0 / 92.5 ps skew; 19 top scan chains),0.0122,,0.0046,0,0,4701,,,tobol_rdoq_signoff.rst
 clk-15-signoff-top,tobol_rdoq,whole sign-off on clk-15 recorded (SIGNOFF PASS; 30 checks),0.0024,,0.0131,0,0,4701,,,tobol_rdoq_signoff.rst
 release-3,tobol_rdoq,signoff run --release on the top of clk-15 at 75715db (6 jobs; 79 min): SIGNOFF PASS 31 checks,0.0024,,0.0131,0,0,4701,,,release.rst
+ir-map-clk-15,tobol_rdoq,drop map by layer on the routed top of clk-15 with the power report of clk-15-signoff-top: worst M5 11.0 mV on both rails (sign-off ir 1.58% VDD; 1.57% VSS),,,,,,,,,tobol_rdoq_ir.rst

@@ -9,8 +9,12 @@ the fakeram powers and is an estimate.
 
 .. figure:: tobol_rdoq_ir.png
 
-   Drop by layer with the new grid and bumps (run ir-5's database), from
-   analyze_power_grid. The sign-off figures are in the table below.
+   Drop by layer on the routed top of run clk-15, built on the new grid and
+   bumps, from analyze_power_grid (``make tobol_rdoq-ir-map``). The section
+   *Run clk-15: the top rebuilt on the new grid* gives the sign-off figures.
+
+The map of the new grid on run top-13's routed top (run ir-5's database) is
+``tobol_rdoq_ir_plan.png``.
 
 The same map of the old grid (run ir-1's database) is
 ``tobol_rdoq_ir_old.png``, at five times the scale.
@@ -157,3 +161,45 @@ Not checked
 
 You can draw the map again after a sign-off run with
 ``make tobol_rdoq-ir-map``.
+
+Run clk-15: the top rebuilt on the new grid
+-------------------------------------------
+
+The top of run clk-15 was placed, clocked and routed on the grid and bumps
+of this plan, with the engine of run clk-11 in its four places. Its whole
+sign-off (run clk-15-signoff-top) and its release run (run release-3) pass
+``grid``, ``routing``, ``drc`` and ``ir``, so the items under *Not checked*
+above that concern placement, routing, DRC and the grid check no longer
+stand; current density is still not judged, because ASAP7 states no
+current limit. The sign-off ``ir`` check, static, with the 750 feed points
+of the 75 bumps of each rail as its only sources and each engine at the
+43.29 mW of run clk-11:
+
+====  ===============  ==========  ==================================
+Rail  Worst drop       Limit       Where
+====  ===============  ==========  ==================================
+VDD   1.58% (11.0 mV)  2.5%        ``u_engine1`` at (88.6, 90.0) um
+VSS   1.57% (11.0 mV)  2.5%        ``u_engine1`` at (88.4, 90.0) um
+====  ===============  ==========  ==================================
+
+The worst nodes of both rails lie at the supply pins of ``u_engine1``.
+
+With the engine's own 0.34% on VDD and 0.30% on VSS (run clk-11), the two
+levels read 1.92% and 1.87% against 3%. The map above came from
+``make tobol_rdoq-ir-map`` on the database of run clk-15 and the power
+report of run clk-15-signoff-top (275.68 mW on the instances, as that
+check reads). Its worst node of each layer, in mV:
+
+=====  ====  ====  ====  ====  ====  ====
+Rail   M9    M8    M7    M6    M5    M1
+=====  ====  ====  ====  ====  ====  ====
+VDD    3.4   3.8   5.1   10.3  11.0  7.0
+VSS    3.8   3.9   5.2   10.0  11.0  10.2
+=====  ====  ====  ====  ====  ====  ====
+
+Its M5 worst equals the sign-off figure. As in run ir-5, most of the drop
+lies below M7: along the partitions' M5 and M6 straps, which carry the
+engines' current to their supply pins between the top's M7 straps, and in
+the spine's M1 rails under the H-tree's buffers on VSS. The drop on M8 and
+M9 stays under 4 mV. Every figure rests on the fakeram powers and is an
+estimate.

@@ -169,7 +169,7 @@ accounting (`make lost-cycles`) are described in `doc/verification.rst`.
 | `make rdoq_engine-eco-final` | the closing engine ECO round on the first round's extraction (slew repair, threshold swaps, repair of the rest, clock pins regrouped onto their gated clock's nearest leaf, hold), kept only where it improves on the database it started from; the engine's GDS, views and sign-off read its result |
 | `make tobol_rdoq-gds-merge` | the top's GDS stage alone on its routed database, to merge a new engine GDS after an engine ECO that leaves the engine's abstract unchanged; it stops if the abstract changed |
 | `make tobol_rdoq-bumps` | the bump feed points of `signoff/tobol_rdoq.toml`, from the top's power grid |
-| `make tobol_rdoq-ir-map` | `runs/tobol_rdoq_ir.png`, the drop by layer, after a sign-off run of the top |
+| `make tobol_rdoq-ir-map` | `runs/tobol_rdoq_ir.png`, the drop by layer, from the power report of the top's sign-off run in `build/signoff/tobol_rdoq` (`TOP_SIGNOFF_OUT` names another) |
 | `make handoff` | the hand-off views of both levels (GDS, flat and level netlists, LEF, Liberty at SS, TT and FF, SPEF, SDC) and the flat tap and hold reports at SS and FF, in `build/handoff/`, from the final databases |
 | `make handoff-commit` | `make handoff`, then copies the LEF, Liberty and SDC views and the reports into `handoff/`, which sign-off compares with the built ones |
 | `make signoff` | every level to GDS, the hand-off views, `signoff run` on each (the engine's beside the top's build), and the project's own checks (`make check-floorplan check-all`, four at a time, after the top's sign-off, whose netlists and parasitics they read), each verdict printed; the logs of the engine's run are in `build/signoff-logs` |
