@@ -48,7 +48,7 @@ from the tenth to the 64th iteration, and the extracted timing was -255.9 ps
 setup at SS and -31.2 ps hold at FF. The database was discarded.
 
 Patch route in a session of its own (run engine-15)
---------------------------------------------------
+---------------------------------------------------
 
 The stage was split in two: ``flow/rdoq_engine/eco.tcl`` repairs, legalizes
 with the unchanged cells locked, drops the changed nets' wires and writes
@@ -288,7 +288,7 @@ routed top of run top-18), and a build from an empty folder builds the top
 again from synthesis, since every top stage reads the engine's views.
 
 Run clk-11: the first round's patch discarded, slew repaired in the closing round
-===============================================================================
+=================================================================================
 
 Run clk-11 built the engine from an empty folder at commit 9de6846 on 8
 threads, the flow of run clk-10 (the clock tree options on by default).

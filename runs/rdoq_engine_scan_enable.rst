@@ -1,5 +1,5 @@
 rdoq_engine: placement stalled on the scan enable
-================================================
+=================================================
 
 The first placement of the engine with scan flops did not finish. Scan
 replacement had connected every SE pin, and for now every SI pin, to the

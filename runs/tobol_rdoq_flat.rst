@@ -122,7 +122,7 @@ top's. Each check's broken input failed first, as it must.
 Check                  Result                                          Verdict
 =====================  ==============================================  =========
 Engine floorplan       start utilization 58.9%, every item passes      PASS
-Top floorplan          8 banks in two columns, channels 2.2 to 10.0 um PASS
+Top floorplan          8 banks in 2 columns, channels 2.2 to 10.0 um   PASS
 SLVT share             engine 14.9%, top 19.0% of cells                PASS
 Hold buffers           engine 3.20%, top 4.39% of cell area            PASS
 Four-state reset       464 samples, 0 with an unknown control output   PASS

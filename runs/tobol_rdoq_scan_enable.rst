@@ -35,13 +35,13 @@ the floorplan stage took over ``remove_buffers`` ahead of scan replacement, so
 that those buffers stay. The port net now has 194 loads and the workaround is
 gone.
 
-===========================  ===================  ======================
-Figure                       Before               After
-===========================  ===================  ======================
+===========================  ====================  ======================
+Figure                       Before                After
+===========================  ====================  ======================
 Pins on the largest net      12,163 (``scan_en``)  194 (``scan_en``)
-Global placement             RSZ-2008, stopped    done, about 6 min
-Worst SE slew at placement   90.7 ns              under 320 ps
-===========================  ===================  ======================
+Global placement             RSZ-2008, stopped     done, about 6 min
+Worst SE slew at placement   90.7 ns               under 320 ps
+===========================  ====================  ======================
 
 Not checked
 -----------

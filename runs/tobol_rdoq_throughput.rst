@@ -81,7 +81,7 @@ Sideband and 64-entry TU queue (1)            12.21     1.17            0.00
 Header FIFO of 64 (1)                         12.61     0.02            0.93
 Same, mixed picture as 4 rows of 8 CTUs       12.52     0.18            0.90
 Zero CGs skip the level store                 12.85     0.15            0.96
-Level store freed as it is read              13.62     0.24            0.00
+Level store freed as it is read               13.62     0.24            0.00
 ============================================  ========  ==============  ================
 
 (1) with the mixed picture drawn as 8 rows of 4 CTUs, which starts twice as
