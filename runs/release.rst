@@ -158,7 +158,7 @@ the netlist and parasitics of a ``--only parasitics`` run (12 minutes):
 Check                  Result                                          Verdict
 =====================  ==============================================  =========
 Engine floorplan       start utilization 58.9%, every item passes      PASS
-Top floorplan          8 banks in two columns, channels 2.2 to 10.0 um PASS
+Top floorplan          8 banks in 2 columns, channels 2.2 to 10.0 um   PASS
 SLVT share             engine 14.9%, top 19.2% of cells                PASS
 Hold buffers           engine 3.20%, top 4.23% of cell area            PASS
 Four-state reset       no unknown control output                       PASS
@@ -218,6 +218,77 @@ Run release-4: a build from an empty folder at commit 75715db
 =============================================================
 
 A clone of the repository at commit 75715db, with ``build/`` linked to an
-empty folder, started ``make signoff`` on 2026-12-23 at 18:49 UTC, on 8
-threads as the Makefile pins them. Its stages' times and verdicts are
-written here as they end.
+empty folder, ran ``make signoff`` from 18:49 UTC on 2026-12-23, on 8
+threads as the Makefile pins them, beside run release-3 (6 jobs, until
+20:07), a CI run (8 threads, under ``nice``, 29 minutes) and the drop map of
+run clk-15. Times are the stage stamps of the build.
+
+=======================  ===============  ==========================================
+Stage                    Done at          Result
+=======================  ===============  ==========================================
+engine synthesis         18:54 (5 min)    the netlist of run clk-11 but for the
+                                          checkout's path in its ``src`` attributes
+engine floorplan, scan   18:56
+flops, power grid
+engine placement         19:04 (8 min)    one cell turned: ``_100794_`` (AOI21x1)
+                                          MY here, R0 in run clk-11, from the same
+                                          inputs
+engine chains            19:05            database equal byte for byte to run
+                                          clk-11's
+engine clock tree        19:15 (10 min)   its 40 report lines equal run clk-11's
+                                          to the tenth of a ps; two BUFx12 tree
+                                          buffers
+                                          in the rows at y = 50.49 and 51.03 um
+                                          swapped MX and R180 against run clk-11
+engine route             20:30 (75 min)   0 violations
+engine extraction        20:32            -80.2 ps setup at SS, -9.9 ps hold at FF
+                                          (run clk-11: -68.5 and -2.9 ps)
+engine first ECO round   21:23 (51 min)   the patch was worse (-271.0 ps at SS),
+                                          so the routed database stands, as in
+                                          run clk-11
+engine closing round     21:53 (30 min)   -15.6 ps setup at SS, +4.2 ps hold at
+                                          FF; 27 pins over 320 ps in the
+                                          extraction's slew report (run clk-11:
+                                          +12.2 ps, +5.7 ps, none)
+engine GDS and views     21:56            the LEF equals the committed one; the
+                                          Liberty views and SDCs do not
+top views to placement   22:11 (15 min)   24,891 own cells, as in run clk-13
+top chains and trees     22:16 (5 min)
+=======================  ===============  ==========================================
+
+The build from an empty folder does not repeat the recorded engine. Every
+database up to placement equals run clk-11's but for one cell's
+orientation, which comes right after ``optimize_mirroring`` in
+``flow/scripts/place.tcl``; the chain stage's detailed placement gives it
+back, and its database equals run clk-11's byte for byte. The clock tree
+stage then turned two buffers differently, again right after its
+``optimize_mirroring``, from identical inputs. Its figures stay equal, but
+the router, given one cell pair in another orientation, routes a different
+design: the routed engine reads 11.7 ps worse setup and 7.0 ps worse hold
+than run clk-11's, and the closing ECO round, whose repair is sized on the
+first round's extraction, ends 27.8 ps short of run clk-11 at SS. Both
+mirroring steps read like the cause, since no other step between identical
+inputs and the changed outputs moves a cell; this was not proved by a run
+without them. OpenROAD's later change "dpl: make optimize_mirroring
+deterministic" concerns that command; whether the installed build (26Q2)
+holds it was not checked.
+
+``make signoff``'s ``signoff run`` on this engine (6 jobs, beside the top's
+build) reads three failures:
+
+- ``rebuilt``: the committed Liberty views and SDCs, which are those of run
+  clk-11, differ from the ones built here (759 to 823 entries of each
+  Liberty view; the SDCs name another reference register).
+- ``electrical``: 50 pins over 320 ps at SS, the worst the D pins of
+  ``u_ctx_unit.g_context[*].context_state_n[2]`` at 413.5 ps. The closing
+  round found 29 slew misses on its estimates and resized 7 cells, and the
+  extraction of its patch still reads the misses.
+- ``slack``: setup -15.6 ps at SS, 2 of 37,589 endpoints
+  (``g_lane[2].u_lane.fetch_sig_select[22]`` to
+  ``g_lane[2].u_lane.product_sig_margin_n[11]``).
+
+The other checks that had ended by 22:29 pass. The signed-off engine and
+top remain those of runs clk-11 and clk-15, whose databases were built by
+the same committed stages from their inputs, and whose views are the
+committed ones. A flow that repeats its own result, and a closing round
+with margin for the router's variation, are open.

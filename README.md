@@ -24,6 +24,9 @@ against 595, 94.0 ps of skew at SS and 92.5 ps at FF against 100, taps
 within 4.3 ps, flat setup and hold in `func` and `shift` at SS and FF
 (+12.2 ps of setup at SS, +4.6 ps of hold at FF), hold buffers, SLVT share,
 floorplans and four-state simulation; scan shift through all 19 of the top's chains and the engine's 4. `signoff/pending` is empty.
+`signoff run --release` passes on both levels (runs clk-11-release-engine
+and release-3). Open: a build from an empty folder does not repeat these
+databases, and its engine fails sign-off (run release-4, section *Open*).
 On the way, runs clk-12 to clk-14 found two classes that no check had
 seen: the engine's timing views carry no slew limit, so 56 engine inputs
 reached up to 986.5 ps at SS unrepaired (the top's SDCs now limit every
@@ -75,8 +78,10 @@ c1fe00b from the tree stage on (route, ECO, names, GDS; its only change
 after commit bb8c401 is a comment of the ECO script), with the hand-off
 views and reports of commit 4b4d992, built from both (`runs/tobol_rdoq_signoff.rst`,
 section *Runs clk-12 to clk-14*, and its sequel). A build from an empty
-folder at the current commit runs the same stages with the same inputs;
-it has not been run as a whole. Rows that name run release-2 come from the
+folder at commit 75715db (run release-4, `runs/release.rst`) did not
+repeat the engine of run clk-11: from equal inputs its placement and tree
+stages turned three cells otherwise, the router then routed a different
+engine, and its sign-off failed (see *Open*). Rows that name run release-2 come from the
 release build of release 1.0. `runs/` holds the record of each run,
 `runs/release.rst` the release build, and `runs/signoff.csv` the recorded
 sign-off figures.
@@ -121,9 +126,38 @@ the engine of run clk-11 (`signoff run` and `signoff run --release`, both
 SIGNOFF PASS) and the top of run clk-15 (`signoff run --record`, SIGNOFF
 PASS, 30 checks). `signoff run --release` on that top reads SIGNOFF PASS
 as well (31 checks, `lock`, `rebuilt`, `levels` and `record` among them;
-run release-3, `runs/release.rst`). A build from an empty folder at the
-current commit (run release-4) has started; until it ends, no release
-after 1.0 is named.
+run release-3, `runs/release.rst`). No release after 1.0 is named, because
+the build from an empty folder at commit 75715db (run release-4) does not
+repeat those databases, and its engine fails sign-off (below).
+
+## Open
+
+- **The flow does not repeat its own result.** In run release-4, from
+  inputs equal to run clk-11's, the engine's placement stage turned one
+  cell (`_100794_`, MY against R0) and its clock tree stage two tree
+  buffers (MX against R180), each right after `optimize_mirroring`; every
+  other byte of those databases was equal. The router then routed a
+  different engine: -80.2 ps setup at SS and -9.9 ps hold at FF against
+  -68.5 and -2.9 ps, and after the closing ECO round -15.6 ps setup at SS
+  (2 endpoints) and 50 pins over 320 ps at SS (the D pins of
+  `u_ctx_unit.g_context[*].context_state_n[2]`, up to 413.5 ps), against
+  +12.2 ps and none in run clk-11. Its `signoff run` fails `slack`,
+  `electrical` and `rebuilt` (its views differ from the committed ones).
+  The signed-off databases are those of runs clk-11 and clk-15; `make`
+  from committed files rebuilds the design, but not those databases. The
+  closing round's repair, sized on the first round's extraction, has no
+  margin for that variation. Not yet tried: the flow without
+  `optimize_mirroring`, and a closing round that checks its own
+  extraction and repairs again.
+- The top of run release-4 was still building when this was written; its
+  stages and verdicts are in `runs/release.rst` as far as they ran.
+- The engine's first ECO round chooses between the routed and the patched
+  database by the flow's constraints, not by sign-off's modes
+  (`runs/closure.rst`).
+- Current density is not judged: ASAP7 states no current limit.
+- No timed path reaches the top's `scan_out` pins from the engines'
+  `scan_out` in the shift mode, so those wires are confirmed only by the
+  scan shift simulation (`doc/integration.rst`, Partition budgets).
 
 ## RTL freeze
 
