@@ -267,9 +267,11 @@ the router, given one cell pair in another orientation, routes a different
 design: the routed engine reads 11.7 ps worse setup and 7.0 ps worse hold
 than run clk-11's, and the closing ECO round, whose repair is sized on the
 first round's extraction, ends 27.8 ps short of run clk-11 at SS. Both
-mirroring steps read like the cause, since no other step between identical
-inputs and the changed outputs moves a cell; this was not proved by a run
-without them. OpenROAD's later change "dpl: make optimize_mirroring
+mirroring steps read like the cause, since each changed cell sits where
+that command alone flips cells, but that is not proved: three sessions that
+ran ``optimize_mirroring`` alone on the chain stage's database, 8 threads
+each as the flow, wrote equal orientations for every cell (28,975 mirrored
+in each). No run of the stages without the command was made. OpenROAD's later change "dpl: make optimize_mirroring
 deterministic" concerns that command; whether the installed build (26Q2)
 holds it was not checked.
 

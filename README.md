@@ -135,8 +135,10 @@ repeat those databases, and its engine fails sign-off (below).
 - **The flow does not repeat its own result.** In run release-4, from
   inputs equal to run clk-11's, the engine's placement stage turned one
   cell (`_100794_`, MY against R0) and its clock tree stage two tree
-  buffers (MX against R180), each right after `optimize_mirroring`; every
-  other byte of those databases was equal. The router then routed a
+  buffers (MX against R180), each in a stage that ends with
+  `optimize_mirroring`; every other byte of those databases was equal.
+  Three sessions of `optimize_mirroring` alone on one database gave equal
+  results, so the cause is not found. The router then routed a
   different engine: -80.2 ps setup at SS and -9.9 ps hold at FF against
   -68.5 and -2.9 ps, and after the closing ECO round -15.6 ps setup at SS
   (2 endpoints) and 50 pins over 320 ps at SS (the D pins of
