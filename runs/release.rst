@@ -276,7 +276,9 @@ deterministic" concerns that command; whether the installed build (26Q2)
 holds it was not checked.
 
 ``make signoff``'s ``signoff run`` on this engine (6 jobs, beside the top's
-build) reads three failures:
+build, 21:56 to 22:51) reads **SIGNOFF FAIL**: 26 checks pass, and
+``slack``, ``electrical``, ``rebuilt`` and ``record`` fail (hold +3.2 ps at
+FF, 43.31 mW, 15,873 um2 of cells):
 
 - ``rebuilt``: the committed Liberty views and SDCs, which are those of run
   clk-11, differ from the ones built here (759 to 823 entries of each
@@ -288,8 +290,11 @@ build) reads three failures:
 - ``slack``: setup -15.6 ps at SS, 2 of 37,589 endpoints
   (``g_lane[2].u_lane.fetch_sig_select[22]`` to
   ``g_lane[2].u_lane.product_sig_margin_n[11]``).
+- ``record``: that setup slack lies outside the recorded +12.2 ps's band
+  of 22.2 ps.
 
-The other checks that had ended by 22:29 pass. The signed-off engine and
+The top's route stage on this engine's views extracted -21.4 ps setup at
+SS and -3.6 ps hold at FF (run clk-15: -1.7 and -4.6 ps). The signed-off engine and
 top remain those of runs clk-11 and clk-15, whose databases were built by
 the same committed stages from their inputs, and whose views are the
 committed ones. A flow that repeats its own result, and a closing round
