@@ -299,3 +299,15 @@ top remain those of runs clk-11 and clk-15, whose databases were built by
 the same committed stages from their inputs, and whose views are the
 committed ones. A flow that repeats its own result, and a closing round
 with margin for the router's variation, are open.
+
+``make signoff`` ended at 00:33 UTC on 2026-12-24 (5 hours 44 minutes from
+the empty folder) with "some verdicts failed". The top built on this
+engine reads **SIGNOFF FAIL** in its ``signoff run``: 27 checks pass, and
+``slack`` (setup -22.0 ps at SS, ``level_ready`` into
+``u_level_merge.u_output_skid``, 24 of 13,937 endpoints), ``rebuilt``,
+``levels`` (the engine failed) and ``record`` fail. Among the project's
+checks, flat timing in ``func`` at SS fails and the other flat modes and
+corners pass, and the scan shift, floorplan, hold buffer and SLVT checks
+pass on the built design after each failed on its broken input. The log
+was read only for these verdict lines; the figures of each check were not
+recorded. ``signoff run --release`` was not run on this build.
