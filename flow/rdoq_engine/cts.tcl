@@ -510,8 +510,10 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -max_utilization 75
 puts "cts: [expr {[llength [get_cells -quiet hold*]] - $before}] hold buffers added"
 
 # Legalize
+# No optimize_mirroring: in a build from an empty folder it turned cells
+# otherwise than an earlier build had from equal inputs, and the router then
+# routed a different block.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_corners "cts: after repair"

@@ -388,8 +388,10 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 8
 
 # Legalize
+# No optimize_mirroring: in a build from an empty folder it turned cells
+# otherwise than an earlier build had from equal inputs, and the router then
+# routed a different block.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_corners "htree: after repair"

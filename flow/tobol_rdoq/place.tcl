@@ -61,8 +61,10 @@ report_worst_slack -max
 report_tns
 
 # Legalize
+# No optimize_mirroring: in a build from an empty folder it turned cells
+# otherwise than an earlier build had from equal inputs, and the router then
+# routed a different block.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 puts "place: after detailed placement"
