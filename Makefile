@@ -4,7 +4,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all tables designs lint bench lost-cycles mutants ci early check-floorplan signoff clean
+.PHONY: all tables designs lint bench lost-cycles mutants ci early check-floorplan check-eco-verdict signoff clean
 all: rdoq_engine-place tobol_rdoq-place
 
 include flow/rdoq_engine.mk
@@ -60,8 +60,19 @@ check-floorplan: rdoq_engine-place
 	  echo "check-floorplan: the broken copy failed as it must"; \
 	fi
 
+# The ECO rounds' verdict on extraction logs of known outcome
+# (tests/cases/eco_verdict): each must give its expected status, so that a
+# broken or unparsed log is seen to fail the verdict, never to pass it.
+check-eco-verdict:
+	@status=0; for case in clean:0 setup_miss:1 slew_miss:1 broken:2 empty:2; do \
+	  name=$${case%%:*}; want=$${case##*:}; \
+	  flow/scripts/eco_verdict.sh tests/cases/eco_verdict/$$name.log > /dev/null; got=$$?; \
+	  if [ $$got -eq $$want ]; then echo "check-eco-verdict: $$name.log gave $$got as it must"; \
+	  else echo "check-eco-verdict: $$name.log gave $$got, expected $$want"; status=1; fi; \
+	done; exit $$status
+
 # Continuous integration
-ci: mutants rdoq_engine-place early check-floorplan
+ci: mutants rdoq_engine-place early check-floorplan check-eco-verdict
 
 # Every level to GDS, then sign-off and the project's own checks
 # The hand-off views are built before each level's sign-off, because sign-off

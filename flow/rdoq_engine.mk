@@ -184,26 +184,22 @@ ENGINE_ECO_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.sp
   flow/scripts/eco_choose.sh $(ENGINE_LOGS)/extract.log $(ENGINE_ECO)/extract.log $(ENGINE_FINAL) $(ENGINE_ECO); } || \
   flow/scripts/eco_keep.sh $(ENGINE_FINAL) $(ENGINE_ECO); }
 
-# Closing ECO round on the first round's extracted result
+# Closing ECO rounds on the first round's extracted result
 # eco_final.tcl swaps threshold flavours on the paths under the setup margin
-# (no wire moves), repairs what is left, regroups clock pins that hang far
-# off their leaf, and repairs hold; a fresh session routes the patch, it is
-# extracted, and a patch that is worse than the first round's result is
-# discarded for it. It times in the sign-off's functional mode.
+# (no wire moves), repairs slew and what setup is left, regroups clock pins
+# that hang far off their leaf, and repairs hold; a fresh session routes the
+# patch, it is extracted, and a patch that is worse than the database it
+# started from is discarded for it. It times in the sign-off's functional
+# mode. eco_final.sh runs the round again on its own result while the
+# extraction reads setup under 3 ps, hold under 3 ps or a pin over its slew
+# or capacitance limit at SS or FF, at most three rounds (flow/scripts/eco_verdict.sh).
 ENGINE_ECO_FINAL_INPUTS = $(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.spef $(ENGINE_FUNC_SDC) flow/scripts/corners.tcl \
-  flow/scripts/eco_nets.tcl flow/scripts/eco_closing.tcl flow/rdoq_engine/eco_final.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route.sh \
+  flow/scripts/eco_nets.tcl flow/scripts/eco_closing.tcl flow/scripts/slow_drivers.tcl flow/rdoq_engine/eco_final.tcl \
+  flow/rdoq_engine/eco_final.sh flow/scripts/eco_route.tcl flow/scripts/eco_route.sh flow/scripts/eco_verdict.sh \
   flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/scripts/eco_keep.sh flow/rdoq_engine/extract.tcl
-ENGINE_ECO_FINAL_COMMAND = mkdir -p $(ENGINE_REPORTS)/eco_final && \
-  INPUT=$(ENGINE_ECO)/6_final.odb SPEF_FILE=$(ENGINE_ECO)/6_final.spef ECO_DIR=$(ENGINE_ECO_FINAL) \
-  REPORT_DIR=$(ENGINE_REPORTS)/eco_final SDC_FILE=$(ENGINE_FUNC_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/eco_final.tcl && \
-  { { INPUT=$(ENGINE_ECO_FINAL)/6_1_repair.odb ECO_DIR=$(ENGINE_ECO_FINAL) REPORT_DIR=$(ENGINE_REPORTS)/eco_final THREADS=8 \
-  ECO_ROUTE_ITERATIONS=20 ECO_ROUTE_ATTEMPTS=8 flow/scripts/eco_route.sh $(ENGINE_OPENROAD) && \
-  INPUT=$(ENGINE_ECO_FINAL)/6_final.odb SPEF_FILE=$(ENGINE_ECO_FINAL)/6_final.spef REPORT_DIR=$(ENGINE_REPORTS)/eco_final \
-  SDC_FILE=$(ENGINE_FUNC_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/extract.tcl > $(ENGINE_ECO_FINAL)/extract.log 2>&1 && \
-  grep "^extract:" $(ENGINE_ECO_FINAL)/extract.log && \
-  sed -i "s/^\*DATE .*/*DATE \"\"/" $(ENGINE_ECO_FINAL)/6_final.spef && \
-  flow/scripts/eco_choose.sh $(ENGINE_ECO_FINAL)/before.log $(ENGINE_ECO_FINAL)/extract.log $(ENGINE_ECO) $(ENGINE_ECO_FINAL); } || \
-  flow/scripts/eco_keep.sh $(ENGINE_ECO) $(ENGINE_ECO_FINAL); }
+ENGINE_ECO_FINAL_COMMAND = PREVIOUS_DIR=$(ENGINE_ECO) ECO_DIR=$(ENGINE_ECO_FINAL) REPORT_DIR=$(ENGINE_REPORTS)/eco_final \
+  SDC_FILE=$(ENGINE_FUNC_SDC) ECO_ROUNDS=3 SETUP_MARGIN_PS=3 HOLD_MARGIN_PS=3 \
+  flow/rdoq_engine/eco_final.sh $(ENGINE_OPENROAD)
 
 # Stream the signed DEF with the kit's cells
 # The .lyt names its LEFs relative to the DEF's folder, as ORFS writes it, so

@@ -188,18 +188,20 @@ TOP_ROUTE_INPUTS = $(TOP_PNR)/4_cts.odb $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) flow/s
 TOP_ROUTE_COMMAND = INPUT=$(TOP_PNR)/4_cts.odb FINAL_DIR=$(TOP_FINAL) REPORT_DIR=$(TOP_REPORTS) \
   SDC_FILE=$(TOP_FLOW_SDC) PASS_LAYERS=M6-M7 $(TOP_CORNER_OPENROAD) flow/tobol_rdoq/route.tcl
 
-# Timing ECO on the routed top, on its extracted wires
+# Timing ECO rounds on the routed top, on its extracted wires
 # The repair session writes a legalized database with the changed nets'
-# wires dropped, and a fresh session routes the patch and fills.
+# wires dropped, a fresh session routes the patch and fills, and another
+# extracts it. eco.sh runs a further round on that extraction while it reads
+# setup under 3 ps, hold under 3 ps or a pin over its slew or capacitance
+# limit at SS or FF, at most three rounds (flow/scripts/eco_verdict.sh).
 TOP_ECO_DIR := $(TOP_BUILD)/eco
 TOP_SIGNED := $(TOP_ECO_DIR)/6_final.odb
 TOP_ECO_INPUTS = $(TOP_ROUTED) $(TOP_FINAL)/6_final.spef $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) flow/scripts/corners.tcl \
-  flow/tobol_rdoq/engine_libs.tcl flow/scripts/eco_nets.tcl flow/tobol_rdoq/slow_drivers.tcl flow/tobol_rdoq/eco.tcl flow/scripts/eco_route.tcl \
-  flow/scripts/eco_route.sh flow/scripts/eco_unblock.tcl
-TOP_ECO_COMMAND = INPUT=$(TOP_ROUTED) SPEF_FILE=$(TOP_FINAL)/6_final.spef ECO_DIR=$(TOP_ECO_DIR) REPORT_DIR=$(TOP_REPORTS) \
-  SDC_FILE=$(TOP_FLOW_SDC) PASS_LAYERS=M6-M7 $(TOP_CORNER_OPENROAD) flow/tobol_rdoq/eco.tcl && \
-  INPUT=$(TOP_ECO_DIR)/6_1_repair.odb ECO_DIR=$(TOP_ECO_DIR) REPORT_DIR=$(TOP_REPORTS) THREADS=8 \
-  ECO_ROUTE_ITERATIONS=20 ECO_ROUTE_ATTEMPTS=8 flow/scripts/eco_route.sh $(TOP_CORNER_OPENROAD)
+  flow/tobol_rdoq/engine_libs.tcl flow/scripts/eco_nets.tcl flow/scripts/slow_drivers.tcl flow/tobol_rdoq/eco.tcl \
+  flow/tobol_rdoq/eco.sh flow/tobol_rdoq/extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route.sh \
+  flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/scripts/eco_keep.sh flow/scripts/eco_verdict.sh
+TOP_ECO_COMMAND = INPUT_DIR=$(TOP_FINAL) ECO_DIR=$(TOP_ECO_DIR) REPORT_DIR=$(TOP_REPORTS) SDC_FILE=$(TOP_FLOW_SDC) \
+  PASS_LAYERS=M6-M7 ECO_ROUNDS=3 SETUP_MARGIN_PS=3 HOLD_MARGIN_PS=3 flow/tobol_rdoq/eco.sh $(TOP_CORNER_OPENROAD)
 
 # Unique names on the signed top
 # insert_buffer gives a buffer and its net the same name, which the netlist

@@ -25,10 +25,14 @@
 #   capture clock came through that buffer: the regrouping removes its
 #   cause. Hold is then repaired with a 6 ps margin, the margin that flat
 #   timing takes from a block's hold, on the extracted parasitics.
+#
+# flow/rdoq_engine/eco_final.sh runs this round again on its own routed and
+# extracted result while that extraction still reads a miss.
 
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/eco_nets.tcl
 source $::env(FLOW_SCRIPTS)/eco_closing.tcl
+source $::env(FLOW_SCRIPTS)/slow_drivers.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 set_wire_parasitics
@@ -81,6 +85,11 @@ global_route -start_incremental
 # With no margin, three of those pins extracted 0.1 to 3.9 ps over the
 # limit after the patch route (run clk-11), so the repair aims 8% below it.
 repair_design -slew_margin 8 -max_utilization 80
+# What repair_design leaves over the limit takes a larger driver. In run
+# release-4 it resized 7 cells and left 50 pins over the limit in sign-off
+# (the D pins of the contexts' context_state_n[2] registers, up to 413.5 ps
+# at SS); the violator list names the load pins, whose driver is upsized.
+strengthen_slow_drivers $block
 report_corners "eco final: after slew repair"
 set repaired_nets [dict create]
 dict for {name signature} [record_nets $block] {

@@ -3,7 +3,7 @@
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source flow/tobol_rdoq/engine_libs.tcl
 source $::env(FLOW_SCRIPTS)/eco_nets.tcl
-source flow/tobol_rdoq/slow_drivers.tcl
+source $::env(FLOW_SCRIPTS)/slow_drivers.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -45,7 +45,12 @@ global_route -congestion_report_file $reports/congestion_eco_base.rpt
 global_route -start_incremental
 # Register clock pins over 60 ps at SS get a buffer of their own, since
 # sign-off allows 60 ps at TT.
-sharpen_clock_pins $block 60 eco_clock
+# Each round's buffers take a name of their own (ECO_PREFIX, flow/tobol_rdoq/eco.sh).
+set prefix eco
+if {[info exists ::env(ECO_PREFIX)] && $::env(ECO_PREFIX) ne ""} {
+  set prefix $::env(ECO_PREFIX)
+}
+sharpen_clock_pins $block 60 ${prefix}_clock
 # Slew is repaired with an 8% margin: nets that the patch routes again read
 # global-route estimates here, and one such net extracted 9.8 ps over the
 # 320 ps limit after the patch route (place10203/A, run clk-11).

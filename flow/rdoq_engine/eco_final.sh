@@ -1,0 +1,94 @@
+#!/bin/bash
+# rdoq_engine closing ECO rounds
+#
+# usage: eco_final.sh OPENROAD_COMMAND...
+# env: PREVIOUS_DIR (the first ECO round's folder), ECO_DIR, REPORT_DIR,
+#      SDC_FILE, ECO_ROUNDS (at most this many rounds), SETUP_MARGIN_PS and
+#      HOLD_MARGIN_PS (the verdict's margins, flow/scripts/eco_verdict.sh)
+#
+# Round 1 works on the first ECO round's routed and extracted result, as the
+# single closing round did up to run release-4. A round repairs on the
+# extraction it is given (eco_final.tcl), a fresh session routes the patch
+# (eco_route.sh), and the patch is extracted. The patch stands unless it is
+# worse than the database it started from (eco_choose.sh); a round that does
+# not finish leaves that database (eco_keep.sh). While the standing patch's
+# extraction still reads a miss, the next round repairs on that extraction.
+# The rounds stop at the first clean extraction, at a discarded or
+# unfinished round (the next would start from the same database and
+# repeat it), or after ECO_ROUNDS. In run release-4 the single round was
+# 15.6 ps short of setup at SS and left 50 pins over the slew limit, with
+# nothing after it to repair them.
+#
+# Each round works in ECO_DIR/roundN and reports in REPORT_DIR/roundN; the
+# result that stands is copied to ECO_DIR, with its extraction log.
+
+set -uo pipefail
+openroad=("$@")
+previous=$PREVIOUS_DIR
+out=$ECO_DIR
+reports=$REPORT_DIR
+rounds=${ECO_ROUNDS:-3}
+mkdir -p "$out" "$reports"
+rm -rf "$out"/round*
+final_log=""
+
+for round in $(seq "$rounds"); do
+  dir=$out/round$round
+  report_dir=$reports/round$round
+  mkdir -p "$dir" "$report_dir"
+  echo "eco final: round $round on $previous"
+  stood=0
+  if INPUT=$previous/6_final.odb SPEF_FILE=$previous/6_final.spef ECO_DIR=$dir REPORT_DIR=$report_dir \
+       SDC_FILE=$SDC_FILE "${openroad[@]}" flow/rdoq_engine/eco_final.tcl > "$dir/repair.log" 2>&1 &&
+     { grep "^eco final:\|^vt swap: [0-9]\|^slow drivers: [0-9]\|^clock regroup: [0-9]" "$dir/repair.log" || true; } &&
+     INPUT=$dir/6_1_repair.odb ECO_DIR=$dir REPORT_DIR=$report_dir THREADS=8 \
+       ECO_ROUTE_ITERATIONS=20 ECO_ROUTE_ATTEMPTS=8 flow/scripts/eco_route.sh "${openroad[@]}" &&
+     INPUT=$dir/6_final.odb SPEF_FILE=$dir/6_final.spef REPORT_DIR=$report_dir SDC_FILE=$SDC_FILE \
+       "${openroad[@]}" flow/rdoq_engine/extract.tcl > "$dir/extract.log" 2>&1 &&
+     grep "^extract:" "$dir/extract.log" &&
+     sed -i "s/^\*DATE .*/*DATE \"\"/" "$dir/6_final.spef" &&
+     flow/scripts/eco_choose.sh "$dir/before.log" "$dir/extract.log" "$previous" "$dir" > "$dir/choose.log" 2>&1; then
+    cat "$dir/choose.log"
+    if grep -q "the patch stands" "$dir/choose.log"; then
+      stood=1
+    fi
+  else
+    [ -f "$dir/repair.log" ] && tail -n 5 "$dir/repair.log"
+    [ -f "$dir/choose.log" ] && cat "$dir/choose.log"
+    flow/scripts/eco_keep.sh "$previous" "$dir" || exit 1
+  fi
+
+  if [ $stood -eq 0 ]; then
+    echo "eco final: round $round discarded, the database it started from stands"
+    dir=$previous
+    break
+  fi
+  final_log=$dir/extract.log
+  previous=$dir
+  flow/scripts/eco_verdict.sh "$dir/extract.log"
+  verdict=$?
+  if [ $verdict -eq 0 ]; then
+    echo "eco final: round $round clean"
+    break
+  fi
+  if [ $verdict -ne 1 ]; then
+    echo "eco final: round $round's extraction cannot be read"
+    exit 1
+  fi
+  if [ "$round" -eq "$rounds" ]; then
+    echo "eco final: misses remain after $rounds rounds"
+  fi
+done
+
+# The result that stands
+for suffix in odb def v spef; do
+  cp "$dir/6_final.$suffix" "$out/6_final.$suffix" || exit 1
+done
+if [ -n "$final_log" ]; then
+  cp "$final_log" "$out/extract.log"
+else
+  # No round's patch stood: the first ECO round's result stands, with the
+  # figures that round 1 read from its extraction
+  cp "$out/round1/before.log" "$out/extract.log" 2>/dev/null || true
+fi
+echo "eco final: $dir stands"
