@@ -60,15 +60,22 @@ check-floorplan: rdoq_engine-place
 	  echo "check-floorplan: the broken copy failed as it must"; \
 	fi
 
-# The ECO rounds' verdict on extraction logs of known outcome
-# (tests/cases/eco_verdict): each must give its expected status, so that a
-# broken or unparsed log is seen to fail the verdict, never to pass it.
+# The ECO rounds' verdict on extraction logs, and the patch route's marker
+# count on router reports, of known outcome (tests/cases/eco_verdict): each
+# must give its expected result, so that a broken, unparsed or missing input
+# is seen to fail, never to pass.
 check-eco-verdict:
 	@status=0; for case in clean:0 setup_miss:1 slew_miss:1 broken:2 empty:2; do \
 	  name=$${case%%:*}; want=$${case##*:}; \
 	  flow/scripts/eco_verdict.sh tests/cases/eco_verdict/$$name.log > /dev/null; got=$$?; \
 	  if [ $$got -eq $$want ]; then echo "check-eco-verdict: $$name.log gave $$got as it must"; \
 	  else echo "check-eco-verdict: $$name.log gave $$got, expected $$want"; status=1; fi; \
+	done; \
+	for case in markers_two:2 markers_none:0 markers_missing:error; do \
+	  name=$${case%%:*}; want=$${case##*:}; \
+	  got=$$(echo 'source flow/scripts/route_markers.tcl; if {[catch {route_markers tests/cases/eco_verdict/'$$name'.rpt} n]} {puts error} else {puts $$n}' | tclsh); \
+	  if [ "$$got" = "$$want" ]; then echo "check-eco-verdict: $$name.rpt gave $$got as it must"; \
+	  else echo "check-eco-verdict: $$name.rpt gave $$got, expected $$want"; status=1; fi; \
 	done; exit $$status
 
 # Continuous integration

@@ -171,7 +171,7 @@ ENGINE_EXTRACT_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_fina
 # is extracted again. A patch that leaves setup or hold worse than the routed
 # database is discarded, and the routed database stands in eco/.
 ENGINE_ECO_INPUTS = $(ENGINE_ROUTED) $(ENGINE_FINAL)/6_final.spef $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl \
-  flow/scripts/eco_nets.tcl flow/rdoq_engine/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route.sh \
+  flow/scripts/eco_nets.tcl flow/rdoq_engine/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_markers.tcl flow/scripts/eco_route.sh \
   flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/scripts/eco_keep.sh flow/rdoq_engine/extract.tcl
 ENGINE_ECO_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.spef ECO_DIR=$(ENGINE_ECO) \
   REPORT_DIR=$(ENGINE_REPORTS) SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/eco.tcl && \
@@ -195,7 +195,7 @@ ENGINE_ECO_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.sp
 # or capacitance limit at SS or FF, at most three rounds (flow/scripts/eco_verdict.sh).
 ENGINE_ECO_FINAL_INPUTS = $(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.spef $(ENGINE_FUNC_SDC) flow/scripts/corners.tcl \
   flow/scripts/eco_nets.tcl flow/scripts/eco_closing.tcl flow/scripts/slow_drivers.tcl flow/rdoq_engine/eco_final.tcl \
-  flow/rdoq_engine/eco_final.sh flow/scripts/eco_route.tcl flow/scripts/eco_route.sh flow/scripts/eco_verdict.sh \
+  flow/rdoq_engine/eco_final.sh flow/scripts/eco_route.tcl flow/scripts/route_markers.tcl flow/scripts/eco_route.sh flow/scripts/eco_verdict.sh \
   flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/scripts/eco_keep.sh flow/rdoq_engine/extract.tcl
 ENGINE_ECO_FINAL_COMMAND = PREVIOUS_DIR=$(ENGINE_ECO) ECO_DIR=$(ENGINE_ECO_FINAL) REPORT_DIR=$(ENGINE_REPORTS)/eco_final \
   SDC_FILE=$(ENGINE_FUNC_SDC) ECO_ROUNDS=3 SETUP_MARGIN_PS=3 HOLD_MARGIN_PS=3 \

@@ -198,7 +198,7 @@ TOP_ECO_DIR := $(TOP_BUILD)/eco
 TOP_SIGNED := $(TOP_ECO_DIR)/6_final.odb
 TOP_ECO_INPUTS = $(TOP_ROUTED) $(TOP_FINAL)/6_final.spef $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) flow/scripts/corners.tcl \
   flow/tobol_rdoq/engine_libs.tcl flow/scripts/eco_nets.tcl flow/scripts/slow_drivers.tcl flow/tobol_rdoq/eco.tcl \
-  flow/tobol_rdoq/eco.sh flow/tobol_rdoq/extract.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route.sh \
+  flow/tobol_rdoq/eco.sh flow/tobol_rdoq/extract.tcl flow/scripts/eco_route.tcl flow/scripts/route_markers.tcl flow/scripts/eco_route.sh \
   flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/scripts/eco_keep.sh flow/scripts/eco_verdict.sh
 TOP_ECO_COMMAND = INPUT_DIR=$(TOP_FINAL) ECO_DIR=$(TOP_ECO_DIR) REPORT_DIR=$(TOP_REPORTS) SDC_FILE=$(TOP_FLOW_SDC) \
   PASS_LAYERS=M6-M7 ECO_ROUNDS=3 SETUP_MARGIN_PS=3 HOLD_MARGIN_PS=3 flow/tobol_rdoq/eco.sh $(TOP_CORNER_OPENROAD)

@@ -26,6 +26,34 @@ detailed_route \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
   -verbose 1
 
+# Route again while markers remain
+# The router's last report lists each marker that it left. In run release-5
+# the engine's first closing round still had 147 markers after 16 of its 20
+# iterations (shorts and end-of-line spacing on M2 to M4, most of them
+# around one spot), which nothing after it would have removed. A second detailed_route
+# on the routed database starts its iterations again from those wires, as
+# the stock flow's route after antenna repair does. A report that is
+# missing counts as a failure, never as clean.
+source $::env(FLOW_SCRIPTS)/route_markers.tcl
+set markers [route_markers $reports/eco_drc.rpt]
+set repairs 2
+if {[info exists ::env(ECO_ROUTE_REPAIRS)]} {
+  set repairs $::env(ECO_ROUTE_REPAIRS)
+}
+for {set pass 1} {$markers > 0 && $pass <= $repairs} {incr pass} {
+  puts "eco route: $markers markers left, routing again (pass $pass of $repairs)"
+  detailed_route \
+    -output_drc $reports/eco_drc_again$pass.rpt \
+    -drc_report_iter_step 5 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    -verbose 1
+  set markers [route_markers $reports/eco_drc_again$pass.rpt]
+}
+if {$markers > 0} {
+  error "eco route: $markers markers remain after $repairs more passes"
+}
+puts "eco route: no marker left"
+
 # Fill every row again
 filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
   FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}

@@ -18,20 +18,25 @@ proc strengthen_slow_drivers {block} {
   set resized 0
   set done {}
   foreach pin $pins {
-    set slash [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$slash - 1}]]
-    set term_name [string range $pin [expr {$slash + 1}] end]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    # The pin by the timer's own name, and a line for each pin that is left:
+    # the engine's first closing round of run release-5 named 6 pins and
+    # upsized no cell, without saying why, when cells were looked up by the
+    # printed name split at its last slash.
+    set sta_pin [get_pins -quiet $pin]
+    if {[llength $sta_pin] == 0} {
+      set sta_pin [get_pins -quiet [string map {\\ {}} $pin]]
     }
-    if {$inst eq "NULL"} {
+    if {[llength $sta_pin] != 1} {
+      puts "slow drivers: $pin not found, left"
       continue
     }
-    set iterm [$inst findITerm $term_name]
-    if {$iterm eq "NULL"} {
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      puts "slow drivers: $pin is not a cell pin, left"
       continue
     }
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
     # A load pin over the limit takes its net's driver. Skipping load pins
     # left place10203/A at 329.8 ps at SS (run clk-11): its INVx2 driver
     # was never upsized, as the violator list names only the load.
@@ -58,7 +63,8 @@ proc strengthen_slow_drivers {block} {
     }
     lappend done $inst_name
     set master_name [[$inst getMaster] getName]
-    if {![regexp {^(.*)x([0-9p]+)(_ASAP7_75t_[A-Z]+)$} $master_name -> kind size flavor]} {
+    if {![regexp {^(.*)x([0-9p]+)f?(_ASAP7_75t_[A-Z]+)$} $master_name -> kind size flavor]} {
+      puts "slow drivers: $inst_name ($master_name) has no sizes, left"
       continue
     }
     set current [string map {p .} $size]
@@ -66,7 +72,7 @@ proc strengthen_slow_drivers {block} {
     set best_size 0
     foreach lib [[ord::get_db] getLibs] {
       foreach master [$lib getMasters] {
-        if {[regexp {^(.*)x([0-9p]+)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> other_kind other_size other_flavor]
+        if {[regexp {^(.*)x([0-9p]+)f?(_ASAP7_75t_[A-Z]+)$} [$master getName] -> other_kind other_size other_flavor]
             && $other_kind eq $kind && $other_flavor eq $flavor} {
           set value [string map {p .} $other_size]
           if {$value > $current && ($best eq "" || $value < $best_size)} {
@@ -80,6 +86,8 @@ proc strengthen_slow_drivers {block} {
       puts "slow drivers: $inst_name $master_name to [$best getName]"
       $inst swapMaster $best
       incr resized
+    } else {
+      puts "slow drivers: $inst_name ($master_name) is the largest of its kind, left"
     }
   }
   puts "slow drivers: [llength $pins] pins over the slew limit, $resized cells upsized"
