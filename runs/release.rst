@@ -311,3 +311,84 @@ corners pass, and the scan shift, floorplan, hold buffer and SLVT checks
 pass on the built design after each failed on its broken input. The log
 was read only for these verdict lines; the figures of each check were not
 recorded. ``signoff run --release`` was not run on this build.
+
+Run release-5: two builds from empty folders, without ``optimize_mirroring``
+============================================================================
+
+Two clones of the repository at commit 93f53fb (the flow without
+``optimize_mirroring`` and with the closing ECO rounds of
+``flow/rdoq_engine/eco_final.sh``), each with ``build/`` linked to an empty
+folder of its own, built the engine side by side on this machine from 02:57
+UTC on 2026-12-24, on 8 threads each as the Makefile pins them: build A
+with the engine's stages up to its views and GDS and then the top, build B
+(under ``nice``) up to the first ECO round and then the closing rounds.
+Times are build A's stage stamps.
+
+=======================  ===============  ==========================================
+Stage                    Done at          Result
+=======================  ===============  ==========================================
+engine synthesis         03:00 (4 min)    89,473 cells
+engine floorplan, scan   03:02
+flops, power grid
+engine placement         03:09 (7 min)    -7.3 ps setup at SS on estimates
+engine chains            03:10
+engine clock tree        03:19 (9 min)    insertion 400.9 ps at SS (371.1 to
+                                          425.9 ps), 242.6 ps at FF; 2,758 hold
+                                          buffers; +4.8 ps setup at SS and
+                                          +9.9 ps hold at FF on estimates
+engine route             04:42 (83 min)   0 markers; -13.3 ps setup at SS and
+                                          -8.2 ps hold at FF at global route
+engine extraction        04:44            -69.4 ps setup at SS, -5.7 ps hold at
+                                          FF (run clk-11: -68.5 and -2.9 ps);
+                                          90 pins over 320 ps at SS, all on one
+                                          net (``net13663``, a BUFx5 with 98
+                                          loads)
+engine first ECO round   05:50 (66 min)   patch routed at the third attempt and
+                                          extracted at -174.4 ps setup at SS and
+                                          -15.8 ps hold at FF, so the routed
+                                          database stands, as in run clk-11
+=======================  ===============  ==========================================
+
+Every database that both builds wrote up to here is equal byte for byte:
+the floorplan, scan and grid databases, placement (``3_place.odb``), the
+chains (``3_1_stitch.odb`` and ``chains.txt``), the clock tree
+(``4_cts.odb``), the routed database (``final/6_final.odb``), its SPEF and
+the first ECO round's result; the synthesized netlists differ only in the
+checkout's path in their ``src`` attributes. The route logs of both builds
+list the same marker count at every iteration. Run release-4, whose flow
+still ran ``optimize_mirroring`` after each legalization, had differed
+from run clk-11 from the placement stage on, from inputs equal to its own.
+Two builds are one pair: they show that this flow repeated itself here,
+not that every stage is free of run-to-run variation.
+
+The closing rounds
+------------------
+
+Round 1 of ``flow/rdoq_engine/eco_final.sh`` (started 05:50), on the first
+round's result: slew repair changed 37 nets and 14 cells and left 6 pins
+over the limit, for which the slow-driver repair upsized no cell and said
+nothing; 318 threshold swaps took setup at SS from -69.4 to +11.0 ps on the
+routed parasitics; 2 clock pins were regrouped; hold repair took hold at
+FF from -5.7 to +6.0 ps. Its patch routed at the third attempt (DRT-1231 at
+the scan enable of ``u_cg_buffer.g_entry[2].item_data[8]``, then at two
+more pins), but its 20 iterations ended at 159 markers, and that version
+of ``eco_route.tcl`` wrote the database all the same. The patch extracted
+at -8.4 ps setup at SS and +5.1 ps hold at FF with 5 pins over the slew
+limit (up to 17.6 ps over), so it stood against the database it started
+from (-69.4 and -5.7 ps), and the verdict called for a second round. Both
+builds wrote the same repair database, patch and SPEF, byte for byte.
+
+Before round 2 began, commit 5649923 changed three of the scripts that
+each round reads afresh, and both clones were brought to it: the patch
+route now routes again while the router's last report lists markers and
+fails the round if any remain, and the slow-driver repair finds pins by the
+timer's name, takes the ``f`` sizes of a buffer into account and says why it
+leaves a pin. The loop itself (``eco_final.sh``) ran as started. Round 2,
+on round 1's extraction, upsized one driver (``place12258``, BUFx6f to
+BUFx8), swapped 32 cells to SLVT (setup at SS +10.6 ps on the routed
+parasitics) and repaired hold to +6.2 ps at FF; its patch of 133 nets,
+with round 1's markers still in the database, was routing when this was
+written. A build of the committed files from an empty folder runs both
+rounds with the scripts of commit 5649923, so its stage will not be this
+one's: the figures of this run are a run of the closing rounds with round
+1 as commit 93f53fb had it.

@@ -11,7 +11,8 @@ after it.
 
 ![Routed top level: the four engines as hardened blocks, the spine's banks and the M7 pass-through wires](runs/tobol_rdoq_route.png)
 
-Both levels are **signed off** on the current flow. The engine of run
+Both levels are **signed off**, on databases built by the flow as it stood
+before commit a3b0b4b (see *Open* for the flow since then). The engine of run
 clk-11 (built from an empty folder with the flow of commit 9de6846 and the
 closing ECO round of commit 94ce460) reads SIGNOFF PASS in `signoff run`
 (29 checks: +12.2 ps setup at SS, +4.6 ps hold at FF) and in `signoff run
@@ -25,8 +26,11 @@ within 4.3 ps, flat setup and hold in `func` and `shift` at SS and FF
 (+12.2 ps of setup at SS, +4.6 ps of hold at FF), hold buffers, SLVT share,
 floorplans and four-state simulation; scan shift through all 19 of the top's chains and the engine's 4. `signoff/pending` is empty.
 `signoff run --release` passes on both levels (runs clk-11-release-engine
-and release-3). Open: a build from an empty folder does not repeat these
-databases, and its engine fails sign-off (run release-4, section *Open*).
+and release-3). Open: a build from an empty folder with that flow did not
+repeat these databases, and its engine failed sign-off (run release-4);
+the flow since then repeats itself from an empty folder through the first
+ECO round (run release-5), and has not yet built a signed-off pair
+(section *Open*).
 On the way, runs clk-12 to clk-14 found two classes that no check had
 seen: the engine's timing views carry no slew limit, so 56 engine inputs
 reached up to 986.5 ps at SS unrepaired (the top's SDCs now limit every
@@ -132,27 +136,24 @@ repeat those databases, and its engine fails sign-off (below).
 
 ## Open
 
-- **The flow does not repeat its own result.** In run release-4, from
-  inputs equal to run clk-11's, the engine's placement stage turned one
-  cell (`_100794_`, MY against R0) and its clock tree stage two tree
-  buffers (MX against R180), each in a stage that ends with
-  `optimize_mirroring`; every other byte of those databases was equal.
-  Three sessions of `optimize_mirroring` alone on one database gave equal
-  results, so the cause is not found. The router then routed a
-  different engine: -80.2 ps setup at SS and -9.9 ps hold at FF against
-  -68.5 and -2.9 ps, and after the closing ECO round -15.6 ps setup at SS
-  (2 endpoints) and 50 pins over 320 ps at SS (the D pins of
-  `u_ctx_unit.g_context[*].context_state_n[2]`, up to 413.5 ps), against
-  +12.2 ps and none in run clk-11. Its `signoff run` fails `slack`,
-  `electrical` and `rebuilt` (its views differ from the committed ones).
-  The signed-off databases are those of runs clk-11 and clk-15; `make`
-  from committed files rebuilds the design, but not those databases. The
-  closing round's repair, sized on the first round's extraction, has no
-  margin for that variation. Not yet tried: the flow without
-  `optimize_mirroring`, and a closing round that checks its own
-  extraction and repairs again.
-- The top of run release-4 was still building when this was written; its
-  stages and verdicts are in `runs/release.rst` as far as they ran.
+- **The signed-off databases come from the flow before commit a3b0b4b,
+  and the flow since then has not yet built a signed-off pair.** Run
+  release-4 (commit 75715db) did not repeat the engine of run clk-11: from
+  equal inputs its placement and clock tree stages turned three cells
+  otherwise, each right after `optimize_mirroring`, the router then routed
+  a different engine, and its single closing ECO round ended -15.6 ps short
+  of setup at SS with 50 pins over the slew limit; its sign-off failed at
+  both levels. Since then the flow legalizes without `optimize_mirroring`
+  (commit a3b0b4b), and each level ends in ECO rounds that extract their
+  own patch and repair again while it reads a miss (commits 93f53fb and
+  5649923: `flow/rdoq_engine/eco_final.sh`, `flow/tobol_rdoq/eco.sh`,
+  `flow/scripts/eco_verdict.sh`). In run release-5 two builds of that flow
+  from empty folders wrote equal databases byte for byte from synthesis
+  through the route, its extraction and the first ECO round; their
+  closing rounds were running when this was written (`runs/release.rst`).
+  The engine of run release-5 has not been signed off, no top has been
+  built on it, and the committed hand-off views are still those of runs
+  clk-11 and clk-15.
 - The engine's first ECO round chooses between the routed and the patched
   database by the flow's constraints, not by sign-off's modes
   (`runs/closure.rst`).
@@ -174,7 +175,7 @@ b02cdf8.
 The project needs these installed tools: the sign-off command `signoff`,
 OpenROAD-flow-scripts (`$FLOW_HOME`, default `/opt/orfs/flow`) with the ASAP7
 platform, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus
-Verilog, KLayout and Python 3. Only `signoff` decides sign-off; only SIGNOFF
+Verilog, KLayout, Python 3 and Tcl (`tclsh`). Only `signoff` decides sign-off; only SIGNOFF
 PASS is signed off.
 
 ## Test
@@ -186,7 +187,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff` on the top's lock, design, bench, mutants and coverage, the engine's
 flow through placement, `signoff run --early` on both levels, and the
 floorplan and scan check of the placed engine, which must also fail on a copy
-with a turned SRAM.
+with a turned SRAM, and `make check-eco-verdict`: the ECO rounds' verdict
+and the patch route's marker count on inputs of known outcome
+(`tests/cases/eco_verdict`), unreadable ones among them, which must fail.
 
 The testbench, its options, the ring and reset tests and the lost-cycle
 accounting (`make lost-cycles`) are described in `doc/verification.rst`.
@@ -201,8 +204,8 @@ accounting (`make lost-cycles`) are described in `doc/verification.rst`.
 | `make tobol_rdoq-place` | engine views, top synthesis, floorplan, scan flops, power grid, placement |
 | `make rdoq_engine-gds rdoq_engine-views` | engine scan chains, clock tree, routing, extraction, GDS, and its LEF and Liberty views, one session a corner |
 | `make tobol_rdoq-gds` | top scan chains, H-tree and register trees, routing, unique names, GDS |
-| `make rdoq_engine-eco`, `make tobol_rdoq-eco` | the timing ECO stages on the routed databases; the top's GDS, views and sign-off read its result, and the engine's closing round reads the engine's; the engine's patch is kept only where it improves on the routed database |
-| `make rdoq_engine-eco-final` | the closing engine ECO round on the first round's extraction (slew repair, threshold swaps, repair of the rest, clock pins regrouped onto their gated clock's nearest leaf, hold), kept only where it improves on the database it started from; the engine's GDS, views and sign-off read its result |
+| `make rdoq_engine-eco`, `make tobol_rdoq-eco` | the timing ECO stages on the routed databases; the engine's first round is kept only where it improves on the routed database, and the engine's closing rounds read its result; the top's stage runs up to three rounds, each patch routed until the router reports no marker and extracted, a further round while the extraction reads setup or hold under 3 ps or a slew or capacitance miss (`flow/tobol_rdoq/eco.sh`); the top's GDS, views and sign-off read its result |
+| `make rdoq_engine-eco-final` | up to three closing engine ECO rounds, the first on the first round's extraction and each further one on the extraction of the patch before it, while that reads setup or hold under 3 ps or a slew or capacitance miss (slew repair and larger drivers, threshold swaps, repair of the rest, clock pins regrouped onto their gated clock's nearest leaf, hold; `flow/rdoq_engine/eco_final.sh`); each patch is routed until the router reports no marker, and kept only where it improves on the database it started from; the engine's GDS, views and sign-off read its result |
 | `make tobol_rdoq-gds-merge` | the top's GDS stage alone on its routed database, to merge a new engine GDS after an engine ECO that leaves the engine's abstract unchanged; it stops if the abstract changed |
 | `make tobol_rdoq-bumps` | the bump feed points of `signoff/tobol_rdoq.toml`, from the top's power grid |
 | `make tobol_rdoq-ir-map` | `runs/tobol_rdoq_ir.png`, the drop by layer, from the power report of the top's sign-off run in `build/signoff/tobol_rdoq` (`TOP_SIGNOFF_OUT` names another) |
