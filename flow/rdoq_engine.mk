@@ -192,10 +192,12 @@ ENGINE_ECO_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.sp
 # started from is discarded for it. It times in the sign-off's functional
 # mode. eco_final.sh runs the round again on its own result while the
 # extraction reads setup under 3 ps, hold under 3 ps or a pin over its slew
-# or capacitance limit at SS or FF, at most three rounds (flow/scripts/eco_verdict.sh).
+# or capacitance limit at SS or FF, at most three rounds (flow/scripts/eco_verdict.sh),
+# and then swaps threshold flavours, which move no wire, on the result that
+# stands while its extraction still reads a miss (eco_swap.tcl).
 ENGINE_ECO_FINAL_INPUTS = $(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.spef $(ENGINE_FUNC_SDC) flow/scripts/corners.tcl \
   flow/scripts/eco_nets.tcl flow/scripts/eco_closing.tcl flow/scripts/slow_drivers.tcl flow/rdoq_engine/eco_final.tcl \
-  flow/rdoq_engine/eco_final.sh flow/scripts/eco_route.tcl flow/scripts/route_markers.tcl flow/scripts/eco_route.sh flow/scripts/eco_verdict.sh \
+  flow/rdoq_engine/eco_final.sh flow/rdoq_engine/eco_swap.tcl flow/scripts/eco_route.tcl flow/scripts/route_markers.tcl flow/scripts/eco_route.sh flow/scripts/eco_verdict.sh \
   flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/scripts/eco_keep.sh flow/rdoq_engine/extract.tcl
 ENGINE_ECO_FINAL_COMMAND = PREVIOUS_DIR=$(ENGINE_ECO) ECO_DIR=$(ENGINE_ECO_FINAL) REPORT_DIR=$(ENGINE_REPORTS)/eco_final \
   SDC_FILE=$(ENGINE_FUNC_SDC) ECO_ROUNDS=3 SETUP_MARGIN_PS=3 HOLD_MARGIN_PS=3 \

@@ -19,8 +19,13 @@
 # 15.6 ps short of setup at SS and left 50 pins over the slew limit, with
 # nothing after it to repair them.
 #
-# Each round works in ECO_DIR/roundN and reports in REPORT_DIR/roundN; the
-# result that stands is copied to ECO_DIR, with its extraction log.
+# While the extraction of the result that stands still reads a miss after
+# the rounds, threshold swaps that move no wire work on it (eco_swap.tcl),
+# and are kept unless they are worse.
+#
+# Each round works in ECO_DIR/roundN and reports in REPORT_DIR/roundN, the
+# swaps in ECO_DIR/swap; the result that stands is copied to ECO_DIR, with
+# its extraction log.
 
 set -uo pipefail
 openroad=("$@")
@@ -79,6 +84,35 @@ for round in $(seq "$rounds"); do
     echo "eco final: misses remain after $rounds rounds"
   fi
 done
+
+# Threshold swaps on the result that stands, while its extraction reads a
+# miss (eco_swap.tcl): they move no wire, so nothing is routed again
+standing_log=${final_log:-$out/round1/before.log}
+flow/scripts/eco_verdict.sh "$standing_log" > /dev/null
+if [ $? -eq 1 ]; then
+  swap=$out/swap
+  rm -rf "$swap"
+  mkdir -p "$swap" "$reports/swap"
+  echo "eco final: threshold swaps on $dir"
+  if INPUT=$dir/6_final.odb SPEF_FILE=$dir/6_final.spef ECO_DIR=$swap SDC_FILE=$SDC_FILE \
+       "${openroad[@]}" flow/rdoq_engine/eco_swap.tcl > "$swap/swap.log" 2>&1 &&
+     { grep "^eco swap:" "$swap/swap.log" || true; } &&
+     INPUT=$swap/6_final.odb SPEF_FILE=$swap/6_final.spef REPORT_DIR=$reports/swap SDC_FILE=$SDC_FILE \
+       "${openroad[@]}" flow/rdoq_engine/extract.tcl > "$swap/extract.log" 2>&1 &&
+     grep "^extract:" "$swap/extract.log" &&
+     sed -i "s/^\*DATE .*/*DATE \"\"/" "$swap/6_final.spef" &&
+     flow/scripts/eco_choose.sh "$standing_log" "$swap/extract.log" "$dir" "$swap" > "$swap/choose.log" 2>&1; then
+    cat "$swap/choose.log"
+    if grep -q "the patch stands" "$swap/choose.log"; then
+      dir=$swap
+      final_log=$swap/extract.log
+      flow/scripts/eco_verdict.sh "$final_log"
+    fi
+  else
+    tail -n 5 "$swap/swap.log"
+    echo "eco final: the threshold swaps did not finish, $dir stands"
+  fi
+fi
 
 # The result that stands
 for suffix in odb def v spef; do
