@@ -386,9 +386,33 @@ timer's name, takes the ``f`` sizes of a buffer into account and says why it
 leaves a pin. The loop itself (``eco_final.sh``) ran as started. Round 2,
 on round 1's extraction, upsized one driver (``place12258``, BUFx6f to
 BUFx8), swapped 32 cells to SLVT (setup at SS +10.6 ps on the routed
-parasitics) and repaired hold to +6.2 ps at FF; its patch of 133 nets,
-with round 1's markers still in the database, was routing when this was
-written. A build of the committed files from an empty folder runs both
-rounds with the scripts of commit 5649923, so its stage will not be this
-one's: the figures of this run are a run of the closing rounds with round
-1 as commit 93f53fb had it.
+parasitics) and repaired hold to +6.2 ps at FF. Its patch of 133 nets,
+with round 1's 159 markers still in the database, routed to no marker in
+its first 17 iterations, and extracted at -44.4 ps setup at SS (+6.2 ps
+hold at FF): the worst path, ``g_lane[3].u_lane.fetch_sig_select[25]`` to
+``product_sig_margin_n[11]``, spends 210.6 ps from a BUFx3
+(``load_slew20979``, 10 loads, 39.9 fF) through the wire to
+``_083524_`` (AO221x1), a net that the patch route had routed again while
+it cleared the markers. The chooser found the patch worse than round 1
+(-8.4 ps), so round 1's result stood, with its 159 markers, -8.4 ps setup
+at SS and 5 slew misses; a third round would have started from the same
+database and repeated round 2, so the loop stopped, as written. Both
+builds ended the stage at 07:52 (B) and 07:58 (A) with equal databases.
+This engine cannot pass sign-off (markers, setup, slew). Build A went on
+to its views, GDS and the top's build on them, which serves only to run
+the top's new ECO rounds (``flow/tobol_rdoq/eco.sh``) for the first time.
+
+Each routed patch extracted worse than its repair estimated: round 1 by
+19.4 ps at SS (+11.0 estimated, -8.4 extracted), round 2 by 55.0 ps. A
+patch routes again the nets beside each changed cell as well, whose new
+wires the repair cannot foresee. Threshold swaps move no wire, and swaps
+alone had taken round 1 from -56.4 to +11.0 ps on routed parasitics.
+Commit 7b02893 therefore ends the closing stage with threshold swaps on
+the extracted result that stands while it still reads a miss
+(``flow/rdoq_engine/eco_swap.tcl``: the combinational cells of each path
+under 8 ps at SS, and the drivers of pins over the slew limit, to SLVT;
+no rerouting; the result extracted and kept unless worse).
+
+A build of the committed files from an empty folder runs the closing
+rounds with the scripts of commit 7b02893, so its closing stage is not
+this run's.

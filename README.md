@@ -28,9 +28,9 @@ floorplans and four-state simulation; scan shift through all 19 of the top's cha
 `signoff run --release` passes on both levels (runs clk-11-release-engine
 and release-3). Open: a build from an empty folder with that flow did not
 repeat these databases, and its engine failed sign-off (run release-4);
-the flow since then repeats itself from an empty folder through the first
-ECO round (run release-5), and has not yet built a signed-off pair
-(section *Open*).
+the flow since then repeated itself from an empty folder through the
+closing ECO rounds (run release-5), whose engine does not close, and has
+not yet built a signed-off pair (section *Open*).
 On the way, runs clk-12 to clk-14 found two classes that no check had
 seen: the engine's timing views carry no slew limit, so 56 engine inputs
 reached up to 986.5 ps at SS unrepaired (the top's SDCs now limit every
@@ -149,11 +149,17 @@ repeat those databases, and its engine fails sign-off (below).
   5649923: `flow/rdoq_engine/eco_final.sh`, `flow/tobol_rdoq/eco.sh`,
   `flow/scripts/eco_verdict.sh`). In run release-5 two builds of that flow
   from empty folders wrote equal databases byte for byte from synthesis
-  through the route, its extraction and the first ECO round; their
-  closing rounds were running when this was written (`runs/release.rst`).
-  The engine of run release-5 has not been signed off, no top has been
-  built on it, and the committed hand-off views are still those of runs
-  clk-11 and clk-15.
+  through the route, its extraction, the first ECO round and the closing
+  rounds (`runs/release.rst`). Their closing rounds did not close the
+  engine: each routed patch extracted 19 to 55 ps worse at SS than its
+  repair had estimated, and the result that stood kept 159 routing markers
+  that the round's patch route of that version left, -8.4 ps setup at SS
+  and 5 pins over the slew limit. The patch route now routes again until
+  no marker is left or fails the round (commit 5649923), and the closing
+  stage ends in threshold swaps that move no wire (commit 7b02893); a trial
+  of that stage on the same first-round result was running when this was
+  written. No engine of the current flow has been signed off, and the
+  committed hand-off views are still those of runs clk-11 and clk-15.
 - The engine's first ECO round chooses between the routed and the patched
   database by the flow's constraints, not by sign-off's modes
   (`runs/closure.rst`).
