@@ -416,3 +416,46 @@ no rerouting; the result extracted and kept unless worse).
 A build of the committed files from an empty folder runs the closing
 rounds with the scripts of commit 7b02893, so its closing stage is not
 this run's.
+
+Trial: the closing stage of commit 7b02893 on the same first-round result
+--------------------------------------------------------------------------
+
+Build B's clone, brought to commit 7b02893, ran the closing stage's command
+by hand from 08:00 to 08:55 on the first ECO round's result of run
+release-5 (that round's patch route had ended at no marker, so the later
+version's further route passes would not have run in it), with
+``ECO_ROUNDS=1`` in place of the committed 3, so that the threshold swaps
+were reached within the session. It is a trial, not a build of the
+committed stage.
+
+- Round 1: slew repair changed 39 nets and 15 cells and upsized one driver;
+  318 threshold swaps took setup at SS to +11.0 ps on the routed
+  parasitics; hold repair to +6.0 ps at FF. The patch (1,404 nets) routed
+  at the third attempt, its route ended with no marker, and it extracted at
+  -4.8 ps setup at SS and +5.6 ps hold at FF, with 7 pins over the slew
+  limit (up to 67.2 ps over).
+- Threshold swaps (``eco_swap.tcl``): 27 combinational cells on the 5
+  endpoints under 8 ps went to SLVT and one slow driver too; the result,
+  extracted again, reads +10.6 ps setup at SS and +5.6 ps hold at FF, as
+  the swap session had estimated on the routed parasitics to the tenth of a
+  ps. 7 pins stay over the slew limit: the B2 inputs of ``_083178_``,
+  ``_088115_``, ``_083165_`` (up to 381.0 ps against 320), ``_083137_``,
+  ``_099175_``, ``_083407_`` and ``_082685_``.
+
+So swaps that move no wire close setup on extracted parasitics, and the
+patch route now ends clean; slew on these 7 pins stays open. Upsizing their
+driver made them worse (17.6 ps over in build A's round 1, 67.2 ps here),
+which points at wire-dominated slew that needs a buffer along the wire, not
+a larger driver; that was not tried. No sign-off run was made on this
+trial's engine.
+
+The top's ECO rounds, first run
+-------------------------------
+
+Build A's top, built on build A's engine (round 1 of the first closing
+run, with its markers), ran ``flow/tobol_rdoq/eco.sh`` for the first time
+from 08:45: round 1 repaired from +1.7 ps setup at SS and -1.5 ps hold at
+FF, its patch was routed and extracted in a session of its own at +5.4 ps
+setup at SS and +12.7 ps hold at FF with no slew or capacitance miss, the
+verdict read clean, and the loop stopped after one round. That top rests on
+an engine that cannot pass sign-off, and was not signed off.

@@ -76,3 +76,5 @@ release-3,tobol_rdoq,signoff run --release on the top of clk-15 at 75715db (6 jo
 ir-map-clk-15,tobol_rdoq,drop map by layer on the routed top of clk-15 with the power report of clk-15-signoff-top: worst M5 11.0 mV on both rails (sign-off ir 1.58% VDD; 1.57% VSS),,,,,,,,,tobol_rdoq_ir.rst
 release-4-engine,rdoq_engine,make signoff from an empty folder at 75715db (8 threads): placement and tree stages turned 1 and 2 cells otherwise than clk-11 from equal inputs; route diverged; closing round -15.6 ps setup at SS and 50 pins over 320 ps; sign-off FAIL (26 pass; rebuilt; electrical; slack; record fail),-0.0156,-0.0265,0.0032,0,0,,,,release.rst
 release-5-engine,rdoq_engine,two builds from empty folders at 93f53fb (8 threads each): databases equal byte for byte through the closing stage; closing round 1 stood (its patch route left 159 markers); round 2 routed clean but extracted -44.4 ps and was discarded; not signable,-0.0084,,0.0051,0,159,,,,release.rst
+release-5-trial,rdoq_engine,closing stage of 7b02893 by hand on release-5's first-round result with ECO_ROUNDS=1: round 1 routed clean (-4.8 ps); swaps to +10.6 ps setup SS and +5.6 ps hold FF extracted; 7 pins over the slew limit; no sign-off run,0.0106,,0.0056,0,0,,,,release.rst
+release-5-top,tobol_rdoq,top on release-5 build A's engine: first run of the ECO rounds; round 1 extracted +5.4 ps setup SS and +12.7 ps hold FF with no slew miss; not signed off (its engine has markers),0.0054,,0.0127,0,,,,,release.rst

@@ -156,10 +156,15 @@ repeat those databases, and its engine fails sign-off (below).
   that the round's patch route of that version left, -8.4 ps setup at SS
   and 5 pins over the slew limit. The patch route now routes again until
   no marker is left or fails the round (commit 5649923), and the closing
-  stage ends in threshold swaps that move no wire (commit 7b02893); a trial
-  of that stage on the same first-round result was running when this was
-  written. No engine of the current flow has been signed off, and the
-  committed hand-off views are still those of runs clk-11 and clk-15.
+  stage ends in threshold swaps that move no wire (commit 7b02893). A
+  trial of that stage on the same first-round result (one round only)
+  routed clean and, after the swaps, extracted at +10.6 ps setup at SS and
+  +5.6 ps hold at FF, but left 7 pins up to 61.0 ps over the slew limit,
+  which upsizing their driver made worse; buffering those wires is not yet
+  tried. The top's new ECO rounds ran once, on an engine that cannot pass
+  sign-off, and read clean after one round. No engine or top of the
+  current flow has been signed off, and the committed hand-off views are
+  still those of runs clk-11 and clk-15.
 - The engine's first ECO round chooses between the routed and the patched
   database by the flow's constraints, not by sign-off's modes
   (`runs/closure.rst`).
