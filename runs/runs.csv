@@ -60,7 +60,7 @@ clk-5,rdoq_engine,clock tree only (gate copies within 40 um; groups of 4 or more
 clk-6,rdoq_engine,clock tree only (clk-5 with delay chains trimmed towards 405 ps),,,,,not run,,,,rdoq_engine_clock_tree.rst
 clk-7,rdoq_engine,clock tree; repair; route and extraction by hand (committed stages; ENGINE_GATE_REACH_UM=40 and ENGINE_TREE_TRIM_PS=405),-0.0730,,-0.0022,0,0,,,,rdoq_engine_clock_tree.rst
 release-1,both,release build from an empty folder (commits 41e906d and f29bf23): engine to GDS and views as in runs engine-19 and engine-24; top routed and extracted; stopped in the top ECO stage when the machine was shut down,-0.1091,,-0.0033,0,0,,,,release.rst
-clk-9,both,whole flow to GDS with ENGINE_GATE_REACH_UM=40 and ENGINE_TREE_TRIM_PS=405 (6 threads); flat clocks on its sign-off parasitics: 551.4 ps insertion and 104.6 ps skew at SS, 98.1 ps skew at FF; no whole sign-off run,0.0113,,0.0057,0,0,,,,rdoq_engine_clock_tree.rst
+clk-9,both,whole flow to GDS with ENGINE_GATE_REACH_UM=40 and ENGINE_TREE_TRIM_PS=405 (6 threads); flat clocks on its sign-off parasitics: 551.4 ps insertion and 104.6 ps skew at SS and 98.1 ps skew at FF; no whole sign-off run,0.0113,,0.0057,0,0,,,,rdoq_engine_clock_tree.rst
 release-2,both,release build from an empty folder (flow of f29bf23; views committed as 5f1163b): make signoff (engine SIGNOFF PASS; top run killed for lack of memory); make handoff; signoff run --release SIGNOFF PASS on both levels; flat func setup -39.0 ps at SS and clock targets open,0.0072,,0.0047,0,0,4679,,24891,release.rst
 clk-10,rdoq_engine,clock tree to extraction on the placed database of clk-9 with the flow of 9c8919e (6 threads); engine sinks 354.4 to 437.2 ps at SS; stopped in the first ECO round by a machine shutdown,-0.0685,,-0.0029,0,0,,,,rdoq_engine_clock_tree.rst
 clk-11,rdoq_engine,empty folder at 9de6846 (8 threads): stages to extraction as clk-10; first ECO patch discarded (-205.8 ps in the flow's constraints on scan_en paths); closing round with slew repair (8% margin); extracted in func,0.0122,,0.0057,0,0,,,,rdoq_engine_eco.rst
