@@ -318,11 +318,15 @@ k = 0. For a candidate level V >= 1:
    gt1ctx = greater1 base + 4 ctxSet + g1ctx
    gt2ctx = greater2 base + ctxSet
    bits(r, k) = r < (4 << k) ? (r >> k) + 1 + k
-                             : 5 + 2m - k,  m = floor(log2(r - (4 << k) + (1 << k)))
+                             : 4 + 2m - k,  m = floor(log2(r - (2 << k)))
 
    cA = da + cost(sig, 1) + 256 + R(L0)
    cB = db + cost(sig, 1) + 256 + R(L0 - 1)
    cZ = dz + cost(sig, 0)
+
+bits(r, k) is the length of coeff_abs_level_remaining in H.265 (9.3.3.11),
+a truncated Rice prefix with cMax = 4 << k and, when the prefix reaches
+cMax, an EG(k + 1) suffix of r - (4 << k).
 
 The lane chooses the valid candidate of least cost, and a tie goes to A, then
 B, then Z. This gives the chosen level Lc and its cost cc. When Lc >= 1 the

@@ -168,8 +168,8 @@ package rdoq_model_pkg;
   function automatic int rice_bits(int remainder, int rice);
     int m;
     if (remainder < (4 << rice)) return (remainder >> rice) + 1 + rice;
-    m = floor_log2(remainder - (4 << rice) + (1 << rice));
-    return 5 + 2 * m - rice;
+    m = floor_log2(remainder - (2 << rice));
+    return 4 + 2 * m - rice;
   endfunction
 
   function automatic int prefix_bins(int position, int log2_size);

@@ -19,21 +19,20 @@ module rdoq_lane_rice_bits (
     below = remainder & ~(14'd1 << top);
   end
 
-  // An escape takes 5 + k + 2 * floor(log2(u - 3)) bits, u = remainder >> k.
-  // The logarithm is the leading one's position less k, one lower when the
-  // bits below that one are under 3 << k, and one lower again when u is 4.
+  // A remainder of 4 << k or more takes four prefix ones and an EG(k+1)
+  // suffix of remainder - (4 << k): 4 + k + 2 * floor(log2(u - 2)) bits,
+  // u = remainder >> k. The logarithm is the leading one's position less k,
+  // one lower when the bits below that one are under 2 << k.
   always_comb begin
     for (int k = 0; k < 5; k++) begin
       logic short_code;
       logic near;
-      logic four;
       short_code = (remainder >> (k + 2)) == '0;
-      near       = (below >> k) < 14'd3;
-      four       = (remainder >> k) == 14'd4;
+      near       = (below >> (k + 1)) == '0;
       if (short_code) begin
         bits[k] = 5'(remainder >> k) + 5'(k + 1);
       end else begin
-        bits[k] = 5'd5 + {top, 1'b0} - 5'(k) - {3'b0, near, 1'b0} - {3'b0, four, 1'b0};
+        bits[k] = 5'd4 + {top, 1'b0} - 5'(k) - {3'b0, near, 1'b0};
       end
     end
   end

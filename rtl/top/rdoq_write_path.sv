@@ -166,7 +166,7 @@ module rdoq_write_path (
   logic [3:0][7:0] port_slots;
   logic [3:0][7:0] port_slots_next;
   logic [3:0][6:0] slots_shown;
-  logic [3:0][6:0] port_credits;
+  logic [3:0][7:0] port_credits;
 
   assign port_transfer = coef_valid && coef_ready;
   assign port_first    = port_index == 6'd0;
@@ -189,23 +189,24 @@ module rdoq_write_path (
   end
 
   // Derive the queue flag from the old count to keep the port path short
-  // The slot count goes below zero while beats sent without room wait in the
-  // skid, so it is kept in 8 bits and shown as 0 until it is positive again.
+  // Both counts go below zero while beats sent without room wait in the
+  // skid, so they are kept in 8 bits and read as no room until they are
+  // positive again.
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       if (rst) begin
         port_slots[e]      <= 8'd64;
         slots_shown[e]     <= 7'd64;
-        port_credits[e]    <= 7'd64;
+        port_credits[e]    <= 8'd64;
         coef_queue_free[e] <= 1'b1;
       end else begin
         port_slots[e]   <= port_slots_next[e];
         slots_shown[e]  <= port_slots_next[e][7] ? 7'd0 : port_slots_next[e][6:0];
-        port_credits[e] <= port_credits[e] - 7'(port_credit_taken[e]) + 7'(tu_credit[e]);
+        port_credits[e] <= port_credits[e] - 8'(port_credit_taken[e]) + 8'(tu_credit[e]);
         case ({port_credit_taken[e], tu_credit[e]})
-          2'b10:   coef_queue_free[e] <= port_credits[e] > 7'd1;
-          2'b01:   coef_queue_free[e] <= 1'b1;
-          default: coef_queue_free[e] <= port_credits[e] != 7'd0;
+          2'b10:   coef_queue_free[e] <= !port_credits[e][7] && port_credits[e][6:0] > 7'd1;
+          2'b01:   coef_queue_free[e] <= !port_credits[e][7];
+          default: coef_queue_free[e] <= !port_credits[e][7] && port_credits[e][6:0] != 7'd0;
         endcase
       end
     end
