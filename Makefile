@@ -60,8 +60,9 @@ check-floorplan: rdoq_engine-place
 	  echo "check-floorplan: the broken copy failed as it must"; \
 	fi
 
-# The ECO rounds' verdict on extraction logs, and the patch route's marker
-# count on router reports, of known outcome (tests/cases/eco_verdict): each
+# The ECO rounds' verdict on extraction logs, the patch route's marker
+# count on router reports, and the slew patch's chooser on a pair of logs,
+# of known outcome (tests/cases/eco_verdict): each
 # must give its expected result, so that a broken, unparsed or missing input
 # is seen to fail, never to pass.
 check-eco-verdict:
@@ -76,6 +77,12 @@ check-eco-verdict:
 	  got=$$(echo 'source flow/scripts/route_markers.tcl; if {[catch {route_markers tests/cases/eco_verdict/'$$name'.rpt} n]} {puts error} else {puts $$n}' | tclsh); \
 	  if [ "$$got" = "$$want" ]; then echo "check-eco-verdict: $$name.rpt gave $$got as it must"; \
 	  else echo "check-eco-verdict: $$name.rpt gave $$got, expected $$want"; status=1; fi; \
+	done; \
+	for case in clean:0 setup_miss:1 empty:2; do \
+	  name=$${case%%:*}; want=$${case##*:}; \
+	  flow/scripts/eco_slew_choose.sh tests/cases/eco_verdict/slew_miss.log tests/cases/eco_verdict/$$name.log 1 0 > /dev/null; got=$$?; \
+	  if [ $$got -eq $$want ]; then echo "check-eco-verdict: slew patch $$name.log gave $$got as it must"; \
+	  else echo "check-eco-verdict: slew patch $$name.log gave $$got, expected $$want"; status=1; fi; \
 	done; exit $$status
 
 # Continuous integration

@@ -165,15 +165,20 @@ ENGINE_EXTRACT_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_fina
   SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/extract.tcl && \
   sed -i "s/^\*DATE .*/*DATE \"\"/" $(ENGINE_FINAL)/6_final.spef
 
-# Timing ECO on the routed engine, with the routed parasitics
+# First timing ECO on the routed engine, with the routed parasitics
 # The repair session writes a legalized database with the changed nets'
 # wires dropped, a fresh session routes the patch and fills, and the result
 # is extracted again. A patch that leaves setup or hold worse than the routed
-# database is discarded, and the routed database stands in eco/.
+# database is discarded, and the routed database stands in eco/. In both
+# builds of run release-5 its patch extracted at -174.4 ps of setup at SS and
+# was discarded, after an hour, so by default the routed database is copied
+# to eco/ and the closing stage starts from it. ENGINE_FIRST_ECO=1 runs the
+# round as before.
+ENGINE_FIRST_ECO ?= 0
 ENGINE_ECO_INPUTS = $(ENGINE_ROUTED) $(ENGINE_FINAL)/6_final.spef $(ENGINE_FLOW_SDC) flow/scripts/corners.tcl \
   flow/scripts/eco_nets.tcl flow/rdoq_engine/eco.tcl flow/scripts/eco_route.tcl flow/scripts/route_markers.tcl flow/scripts/eco_route.sh \
   flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/scripts/eco_keep.sh flow/rdoq_engine/extract.tcl
-ENGINE_ECO_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.spef ECO_DIR=$(ENGINE_ECO) \
+ENGINE_ECO_REPAIR_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.spef ECO_DIR=$(ENGINE_ECO) \
   REPORT_DIR=$(ENGINE_REPORTS) SDC_FILE=$(ENGINE_FLOW_SDC) $(ENGINE_OPENROAD) flow/rdoq_engine/eco.tcl && \
   { { INPUT=$(ENGINE_ECO)/6_1_repair.odb ECO_DIR=$(ENGINE_ECO) REPORT_DIR=$(ENGINE_REPORTS) THREADS=8 \
   ECO_ROUTE_ITERATIONS=20 ECO_ROUTE_ATTEMPTS=8 flow/scripts/eco_route.sh $(ENGINE_OPENROAD) && \
@@ -184,23 +189,33 @@ ENGINE_ECO_COMMAND = INPUT=$(ENGINE_ROUTED) SPEF_FILE=$(ENGINE_FINAL)/6_final.sp
   flow/scripts/eco_choose.sh $(ENGINE_LOGS)/extract.log $(ENGINE_ECO)/extract.log $(ENGINE_FINAL) $(ENGINE_ECO); } || \
   flow/scripts/eco_keep.sh $(ENGINE_FINAL) $(ENGINE_ECO); }
 
-# Closing ECO rounds on the first round's extracted result
+ENGINE_ECO_COPY_COMMAND = mkdir -p $(ENGINE_ECO) && \
+  for suffix in odb def v spef; do cp $(ENGINE_FINAL)/6_final.$$suffix $(ENGINE_ECO)/ || exit 1; done
+ENGINE_ECO_COMMAND = $(if $(filter 1,$(ENGINE_FIRST_ECO)),$(ENGINE_ECO_REPAIR_COMMAND),$(ENGINE_ECO_COPY_COMMAND))
+
+# Closing ECO rounds on the database in eco/
 # eco_final.tcl swaps threshold flavours on the paths under the setup margin
 # (no wire moves), repairs slew and what setup is left, regroups clock pins
-# that hang far off their leaf, and repairs hold; a fresh session routes the
+# that hang far off their leaf, and repairs hold. A fresh session routes the
 # patch, it is extracted, and a patch that is worse than the database it
 # started from is discarded for it. It times in the sign-off's functional
 # mode. eco_final.sh runs the round again on its own result while the
 # extraction reads setup under 3 ps, hold under 3 ps or a pin over its slew
-# or capacitance limit at SS or FF, at most three rounds (flow/scripts/eco_verdict.sh),
-# and then swaps threshold flavours, which move no wire, on the result that
-# stands while its extraction still reads a miss (eco_swap.tcl).
+# or capacitance limit at SS or FF, at most ENGINE_ECO_ROUNDS rounds
+# (flow/scripts/eco_verdict.sh). Then, while a miss remains, it swaps
+# threshold flavours, which move no wire (eco_swap.tcl), buffers the nets
+# whose pins are still over their slew limit and routes that patch
+# (eco_slew.tcl), and swaps again. One round is the default, because in run
+# release-5 the second round's patch extracted 55 ps worse than its estimate
+# and was discarded, while the swaps closed setup without a route.
+ENGINE_ECO_ROUNDS ?= 1
 ENGINE_ECO_FINAL_INPUTS = $(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.spef $(ENGINE_FUNC_SDC) flow/scripts/corners.tcl \
   flow/scripts/eco_nets.tcl flow/scripts/eco_closing.tcl flow/scripts/slow_drivers.tcl flow/rdoq_engine/eco_final.tcl \
-  flow/rdoq_engine/eco_final.sh flow/rdoq_engine/eco_swap.tcl flow/scripts/eco_route.tcl flow/scripts/route_markers.tcl flow/scripts/eco_route.sh flow/scripts/eco_verdict.sh \
+  flow/rdoq_engine/eco_final.sh flow/rdoq_engine/eco_swap.tcl flow/rdoq_engine/eco_slew.tcl flow/scripts/eco_slew_choose.sh \
+  flow/scripts/eco_route.tcl flow/scripts/route_markers.tcl flow/scripts/eco_route.sh flow/scripts/eco_verdict.sh \
   flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/scripts/eco_keep.sh flow/rdoq_engine/extract.tcl
 ENGINE_ECO_FINAL_COMMAND = PREVIOUS_DIR=$(ENGINE_ECO) ECO_DIR=$(ENGINE_ECO_FINAL) REPORT_DIR=$(ENGINE_REPORTS)/eco_final \
-  SDC_FILE=$(ENGINE_FUNC_SDC) ECO_ROUNDS=3 SETUP_MARGIN_PS=3 HOLD_MARGIN_PS=3 \
+  SDC_FILE=$(ENGINE_FUNC_SDC) ECO_ROUNDS=$(ENGINE_ECO_ROUNDS) SETUP_MARGIN_PS=3 HOLD_MARGIN_PS=3 \
   flow/rdoq_engine/eco_final.sh $(ENGINE_OPENROAD)
 
 # Stream the signed DEF with the kit's cells

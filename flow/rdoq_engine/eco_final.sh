@@ -2,30 +2,31 @@
 # rdoq_engine closing ECO rounds
 #
 # usage: eco_final.sh OPENROAD_COMMAND...
-# env: PREVIOUS_DIR (the first ECO round's folder), ECO_DIR, REPORT_DIR,
-#      SDC_FILE, ECO_ROUNDS (at most this many rounds), SETUP_MARGIN_PS and
-#      HOLD_MARGIN_PS (the verdict's margins, flow/scripts/eco_verdict.sh)
+# env: PREVIOUS_DIR (the routed and extracted database it starts from),
+#      ECO_DIR, REPORT_DIR, SDC_FILE, ECO_ROUNDS (at most this many rounds),
+#      SETUP_MARGIN_PS and HOLD_MARGIN_PS (the verdict's margins,
+#      flow/scripts/eco_verdict.sh), SLEW_SETUP_LOSS_PS (the setup that the
+#      slew patch may lose, 15 ps by default)
 #
-# Round 1 works on the first ECO round's routed and extracted result, as the
-# single closing round did up to run release-4. A round repairs on the
-# extraction it is given (eco_final.tcl), a fresh session routes the patch
-# (eco_route.sh), and the patch is extracted. The patch stands unless it is
-# worse than the database it started from (eco_choose.sh); a round that does
-# not finish leaves that database (eco_keep.sh). While the standing patch's
-# extraction still reads a miss, the next round repairs on that extraction.
-# The rounds stop at the first clean extraction, at a discarded or
-# unfinished round (the next would start from the same database and
-# repeat it), or after ECO_ROUNDS. In run release-4 the single round was
-# 15.6 ps short of setup at SS and left 50 pins over the slew limit, with
-# nothing after it to repair them.
+# A round repairs on the extraction it is given (eco_final.tcl), a fresh
+# session routes the patch (eco_route.sh), and the patch is extracted. The
+# patch stands unless it is worse than the database it started from
+# (eco_choose.sh); a round that does not finish leaves that database
+# (eco_keep.sh). While the standing patch's extraction still reads a miss,
+# the next round repairs on that extraction. The rounds stop at the first
+# clean extraction, at a discarded or unfinished round (the next would start
+# from the same database and repeat it), or after ECO_ROUNDS.
 #
 # While the extraction of the result that stands still reads a miss after
 # the rounds, threshold swaps that move no wire work on it (eco_swap.tcl),
-# and are kept unless they are worse.
+# and are kept unless they are worse. Pins still over their slew limit then
+# get buffers and a patch route (eco_slew.tcl), which stands when it leaves
+# fewer such pins (eco_slew_choose.sh), and the swaps run again on it.
 #
 # Each round works in ECO_DIR/roundN and reports in REPORT_DIR/roundN, the
-# swaps in ECO_DIR/swap; the result that stands is copied to ECO_DIR, with
-# its extraction log.
+# swaps in ECO_DIR/swap and ECO_DIR/swap_after_slew, the slew patch in
+# ECO_DIR/slew; the result that stands is copied to ECO_DIR, with its
+# extraction log.
 
 set -uo pipefail
 openroad=("$@")
@@ -87,17 +88,17 @@ done
 
 # Threshold swaps on the result that stands, while its extraction reads a
 # miss (eco_swap.tcl): they move no wire, so nothing is routed again
-standing_log=${final_log:-$out/round1/before.log}
-flow/scripts/eco_verdict.sh "$standing_log" > /dev/null
-if [ $? -eq 1 ]; then
-  swap=$out/swap
+run_swaps() {
+  local swap=$out/$1
+  flow/scripts/eco_verdict.sh "$standing_log" > /dev/null
+  [ $? -eq 1 ] || return 0
   rm -rf "$swap"
-  mkdir -p "$swap" "$reports/swap"
+  mkdir -p "$swap" "$reports/$1"
   echo "eco final: threshold swaps on $dir"
   if INPUT=$dir/6_final.odb SPEF_FILE=$dir/6_final.spef ECO_DIR=$swap SDC_FILE=$SDC_FILE \
        "${openroad[@]}" flow/rdoq_engine/eco_swap.tcl > "$swap/swap.log" 2>&1 &&
      { grep "^eco swap:" "$swap/swap.log" || true; } &&
-     INPUT=$swap/6_final.odb SPEF_FILE=$swap/6_final.spef REPORT_DIR=$reports/swap SDC_FILE=$SDC_FILE \
+     INPUT=$swap/6_final.odb SPEF_FILE=$swap/6_final.spef REPORT_DIR=$reports/$1 SDC_FILE=$SDC_FILE \
        "${openroad[@]}" flow/rdoq_engine/extract.tcl > "$swap/extract.log" 2>&1 &&
      grep "^extract:" "$swap/extract.log" &&
      sed -i "s/^\*DATE .*/*DATE \"\"/" "$swap/6_final.spef" &&
@@ -106,11 +107,54 @@ if [ $? -eq 1 ]; then
     if grep -q "the patch stands" "$swap/choose.log"; then
       dir=$swap
       final_log=$swap/extract.log
+      standing_log=$final_log
       flow/scripts/eco_verdict.sh "$final_log"
     fi
   else
     tail -n 5 "$swap/swap.log"
     echo "eco final: the threshold swaps did not finish, $dir stands"
+  fi
+}
+
+# Count the pins over their slew or capacitance limit in an extraction log
+electrical_misses() {
+  flow/scripts/eco_verdict.sh "$1" | awk '/pins over their slew/ { count = $3 } END { print count + 0 }'
+}
+
+standing_log=${final_log:-$out/round1/before.log}
+run_swaps swap
+
+# Slew buffering and a patch route, while pins over their limit remain
+# (eco_slew.tcl). The patch stands when it leaves fewer such pins, hold no
+# worse than before, and setup at most SLEW_SETUP_LOSS_PS worse, since the
+# threshold swaps that follow it recover setup without moving a wire.
+slew_dir=$out/slew
+misses_before=$(electrical_misses "$standing_log")
+if [ "$misses_before" -gt 0 ]; then
+  rm -rf "$slew_dir"
+  mkdir -p "$slew_dir" "$reports/slew"
+  echo "eco final: slew buffering on $dir ($misses_before pins over their limit)"
+  if INPUT=$dir/6_final.odb SPEF_FILE=$dir/6_final.spef ECO_DIR=$slew_dir REPORT_DIR=$reports/slew \
+       SDC_FILE=$SDC_FILE "${openroad[@]}" flow/rdoq_engine/eco_slew.tcl > "$slew_dir/repair.log" 2>&1 &&
+     { grep "^eco slew:" "$slew_dir/repair.log" || true; } &&
+     INPUT=$slew_dir/6_1_repair.odb ECO_DIR=$slew_dir REPORT_DIR=$reports/slew THREADS=8 \
+       ECO_ROUTE_ITERATIONS=20 ECO_ROUTE_ATTEMPTS=8 flow/scripts/eco_route.sh "${openroad[@]}" &&
+     INPUT=$slew_dir/6_final.odb SPEF_FILE=$slew_dir/6_final.spef REPORT_DIR=$reports/slew SDC_FILE=$SDC_FILE \
+       "${openroad[@]}" flow/rdoq_engine/extract.tcl > "$slew_dir/extract.log" 2>&1 &&
+     grep "^extract:" "$slew_dir/extract.log" &&
+     sed -i "s/^\*DATE .*/*DATE \"\"/" "$slew_dir/6_final.spef"; then
+    misses_after=$(electrical_misses "$slew_dir/extract.log")
+    echo "eco final: slew buffering left $misses_after pins over their limit"
+    if SLEW_SETUP_LOSS_PS=${SLEW_SETUP_LOSS_PS:-15} flow/scripts/eco_slew_choose.sh \
+         "$standing_log" "$slew_dir/extract.log" "$misses_before" "$misses_after"; then
+      dir=$slew_dir
+      final_log=$slew_dir/extract.log
+      standing_log=$final_log
+      run_swaps swap_after_slew
+    fi
+  else
+    [ -f "$slew_dir/repair.log" ] && tail -n 5 "$slew_dir/repair.log"
+    echo "eco final: the slew buffering did not finish, $dir stands"
   fi
 fi
 
@@ -121,7 +165,7 @@ done
 if [ -n "$final_log" ]; then
   cp "$final_log" "$out/extract.log"
 else
-  # No round's patch stood: the first ECO round's result stands, with the
+  # No round's patch stood: the database in PREVIOUS_DIR stands, with the
   # figures that round 1 read from its extraction
   cp "$out/round1/before.log" "$out/extract.log" 2>/dev/null || true
 fi

@@ -1,6 +1,6 @@
 # rdoq_engine closing ECO round
 #
-# Works on the first round's extracted result, in the sign-off's functional
+# Works on a routed and extracted result, in the sign-off's functional
 # mode (scan enable and test mode held at 0; the shift mode's 10 ns clock
 # leaves its setup far from the limit, and its scan paths' hold is timed in
 # this mode too), with three moves and a slew repair, each at the
@@ -50,7 +50,7 @@ read_spef $::env(SPEF_FILE)
 read_sdc $::env(SDC_FILE)
 report_corners "eco final: before"
 # The patch of this round is judged against these figures, on the database
-# that the first round left: after a discarded patch, the first round's
+# that the round starts from: after a discarded patch, the first round's
 # extraction log holds the discarded patch's figures, not those of the
 # database that stands (run clk-11). The lines take the extraction's form,
 # which the chooser reads.
