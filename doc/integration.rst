@@ -181,9 +181,8 @@ You can release the two resets in either order.
      - Every ``clk`` register resets except the pass-through stages, and
        ``coef_ready`` and ``level_valid`` are low. Every TU, level and
        context state in the core is lost, and a TU in progress on the
-       coefficient stream ends. STATUS reads ``core_ready`` = 0 from the
-       second ``pclk`` edge of the reset. The APB registers keep their values
-       and APB transfers complete.
+       coefficient stream ends. The APB registers keep their values and APB
+       transfers complete.
      - The core requests the whole configuration and holds ``coef_ready`` low
        until it has it. The status counters restart at 0, and
        ``coef_slots_free`` and ``coef_queue_free`` read 64 and 1 for every
@@ -192,10 +191,12 @@ You can release the two resets in either order.
      - The APB registers return to their reset values, and ``apb_prdata``
        and ``apb_pready`` are 0. Core traffic continues with the
        configuration that the core holds.
-     - ``apb_pready`` stays 0 for two ``pclk`` edges, so an access started
-       then has wait states. The counters read 0 until the first snapshot
-       arrives. The core receives the default configuration, and each engine
+     - The core receives the default configuration, and each engine
        switches it in at its next CTU start.
+
+The ``pclk`` edges at which STATUS and ``apb_pready`` change in each reset,
+and when the counters' snapshot is current again, are given in *Tobol-RDOQ
+interface*, Resets and APB registers.
 
 A core reset alone ends the TU in progress, and no beat carries its CG index,
 so your source must restart too. Drop ``coef_valid`` when you assert
@@ -326,35 +327,9 @@ engine.
 Source order
 ~~~~~~~~~~~~
 
-Rows are sent interleaved by work. The work of a row is the number of CGs
-sent for it since the start of the picture, and an empty-CTU beat counts as
-one CG. Your source must keep these rules:
-
-* TUs follow wavefront order within a row, and each picture starts at row 0
-  on engine 0 (``coef_row`` is the CTU row modulo 4).
-* Row r+1 becomes eligible once two CTUs of row r have been sent. When
-  r+1 >= 4 it also waits until the last beat of row r-3, which uses the same
-  engine, has been sent.
-* A row that becomes eligible starts with the least work of the eligible rows
-  not yet finished, or with 0 when there is none.
-* A TU of N CGs can be sent to engine e when ``coef_slots_free[7e+6:7e]`` is
-  at least N and ``coef_queue_free[e]`` is 1. An empty-CTU beat needs only
-  ``coef_queue_free[e]``.
-* The next TU comes from the eligible row with the least work whose next TU
-  can be sent, and ties go to the lowest row. When no row can be sent, drop
-  ``coef_valid`` and check again in the next cycle.
-* Every CTU has at least one beat, which is an empty-CTU beat if it has no TU.
-
-Once a TU has started, send its remaining beats without a beat of another TU
-between them. Their room is already counted. A 32x32 TU needs 64 free slots,
-so it can start only when its engine has fetched every CG of its ring.
-
-A source that breaks the order loses no data, but the stream stalls while one
-engine's ring or queue is full, and the rate drops. A source that leaves out
-a CTU's beat can hang the wavefront, because the next row's engine waits for
-a context export that is made only after a row's second CTU, or after its
-only CTU. A row sent to an engine before that engine's previous row has ended
-mixes the contexts of the two rows, and its levels are wrong.
+Rows are sent interleaved by work. The rules that your source must keep,
+and what happens when it breaks them, are given in *Tobol-RDOQ interface*,
+Source order.
 
 The bench's ``workload`` run follows these rules and sustains 13.62
 coefficients a cycle against the 13 required, with ``coef_ready`` low in 0 of

@@ -208,8 +208,8 @@ Ports of the top
    * - ``apb_pready``
      - out
      - 1
-     - 0 during ``presetn`` and until its release has passed the two-flop
-       synchronizer, then 1, so every later transfer has no wait state
+     - 0 during ``presetn`` and at the first three ``pclk`` edges after its
+       release, then 1, so every later transfer has no wait state
    * - ``apb_pslverr``
      - out
      - 1
@@ -281,9 +281,13 @@ an empty-CTU beat counts as one CG. You must send TUs by these rules:
 
 * TUs follow wavefront order within a row, and a picture starts at row 0 on
   engine 0.
-* Row r+1 becomes eligible once two CTUs of row r have been sent. When
-  r+1 >= 4 it also waits until the last beat of row r-3, which uses the same
-  engine, has been sent.
+* Row r+1 becomes eligible once two CTUs of row r, or the whole of a row of
+  one CTU, have been sent. The rows of consecutive pictures follow each
+  other, so row 0 of a picture becomes eligible as the row after the
+  previous picture's last row.
+* Every row also waits until the last beat of the previous row on its engine
+  has been sent, whether that row belongs to the same picture or the
+  previous one.
 * A row that becomes eligible starts with the least work of the rows that
   are eligible and not yet finished, or with 0 when there is none.
 * A TU of N CGs can be sent to engine e when ``coef_slots_free[7e+6:7e]``
@@ -299,12 +303,15 @@ and the room for all of them is already counted. Because a 32x32 TU needs 64
 free slots, it can start only when its engine has fetched every CG of its
 ring. The engine then still holds up to eight CGs in fetch and the lanes.
 
-A source that breaks the order loses no data, but the stream stalls while one
-engine's ring or queue is full, and the rate drops. A source that leaves out a
-CTU's beat can hang the wavefront, because the next row's engine waits for a
-context export that is made only after a row's second CTU, or after its only
-CTU. A row sent to an engine before the engine's previous row has ended mixes
-the contexts of the two rows, and its levels are wrong.
+A source that breaks the interleaving or ignores the engine space loses no
+data. The stream only stalls while one engine's ring or queue is full, and the
+rate drops. A row sent before it is eligible can hang the wavefront, and so
+can a CTU whose beat is left out. The next row's engine waits for a context
+export that is made only after a row's second CTU, or after its only CTU, and
+once that engine's ring is full, ``coef_ready`` stays low with the beats that
+lead to the export still behind it. A row sent to an engine before the
+engine's previous row has ended mixes the contexts of the two rows, and its
+levels are wrong.
 
 Level beats
 ~~~~~~~~~~~
@@ -358,14 +365,20 @@ APB registers
      - STATUS
      - RO
      - 0
-     - [0] ``cfg_pending``, a configuration change not yet taken by the core,
+     - [0] ``cfg_pending``, a configuration change not yet taken by the core.
+       A read that completes at the fifth ``pclk`` edge after ``rst_n``
+       falls, or later, also returns 1 until the core has taken the
+       configuration again (from the sixth edge when ``rst_n`` falls less
+       than one ``clk`` period before a ``pclk`` edge), except that reads
+       at three consecutive edges after the release can return 0 while
+       ``core_ready`` is still 0.
        [1] ``core_ready``, the core has held a configuration since its reset
    * - 0x10
      - TU_COUNT
      - RO
      - 0
-     - TUs sent on the level stream, counted at header beats, empty beats
-       excluded
+     - TUs that the engines have passed to the level merge, one at each TU's
+       first beat, empty beats excluded
    * - 0x14
      - ZERO_TU_COUNT
      - RO
@@ -375,10 +388,13 @@ APB registers
      - CTU_COUNT
      - RO
      - 0
-     - CTU-end beats sent
+     - CTU-end beats that the engines have passed to the level merge,
+       empty-CTU beats included
 
-An access to an unmapped address, or a write to a RO register, returns
-``apb_pslverr`` = 1 and ``apb_prdata`` = 0 and has no effect.
+Other bits read 0, and writes to them are ignored. An access to an unmapped
+address, or a write to a RO register, returns ``apb_pslverr`` = 1 and
+``apb_prdata`` = 0 and has no effect. A count can include TUs whose beats
+still wait in the level merge, for example while ``level_ready`` is low.
 
 A write completes at once and marks the configuration changed. The core takes
 the whole configuration (CTRL and both scales) through a four-phase
@@ -386,6 +402,14 @@ request and acknowledge handshake, with the data held stable in a transfer copy
 while the request is up. The counters are 32 bits wide, wrap, and live in the
 ``clk`` domain. A second four-phase handshake copies a snapshot of all three to
 the ``pclk`` side continuously, and reads return the latest snapshot.
+
+While ``core_ready`` reads 1, a STATUS read that completes at the 11th
+``pclk`` edge after the last write completes, or later, returns
+``cfg_pending`` = 0.
+Once both resets have been released for 13 ``pclk`` cycles, a read returns
+counts at most 11 ``pclk`` cycles old. Both bounds take ``clk`` at 900 MHz and
+``pclk`` at 100 MHz. They hold as long as four ``clk`` periods fit in one
+``pclk`` period, and they grow beyond that ratio.
 
 Resets
 ------
@@ -404,8 +428,10 @@ instead.
      - Every ``clk`` register resets, and ``coef_ready``, ``level_valid`` and
        every internal ready and valid are held low by the synchronized reset.
        TUs, levels and context states in the core are lost, and a TU in
-       progress on the coefficient stream ends. STATUS reads ``core_ready``
-       = 0 from the second ``pclk`` edge of the reset. The APB registers keep
+       progress on the coefficient stream ends. A STATUS read that completes
+       at the fourth ``pclk`` edge after ``rst_n`` falls, or later, returns
+       ``core_ready`` = 0 (from the fifth edge when ``rst_n`` falls less than
+       one ``clk`` period before a ``pclk`` edge). The APB registers keep
        their values.
      - The core requests the whole configuration and holds ``coef_ready`` low
        until it has it. The status counters restart at 0. The first beat that
@@ -414,11 +440,12 @@ instead.
      - The APB registers return to their reset values, and ``apb_prdata`` and
        ``apb_pready`` are 0. Core traffic continues with the configuration
        that the core holds.
-     - ``apb_pready`` stays 0 for two ``pclk`` edges, so an access started
-       then has wait states. The counters read 0 until the first snapshot
-       arrives. The APB side marks the configuration changed, so the core
-       receives the default values, and each engine switches them in at its
-       next CTU start.
+     - ``apb_pready`` is 0 at the first three ``pclk`` edges after the
+       release, so an access started then has wait states. The counters read
+       0 until the first snapshot arrives, and that snapshot can hold counts
+       taken before the reset. The APB side marks the configuration changed,
+       so the core receives the default values, and each engine switches them
+       in at its next CTU start.
 
 Where requests meet
 -------------------
@@ -475,8 +502,8 @@ Where requests meet
        of its next CTU until the export is accepted.
    * - APB during core reset
      - a write or read while ``rst_n`` holds the core
-     - Writes complete and are held, and ``cfg_pending`` stays 1 until the
-       core takes them. Reads return the registers and the last snapshot.
+     - Writes complete and are held until the core takes them after the
+       reset. Reads return the registers and the last snapshot.
    * - Configuration transfer
      - an APB write while a transfer is in flight
      - The write marks the configuration changed again, so another transfer
@@ -599,7 +626,9 @@ reset.
    * - ``cfg_lambda_scale_luma``, ``cfg_lambda_scale_chroma``
      - in
      - 16 each
-     - from the core configuration register, stable between transfers
+     - from the core configuration register, stable between transfers,
+       sampled at the edge at which fetch takes a CTU's first descriptor,
+       which starts that descriptor's ``tu_credit`` pulse
    * - ``stat_tu``, ``stat_zero_tu``, ``stat_ctu``
      - out
      - 1 each
@@ -610,8 +639,9 @@ The write path holds one credit for each free entry of an engine's 64-entry
 TU queue, one entry for each ring slot, and sends a descriptor only against a
 credit. Credits and free slots are counted from 0 to 64 in 7 bits. It raises
 ``tu_valid`` for one cycle after it has taken the first beat of a TU, or an
-empty-CTU beat, from its skid, and gets the credit back with ``tu_credit``. A
-descriptor can therefore reach the engine before the TU's CGs.
+empty-CTU beat, from its skid, and gets the credit back with ``tu_credit``.
+``slot_written`` reports a TU's first CG in the cycle of its ``tu_valid``,
+never before, and each later CG in a later cycle.
 
 The write path also keeps a count of the free slots of each ring, which it
 decrements with each CG and increments with ``slot_free``, and takes no beat

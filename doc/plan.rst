@@ -466,8 +466,10 @@ Rates
 The sustained figure is measured by the ``workload`` run of the testbench,
 whose source follows the source order and the engine space of *Tobol-RDOQ
 interface*. The figure counts the coefficients taken in the cycles in which
-four rows are open. The run sends two pictures with slice QP 30 and init type
-1, from the seed 2523073144 that the testbench derives from the run's name:
+four rows are open. A row is open from the cycle in which it becomes eligible
+until the source starts its last TU. The run sends two pictures with slice QP
+30 and init type 1, from the seed 2523073144 that the testbench derives from
+the run's name:
 
 * A random picture of 8 rows of 8 CTUs. Each CTU has four 32x32 CUs with a QP
   drawn from 22 to 37. The luma quadtree starts at 32x32 and each chroma
