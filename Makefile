@@ -4,7 +4,7 @@ SHELL := /bin/bash
 NUM_CORES ?= 8
 export NUM_CORES
 
-.PHONY: all tables designs lint bench lost-cycles mutants ci early check-floorplan check-eco-verdict signoff clean
+.PHONY: all tables designs lint bench lost-cycles mutants ci early check-floorplan check-eco-verdict check-model check-rice-bits signoff clean
 all: rdoq_engine-place tobol_rdoq-place
 
 include flow/rdoq_engine.mk
@@ -85,8 +85,24 @@ check-eco-verdict:
 	  else echo "check-eco-verdict: slew patch $$name.log gave $$got, expected $$want"; status=1; fi; \
 	done; exit $$status
 
+# The reference model's self-test, and the lane's remainder length unit
+# against the binarization built bin by bin, which must also fail on a unit
+# with an EGk suffix (tests/cases/rice_bits)
+check-model:
+	tests/model/run.sh
+
+check-rice-bits:
+	tests/rice_bits/run.sh
+	@echo "check-rice-bits: the unit with an EGk suffix must fail"
+	@if UNIT=tests/cases/rice_bits/rdoq_lane_rice_bits_egk.sv WORK=build/rice_bits_egk \
+	    tests/rice_bits/run.sh > build/rice_bits_egk.log 2>&1; then \
+	  echo "check-rice-bits: the EGk unit passed"; exit 1; \
+	else \
+	  grep "^RICE BITS FAIL" build/rice_bits_egk.log && echo "check-rice-bits: the EGk unit failed as it must"; \
+	fi
+
 # Continuous integration
-ci: mutants rdoq_engine-place early check-floorplan check-eco-verdict
+ci: mutants rdoq_engine-place early check-floorplan check-eco-verdict check-model check-rice-bits
 
 # Every level to GDS, then sign-off and the project's own checks
 # The hand-off views are built before each level's sign-off, because sign-off

@@ -81,8 +81,8 @@
       "+test=apb_reset",
       "+test=apb_scale",
       "+test=empty_ctu,slice_qp",
-      "+test=order_break",
-      "+test=ring_full",
+      "+test=order_break,rice_suffix",
+      "+test=ring_full,queue_overrun",
       "+test=reset_mid_tu",
       "+test=mixed_rows"
     ],

@@ -43,7 +43,7 @@ every run fails with ``+cg_order=scan``.
 
 Sign-off takes at most twelve runs, so the short traffic tests share runs as
 chains. Each test in a chain keeps the seed of its own name, and the core is
-idle between tests. The ring and reset tests are these:
+idle between tests. The directed tests are these:
 
 .. list-table::
    :header-rows: 1
@@ -53,9 +53,13 @@ idle between tests. The ring and reset tests are these:
    * - ``ring_full``
      - With ``level_ready`` low, a 4x4 TU and then 32x32 luma and 16x16 chroma TUs are sent to engine 0 on ``coef_ready`` alone, until the stream has waited 256 cycles on an engine 0 beat while engine 0 has a free queue entry. At least 64 CGs must have been taken for engine 0, ``coef_slots_free[6:0]`` must read 0, and no CG may be taken in the next 600 cycles. After ``level_ready`` rises, ``coef_ready`` must rise within 400 cycles. The source then waits for room again, and once its TU in progress is in, ``coef_slots_free[6:0]`` must read 1 to 64 within 400 cycles. Every level is checked, and ring 0 wraps at least twice.
    * - ``reset_mid_tu``
-     - A read of LAMBDA_SCALE_LUMA started as ``presetn`` is released must return 0x100 without ``apb_pslverr`` after two wait states, because ``apb_pready`` stays 0 for two ``pclk`` edges and rises at the third. ``rst_n`` is then asserted alone after beat 10 of a 32x32 TU for engine 2, and the source drops ``coef_valid`` with it. No beat may be taken in reset, and the sideband must read 64 slots and a free queue entry for every engine. After the release the source restarts at the first row of a picture with a 32x32 TU, the first beat taken must be that TU's, and every level after the restart must match the model.
+     - A read of LAMBDA_SCALE_LUMA started as ``presetn`` is released must return 0x100 without ``apb_pslverr`` after two wait states, because ``apb_pready`` is 0 at the first three ``pclk`` edges after the release. ``rst_n`` is then asserted alone after beat 10 of a 32x32 TU for engine 2, and the source drops ``coef_valid`` with it. No beat may be taken in reset, and the sideband must read 64 slots and a free queue entry for every engine. After the release the source restarts at the first row of a picture with a 32x32 TU, the first beat taken must be that TU's, and every level after the restart must match the model.
    * - ``mixed_rows``
      - Rows on engine 0 carry only 4x4 TUs and the other rows 32x32 luma with 16x16 chroma TUs. The levels must match, and ``FIGURE mixed_coefs_per_cycle`` is printed over the cycles with four rows open.
+   * - ``rice_suffix``
+     - The model's remainder length ``rice_bits(r, k)`` must equal the length of the binarization of ``coeff_abs_level_remaining`` (ITU-T H.265, 9.3.3.11), which the test builds bin by bin, for k = 0 to 4 and r = 0 to 16383. With CTRL and the scales at their reset values, one 4x4 luma TU (``coef_qp`` 14, ``coef_lambda_inv`` 1052, slice QP 30, init type 0, a picture of one CTU) with the coefficients ``0 0 0 0 0 2842 0 -1799 -619 0 -983 0 -4016 -3037 0 0`` in raster order must give one beat with cbf 1, last_cg 0, last_pos 12 and the levels ``0 0 0 0 0 28 0 -18 -6 0 -9 0 -39 -30 0 0``. The beat is checked against the model and against these values, so a model that shares a fault with the RTL still fails. A picture of four rows of one CTU follows, one row for each engine. Each CTU holds four copies of a one-CG TU, one for every lane, whose first level above 1 is chosen between L0 and L0 - 1 by less than one bit of the escape suffix. Their levels are checked against the model.
+   * - ``queue_overrun``
+     - With ``level_ready`` low, a picture of one row of 200 empty CTUs is sent to engine 0 on ``coef_ready`` alone, and a new beat is offered in each cycle in which the last one was taken. ``coef_queue_free[0]`` must read 0 in every cycle in which a beat waits. The stream must stop for 256 cycles after at least 64 beats. After ``level_ready`` rises every beat must match the model, and the sideband must then read 64 slots and a free queue entry for every engine.
 
 The interface lets a source ignore the sideband, because the sideband only
 advises and a beat sent without room waits on ``coef_ready``. ``ring_full`` uses
@@ -63,12 +67,52 @@ this for engine 0, since a source that waits for room never makes
 ``coef_ready`` fall. The bench sees only ports, so the run cannot count the slots
 that engine 0 has read. Engine 0 takes 199 CGs before the stream stops, and the
 run checks only that at least 64 were taken and that the sideband shows no
-room. The run found that the two beats waiting in the write path's input
-skid took the sideband's 7-bit count below zero (126 on the full ring); the
-count is now kept in 8 bits and shown as 0 until it is positive again, and
-``ring_full`` passes.
-In the sign-off bench the longest runs, ``workload`` and ``mixed_rows``, simulate
-for 5.5 s each, and the bench check takes 78 s with three threads.
+room. The two beats that wait in the write path's input skid take the
+write path's slot and credit counts below zero, so both are kept in 8 bits
+and read as no room until they are positive again.
+
+Every run also checks the sideband against the beat at the head of the
+input skid. When ``coef_ready`` is low after the configuration, the
+two-entry skid holds the last two beats taken, and the older one has waited
+since the cycle before. An empty-CTU beat waits only for a queue entry and a
+later beat of a TU only for a slot. A TU's first beat waits for a queue entry
+if ``coef_slots_free`` showed a free slot in the cycle before, and for a slot
+if ``coef_queue_free`` showed a free entry. Because every value of the
+sideband is a lower bound of the room left, the sideband must then read no
+room of that kind for the beat's engine. The check comes into play only where
+a source ignores the sideband (``order_break``, ``ring_full`` and
+``queue_overrun``), and each run prints the number of cycles that it covered.
+
+``queue_overrun`` sends empty CTUs, because with 4x4 TUs the ring fills no
+later than the queue, and the testbench cannot then tell a first beat that
+waits for a queue entry from one that waits for a slot.
+
+The sign-off bench of commit 78e5254 with these tests took 121 s with four
+threads on a loaded machine, and its runs 56 s in all.
+
+Model self-test
+---------------
+
+You can check the reference model on its own with
+
+.. code-block:: sh
+
+   tests/model/run.sh
+
+which builds ``tests/model/model_selftest.sv`` with Verilator in
+``build/model/selftest`` (or in ``$WORK``) and ends with ``MODEL SELFTEST PASS``.
+It compares table entries, the quantizer and rate terms and a few whole TUs
+with values worked out by hand. It also compares ``rice_bits`` for k = 0 to 4
+with the length of the binarization of ITU-T H.265, 9.3.3.11, for every
+remainder up to 16383. The lane's remainder is 14 bits wide, and the largest
+level (13107, a 32x32 TU at QP 0) fits in it. ``make check-model`` runs the
+self-test in CI. Sign-off does not run it, so ``rice_suffix`` repeats the
+remainder check in the testbench.
+
+``make check-rice-bits`` (also in CI) compares the lane's unit
+``rdoq_lane_rice_bits`` with the same binarization for every remainder up to
+16383 and k = 0 to 4, in Icarus Verilog. It also runs the test on a copy of
+the unit with an EGk suffix (``tests/cases/rice_bits``), which must fail.
 
 Lost cycles
 -----------

@@ -184,6 +184,22 @@ module tobol_rdoq_tb;
   longint pclk_edges = 0;
   string misses[$];
 
+  // Beats held in the input skid, and the sideband of the cycle before
+  typedef struct {
+    int row;
+    bit empty;
+    bit first;
+  } held_beat_t;
+  held_beat_t held[$];
+  logic [27:0] slots_before = '0;
+  logic [3:0] queue_before = '0;
+  longint queue_waits = 0;
+  longint slot_waits = 0;
+
+  // Level beats kept for a test's own checks
+  bit keep_levels = 0;
+  model_beat_t kept_levels[$];
+
   // End the run
 
   function automatic void fail(string message);
@@ -205,6 +221,7 @@ module tobol_rdoq_tb;
   task automatic pass();
     $display("FIGURE cycles %0d", cycle);
     $display("%s: %0d beats in, %0d beats out checked, %0d cycles", test_name, beats_in, beats_out, cycle);
+    $display("sideband checked in %0d cycles of a queue wait and %0d of a slot wait", queue_waits, slot_waits);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -340,8 +357,12 @@ module tobol_rdoq_tb;
   initial begin
     forever begin
       @(posedge clk);
-      if (!rst_n) beats_left = 0;
+      if (!rst_n) begin
+        beats_left = 0;
+        held.delete();
+      end
       offered_first = (beats_left == 0);
+      if (rst_n && !coef_ready && held.size() == 2) check_held(held[0]);
       if (rst_n && coef_valid && coef_ready) begin
         if (offered_first) begin
           beats_left = coef_empty ? 0 : (1 << (2 * int'(coef_size))) - 1;
@@ -352,9 +373,32 @@ module tobol_rdoq_tb;
         end
         taken_row = int'(coef_row);
         if (!coef_empty) engine_cgs[coef_row]++;
+        held.push_back('{int'(coef_row), coef_empty, offered_first});
+        if (held.size() > 2) void'(held.pop_front());
       end
+      slots_before = coef_slots_free;
+      queue_before = coef_queue_free;
     end
   end
+
+  // Check the sideband against the head of the input skid. With coef_ready
+  // low the two-entry skid holds the last two beats taken, and the older one
+  // has waited since the cycle before for room that the sideband must show as none.
+  function automatic void check_held(held_beat_t head);
+    int e = head.row;
+    if (head.first && (head.empty || slots_before[7 * e +: 7] != 7'd0)) begin
+      queue_waits++;
+      if (coef_queue_free[e])
+        fail($sformatf("coef_queue_free[%0d] reads 1 at cycle %0d while a TU's first beat for engine %0d waits for a queue entry",
+                       e, cycle, e));
+    end
+    if (!head.empty && (!head.first || queue_before[e])) begin
+      slot_waits++;
+      if (coef_slots_free[7 * e +: 7] != 7'd0)
+        fail($sformatf("coef_slots_free[%0d] reads %0d at cycle %0d while a beat for engine %0d waits for a slot",
+                       e, coef_slots_free[7 * e +: 7], cycle, e));
+    end
+  endfunction
 
   // Hold coef_ready low while a full ring waits for level_ready
   always @(posedge clk)
@@ -384,6 +428,7 @@ module tobol_rdoq_tb;
         beat.empty = level_empty;
         for (int i = 0; i < 16; i++) beat.level[i] = level_data[16 * i +: 16];
         beats_out++;
+        if (keep_levels) kept_levels.push_back(beat);
         if (counting) begin
           if (level_first && !level_empty) tus_out++;
           if (level_first && !level_empty && !level_cbf) zero_tus_out++;
@@ -1218,6 +1263,206 @@ module tobol_rdoq_tb;
     $display("FIGURE mixed_coefs_per_cycle %0.2f", window_cycles > 0 ? real'(window_coefs) / real'(window_cycles) : 0.0);
   endtask
 
+  // Binarize coeff_abs_level_remaining as ITU-T H.265, 9.3.3.11 does
+  function automatic string remainder_code(int remainder, int rice);
+    string code = "";
+    int maximum = 4 << rice;
+    int prefix_value = remainder < maximum ? remainder : maximum;
+    int value;
+    int k;
+
+    // Write the TR prefix with cMax = 4 << rice
+    if ((prefix_value >> rice) < (maximum >> rice)) begin
+      repeat (prefix_value >> rice) code = {code, "1"};
+      code = {code, "0"};
+    end else begin
+      repeat (maximum >> rice) code = {code, "1"};
+    end
+    if (maximum > prefix_value)
+      for (int b = rice - 1; b >= 0; b--) code = {code, ((prefix_value >> b) & 1) != 0 ? "1" : "0"};
+    if (code != "1111") return code;
+
+    // Write the EG(rice + 1) suffix of the rest
+    value = remainder - maximum;
+    k = rice + 1;
+    while (value >= (1 << k)) begin
+      code = {code, "1"};
+      value -= 1 << k;
+      k++;
+    end
+    code = {code, "0"};
+    for (int b = k - 1; b >= 0; b--) code = {code, ((value >> b) & 1) != 0 ? "1" : "0"};
+    return code;
+  endfunction
+
+  task automatic test_rice_suffix();
+    model_tu_t tu;
+    logic signed [15:0] coefficients[16] = '{0, 0, 0, 0, 0, 2842, 0, -1799, -619, 0, -983, 0, -4016, -3037, 0, 0};
+    int expected[16] = '{0, 0, 0, 0, 0, 28, 0, -18, -6, 0, -9, 0, -39, -30, 0, 0};
+    string code;
+    int wrong;
+    model_beat_t beat;
+    int row_qp[4] = '{39, 29, 35, 30};
+    int row_lambda[4] = '{3483, 1954, 1685, 517};
+    int row_coefficients[4][16] = '{'{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, -3568, 0, 0, 0, 15632, 0},
+                                    '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 11895, 0, 0, 0, 0, 0},
+                                    '{0, 0, 0, 0, 0, 14591, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0},
+                                    '{0, 13358, 0, 0, 0, -883, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0}};
+
+    // Check the model's remainder lengths over the lane's 14-bit remainder
+    if (remainder_code(4, 0) != "111100" || remainder_code(6, 0) != "11111000" || remainder_code(8, 1) != "1111000")
+      fail("the bench's binarization of coeff_abs_level_remaining is wrong");
+    for (int k = 0; k <= 4; k++) begin
+      wrong = 0;
+      for (int r = 0; r < (1 << 14); r++) begin
+        code = remainder_code(r, k);
+        if (rice_bits(r, k) != code.len()) begin
+          if (wrong == 0)
+            note_miss($sformatf("model rice_bits(%0d, %0d) is %0d, the binarization %s has %0d bins",
+                                r, k, rice_bits(r, k), code, code.len()));
+          wrong++;
+        end
+      end
+      $display("[%0d] rice_bits with k = %0d: %0d of %0d remainders differ from the binarization", cycle, k, wrong, 1 << 14);
+    end
+
+    // Return the configuration to its reset values
+    wait_configured();
+    apb_write(CTRL, 32'h1);
+    apb_write(LAMBDA_SCALE_LUMA, 32'h100);
+    apb_write(LAMBDA_SCALE_CHROMA, 32'h100);
+    wait_configured();
+    scoreboard.set_scale(16'h0100, 16'h0100);
+
+    // Send one 4x4 luma TU whose levels turn on the suffix length
+    tu.size = 0;
+    tu.comp = 0;
+    tu.qp = 14;
+    tu.lambda_inv = 1052;
+    tu.row = 0;
+    tu.first_row = 1;
+    tu.last_row = 1;
+    tu.ctu_end = 1;
+    tu.row_end = 1;
+    tu.slice_qp = 30;
+    tu.init_type = 0;
+    tu.empty = 0;
+    for (int k = 0; k < 64; k++)
+      for (int i = 0; i < 16; i++) tu.coef[k][i] = k == 0 ? coefficients[i] : 16'sd0;
+    kept_levels.delete();
+    keep_levels = 1;
+    @(negedge clk);
+    drive_beat(tu, 0);
+    do @(posedge clk); while (!coef_ready);
+    scoreboard.push(tu, cycle);
+    @(negedge clk);
+    drive_idle();
+    drain();
+    keep_levels = 0;
+
+    // Compare with the levels worked out by hand as well as with the model
+    if (kept_levels.size() != 1) fail($sformatf("the TU gives %0d level beats, not 1", kept_levels.size()));
+    beat = kept_levels[0];
+    $display("[%0d] levels %s", cycle, format_beat(beat));
+    if (!beat.cbf || beat.last_cg != 0 || beat.last_pos != 12)
+      note_miss($sformatf("cbf %0d, last_cg %0d, last_pos %0d, not 1, 0 and 12", beat.cbf, beat.last_cg, beat.last_pos));
+    foreach (expected[i])
+      if (beat.level[i] != expected[i]) note_miss($sformatf("level %0d at raster %0d, expected %0d", beat.level[i], i, expected[i]));
+
+    // Send a picture of four rows of one CTU, one row for each engine. Each
+    // CTU holds four copies of a one-CG TU, one for every lane, whose first
+    // level above 1 is chosen between L0 and L0 - 1 by less than one bit of
+    // the escape suffix, so a wrong suffix length in any lane changes a level.
+    $display("[%0d] four rows of escape-length ties, checked against the model", cycle);
+    for (int r = 0; r < 4; r++)
+      for (int copy = 0; copy < 4; copy++) begin
+        tu.qp = 6'(row_qp[r]);
+        tu.lambda_inv = 16'(row_lambda[r]);
+        tu.row = 2'(r);
+        tu.first_row = r == 0;
+        tu.last_row = r == 3;
+        tu.ctu_end = copy == 3;
+        tu.row_end = copy == 3;
+        for (int i = 0; i < 16; i++) tu.coef[0][i] = 16'(row_coefficients[r][i]);
+        @(negedge clk);
+        drive_beat(tu, 0);
+        do @(posedge clk); while (!coef_ready);
+        scoreboard.push(tu, cycle);
+      end
+    @(negedge clk);
+    drive_idle();
+    drain();
+    check_misses();
+  endtask
+
+  task automatic test_queue_overrun();
+    model_tu_t tu;
+    int ctus = 200;
+    int taken = 0;
+    int waits = 0;
+    int stall = 0;
+    longint queue_mark = queue_waits;
+    bit stopped = 0;
+
+    // Offer a row of empty CTUs for engine 0 on coef_ready alone, with level_ready held low
+    wait_configured();
+    hold_levels = 1;
+    fork
+      begin
+        while (stall < 256) begin
+          @(posedge clk);
+          if (coef_valid && !coef_ready) begin
+            stall++;
+            waits++;
+            if (coef_queue_free[0])
+              fail($sformatf("coef_queue_free[0] reads 1 at cycle %0d while an empty-CTU beat for engine 0 waits, %0d taken",
+                             cycle, taken));
+          end else begin
+            stall = 0;
+          end
+        end
+        $display("[%0d] stream held for %0d cycles after %0d empty-CTU beats, coef_queue_free[0] reads %0d, %0d wait cycles",
+                 cycle, stall, taken, coef_queue_free[0], waits);
+        if (taken < 64) fail($sformatf("the stream stops after %0d empty-CTU beats, fewer than the 64 queue entries", taken));
+        stopped = 1;
+        hold_levels = 0;
+      end
+    join_none
+
+    for (int c = 0; c < ctus; c++) begin
+      // Fill the fields that an empty-CTU beat leaves unread with noise
+      tu.size = 2'(noise.next());
+      tu.comp = 2'(noise.next());
+      tu.qp = 6'(noise.next());
+      tu.lambda_inv = 16'(noise.next());
+      tu.row = 0;
+      tu.first_row = 1;
+      tu.last_row = 1;
+      tu.ctu_end = 1;
+      tu.row_end = c == ctus - 1;
+      tu.slice_qp = 30;
+      tu.init_type = 1;
+      tu.empty = 1;
+      for (int k = 0; k < 64; k++)
+        for (int i = 0; i < 16; i++) tu.coef[k][i] = 16'(noise.next());
+      @(negedge clk);
+      drive_beat(tu, 0);
+      do @(posedge clk); while (!coef_ready);
+      taken++;
+      scoreboard.push(tu, cycle);
+    end
+    @(negedge clk);
+    drive_idle();
+    if (!stopped) fail($sformatf("the row of %0d empty CTUs never stopped the stream", ctus));
+    drain();
+
+    // Expect every queue entry back once the levels have left
+    if (coef_queue_free !== 4'hF || coef_slots_free !== {4{7'd64}})
+      fail($sformatf("after the drain the sideband reads slots 0x%h and queues %b", coef_slots_free, coef_queue_free));
+    $display("[%0d] %0d empty CTUs out, sideband checked in %0d cycles of a queue wait", cycle, ctus, queue_waits - queue_mark);
+    if (queue_waits == queue_mark) fail("no queue wait was seen at the head of the input skid");
+  endtask
+
   // Select and run the test
   string chain[$];
   bit fixed_seed;
@@ -1290,6 +1535,8 @@ module tobol_rdoq_tb;
       "ring_full": test_ring_full();
       "reset_mid_tu": test_reset_mid_tu();
       "mixed_rows": test_mixed_rows();
+      "rice_suffix": test_rice_suffix();
+      "queue_overrun": test_queue_overrun();
       default: fail({"unknown test ", name});
     endcase
   endtask

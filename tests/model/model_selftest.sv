@@ -77,6 +77,38 @@ module model_selftest;
     check({what, " padding"}, longint'(word[127:102]), 0);
   endfunction
 
+  // Binarize coeff_abs_level_remaining as ITU-T H.265, 9.3.3.11 does
+  function automatic string remainder_code(int remainder, int rice);
+    string code = "";
+    int maximum = 4 << rice;
+    int prefix_value = remainder < maximum ? remainder : maximum;
+    int value;
+    int k;
+
+    // Write the TR prefix with cMax = 4 << rice
+    if ((prefix_value >> rice) < (maximum >> rice)) begin
+      repeat (prefix_value >> rice) code = {code, "1"};
+      code = {code, "0"};
+    end else begin
+      repeat (maximum >> rice) code = {code, "1"};
+    end
+    if (maximum > prefix_value)
+      for (int b = rice - 1; b >= 0; b--) code = {code, ((prefix_value >> b) & 1) != 0 ? "1" : "0"};
+    if (code != "1111") return code;
+
+    // Write the EG(rice + 1) suffix of the rest
+    value = remainder - maximum;
+    k = rice + 1;
+    while (value >= (1 << k)) begin
+      code = {code, "1"};
+      value -= 1 << k;
+      k++;
+    end
+    code = {code, "0"};
+    for (int b = k - 1; b >= 0; b--) code = {code, ((value >> b) & 1) != 0 ? "1" : "0"};
+    return code;
+  endfunction
+
   function automatic void report(string name, int failures_before);
     $display("case %-24s %s", name, failures == failures_before ? "ok" : "FAILED");
   endfunction
@@ -87,6 +119,8 @@ module model_selftest;
     int levels [16];
     model_tu_t tu;
     bit [63:0] expected_beat;
+    int wrong;
+    string code;
 
     failures = 0;
     checks = 0;
@@ -147,11 +181,11 @@ module model_selftest;
     check("rl 4096 x 1.0", effective_rl(16'd4096, 16'h0100), 4096);
     check("rl 300 x 1.5", effective_rl(16'd300, 16'h0180), 450);
     check("rl saturated", effective_rl(16'd65535, 16'h0200), 65535);
-    check("bits(7, 0)", rice_bits(7, 0), 9);
-    check("bits(8, 1)", rice_bits(8, 1), 6);
+    check("bits(7, 0)", rice_bits(7, 0), 8);
+    check("bits(8, 1)", rice_bits(8, 1), 7);
     check("bits(3, 0)", rice_bits(3, 0), 4);
     check("bits(0, 2)", rice_bits(0, 2), 3);
-    check("bits(100, 4)", rice_bits(100, 4), 11);
+    check("bits(100, 4)", rice_bits(100, 4), 12);
     check("last bits (0,0) 4x4", last_bits(0, 0, 2), 512);
     check("last bits (3,3) 4x4", last_bits(3, 3, 2), 1536);
     check("last bits (31,31) 32x32", last_bits(31, 31, 5), 6144);
@@ -162,6 +196,32 @@ module model_selftest;
     check("sigCtx 8x8 luma DC", sig_ctx(3, 1'b0, 0, 0, 0, 0, 3), 0);
     check("sigCtx 32x32 luma (2,1)", sig_ctx(5, 1'b0, 0, 0, 2, 1, 0), 21);
     report("quantizer and rate", case_start);
+
+    // Remainder lengths against the standard's binarization
+    // The lane's remainder is 14 bits wide, which holds the largest level
+    // (32x32 at QP 0), so every remainder of 14 bits is compared.
+    case_start = failures;
+    check("largest level fits 14 bits", prequantize(-16'sd32768, 0, 5).level < (1 << 14), 1);
+    check("code of 4 with k 0 is 111100", remainder_code(4, 0) == "111100", 1);
+    check("code of 5 with k 0 is 111101", remainder_code(5, 0) == "111101", 1);
+    check("code of 6 with k 0 is 11111000", remainder_code(6, 0) == "11111000", 1);
+    check("code of 8 with k 1 is 1111000", remainder_code(8, 1) == "1111000", 1);
+    check("code of 5 with k 1 is 1101", remainder_code(5, 1) == "1101", 1);
+    for (int k = 0; k <= 4; k++) begin
+      wrong = 0;
+      for (int r = 0; r < (1 << 14); r++) begin
+        code = remainder_code(r, k);
+        checks++;
+        if (rice_bits(r, k) != code.len()) begin
+          if (wrong < 3) $display("  MISMATCH bits(%0d, %0d): got %0d, expected %0d from %s", r, k, rice_bits(r, k), code.len(), code);
+          wrong++;
+        end
+      end
+      if (wrong > 0) $display("  k = %0d: %0d of %0d remainders differ", k, wrong, 1 << 14);
+      failures += wrong;
+    end
+    check("longest code fits the lane's 5-bit count", remainder_code((1 << 14) - 1, 0).len() < 32, 1);
+    report("remainder lengths", case_start);
 
     // One coefficient at DC, rounded level 2 kept
     case_start = failures;

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/model/selftest"
+build=${WORK:-$root/build/model/selftest}
 
 echo "model selftest: building in $build"
 mkdir -p "$build"
