@@ -11,26 +11,30 @@ after it.
 
 ![Routed top level: the four engines as hardened blocks, the spine's banks and the M7 pass-through wires](runs/tobol_rdoq_route.png)
 
-Both levels are **signed off**, on databases built by the flow as it stood
-before commit a3b0b4b (see *Open* for the flow since then). The engine of run
-clk-11 (built from an empty folder with the flow of commit 9de6846 and the
-closing ECO round of commit 94ce460) reads SIGNOFF PASS in `signoff run`
-(29 checks: +12.2 ps setup at SS, +4.6 ps hold at FF) and in `signoff run
---release` (30 checks, run clk-11-release-engine). The top of run clk-15,
-built on that engine's views with the flow of commit c1fe00b, reads
-SIGNOFF PASS in `signoff run` (30 checks: +2.4 ps setup at
-SS, +13.1 ps hold at FF), recorded in `runs/signoff.csv`. The
-project's own checks on that build pass: 542.7 ps of insertion delay at SS
-against 595, 94.0 ps of skew at SS and 92.5 ps at FF against 100, taps
-within 4.3 ps, flat setup and hold in `func` and `shift` at SS and FF
-(+12.2 ps of setup at SS, +4.6 ps of hold at FF), hold buffers, SLVT share,
-floorplans and four-state simulation; scan shift through all 19 of the top's chains and the engine's 4. `signoff/pending` is empty.
-`signoff run --release` passes on both levels (runs clk-11-release-engine
-and release-3). Open: a build from an empty folder with that flow did not
-repeat these databases, and its engine failed sign-off (run release-4);
-the flow since then repeated itself from an empty folder through the
-closing ECO rounds (run release-5), whose engine does not close, and has
-not yet built a signed-off pair (section *Open*).
+**The current RTL is not signed off.** Commit 78e5254 changed the RTL of
+both levels: the lane's remainder length now follows H.265 (9.3.3.11, an
+EG(k+1) suffix above cMax; the plan's earlier formula costed every remainder
+of 4 << k or more wrongly), and the write path's queue credit count no
+longer wraps below zero, which had made `coef_queue_free` read 1 while the
+TU queue was full. A layout of that RTL with the current flow is section
+*Run release-6* of `runs/release.rst`, once it has run. The last signed-off
+pair, the engine of run clk-11 and the top of run clk-15, is of the RTL
+before commit 78e5254 and of the flow before commit a3b0b4b; the hand-off
+views in `handoff/` are still theirs. The engine of run clk-11 (built from
+an empty folder with the flow of commit 9de6846 and the closing ECO round
+of commit 94ce460) read SIGNOFF PASS in `signoff run` (29 checks: +12.2 ps
+setup at SS, +4.6 ps hold at FF) and in `signoff run --release` (30
+checks, run clk-11-release-engine). The top of run clk-15, built on that
+engine's views with the flow of commit c1fe00b, read SIGNOFF PASS in
+`signoff run` (30 checks: +2.4 ps setup at SS, +13.1 ps hold at FF),
+recorded in `runs/signoff.csv`. The project's own checks on that build
+passed: 542.7 ps of insertion delay at SS against 595, 94.0 ps of skew at
+SS and 92.5 ps at FF against 100, taps within 4.3 ps, flat setup and hold
+in `func` and `shift` at SS and FF (+12.2 ps of setup at SS, +4.6 ps of
+hold at FF), hold buffers, SLVT share, floorplans and four-state
+simulation; scan shift through all 19 of the top's chains and the engine's
+4. `signoff/pending` is empty. Rows of the table below that name runs
+clk-11 and clk-15 are figures of that older RTL and layout.
 On the way, runs clk-12 to clk-14 found two classes that no check had
 seen: the engine's timing views carry no slew limit, so 56 engine inputs
 reached up to 986.5 ps at SS unrepaired (the top's SDCs now limit every
@@ -46,9 +50,9 @@ says.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sustained throughput | at least 13 coefficients a cycle | 13.62 (13.55 with one engine on 4x4 TUs) | bench `workload` and `mixed_rows`, current RTL |
-| Bench runs against the reference model | all pass | 12 of 12 | `make bench`, current RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off `mutants`, current RTL |
-| Coverage of lines and branches | 90% each | 99.7% and 98.8% | sign-off `coverage`, current RTL |
+| Bench runs against the reference model | all pass | 16 of 16 tests in 12 runs | `make bench`, commit 32d8fa9 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | sign-off `mutants`, commit 32d8fa9 |
+| Coverage of lines and branches | 90% each | 99.7% and 98.8% | sign-off `coverage`, commit 32d8fa9 |
 | Engine size | at most 115,500 cells (1.5 times the planned 77,000) | 89,471 cells at synthesis, 83,544 placed and routed, buffers and ties aside (pass) | sign-off `size`, run clk-11 |
 | Top's own size | at most 37,500 cells (1.5 times the planned 25,000) | 24,891 cells at synthesis (pass) | sign-off `size`, run clk-15 |
 | Start utilization of a partition | 54% | 58.9%, above the planned 54% because the outline is locked | `make check-floorplan`, run clk-11 |
@@ -125,8 +129,8 @@ passes in the checkout.
 
 ## Since release 1.0
 
-Both levels now sign off on the current flow with `signoff/pending` empty:
-the engine of run clk-11 (`signoff run` and `signoff run --release`, both
+Both levels signed off on the RTL before commit 78e5254 and the flow
+before commit a3b0b4b, with `signoff/pending` empty: the engine of run clk-11 (`signoff run` and `signoff run --release`, both
 SIGNOFF PASS) and the top of run clk-15 (`signoff run --record`, SIGNOFF
 PASS, 30 checks). `signoff run --release` on that top reads SIGNOFF PASS
 as well (31 checks, `lock`, `rebuilt`, `levels` and `record` among them;
@@ -178,8 +182,10 @@ repeat those databases, and its engine fails sign-off (below).
 The RTL was frozen at commit 2939e75. It has since changed for the missed
 sustained rate (design review row 18), for the review of that change (rows
 19 to 23) and for a failing run (`ring_full`, the sideband's count below
-zero), each with its reason in the commit. The current RTL is that of commit
-b02cdf8.
+zero), each with its reason in the commit, and at commit 78e5254 for the
+remainder length, which now follows H.265, and for the queue credit count
+at the port, which wrapped below zero. The current RTL is that of commit
+78e5254.
 
 ## Tools
 
@@ -198,9 +204,13 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff` on the top's lock, design, bench, mutants and coverage, the engine's
 flow through placement, `signoff run --early` on both levels, and the
 floorplan and scan check of the placed engine, which must also fail on a copy
-with a turned SRAM, and `make check-eco-verdict`: the ECO rounds' verdict
-and the patch route's marker count on inputs of known outcome
-(`tests/cases/eco_verdict`), unreadable ones among them, which must fail.
+with a turned SRAM, `make check-eco-verdict`: the ECO rounds' verdict,
+the patch route's marker count and the slew patch's chooser on inputs of
+known outcome (`tests/cases/eco_verdict`), unreadable ones among them,
+which must fail, `make check-model` (the reference model's self-test) and
+`make check-rice-bits` (the lane's remainder length unit against the
+binarization of H.265, for every remainder and Rice parameter, which must
+also fail on a unit with an EGk suffix).
 
 The testbench, its options, the ring and reset tests and the lost-cycle
 accounting (`make lost-cycles`) are described in `doc/verification.rst`.
@@ -215,8 +225,8 @@ accounting (`make lost-cycles`) are described in `doc/verification.rst`.
 | `make tobol_rdoq-place` | engine views, top synthesis, floorplan, scan flops, power grid, placement |
 | `make rdoq_engine-gds rdoq_engine-views` | engine scan chains, clock tree, routing, extraction, GDS, and its LEF and Liberty views, one session a corner |
 | `make tobol_rdoq-gds` | top scan chains, H-tree and register trees, routing, unique names, GDS |
-| `make rdoq_engine-eco`, `make tobol_rdoq-eco` | the timing ECO stages on the routed databases; the engine's first round is kept only where it improves on the routed database, and the engine's closing rounds read its result; the top's stage runs up to three rounds, each patch routed until the router reports no marker and extracted, a further round while the extraction reads setup or hold under 3 ps or a slew or capacitance miss (`flow/tobol_rdoq/eco.sh`); the top's GDS, views and sign-off read its result |
-| `make rdoq_engine-eco-final` | up to three closing engine ECO rounds, the first on the first round's extraction and each further one on the extraction of the patch before it, while that reads setup or hold under 3 ps or a slew or capacitance miss (slew repair and larger drivers, threshold swaps, repair of the rest, clock pins regrouped onto their gated clock's nearest leaf, hold; `flow/rdoq_engine/eco_final.sh`); each patch is routed until the router reports no marker, and kept only where it improves on the database it started from; the engine's GDS, views and sign-off read its result |
+| `make rdoq_engine-eco`, `make tobol_rdoq-eco` | the timing ECO stages on the routed databases; the engine's stage copies the routed database to `eco/` for its closing stage, and runs its first repair round, kept only where it improves on the routed database, with `ENGINE_FIRST_ECO=1` (as up to commit b837e8b); the top's stage runs up to three rounds, each patch routed until the router reports no marker and extracted, a further round while the extraction reads setup or hold under 3 ps or a slew or capacitance miss (`flow/tobol_rdoq/eco.sh`); the top's GDS, views and sign-off read its result |
+| `make rdoq_engine-eco-final` | the engine's closing stage (`flow/rdoq_engine/eco_final.sh`): `ENGINE_ECO_ROUNDS` repair rounds (1 by default; slew repair and larger drivers, threshold swaps, repair of the rest, clock pins regrouped onto their gated clock's nearest leaf, hold), each routed until the router reports no marker, extracted, and kept only where it improves on the database it started from; then, while the extraction reads a miss, threshold swaps that move no wire, buffering of the nets still over their slew limit with a patch route, and swaps again; the engine's GDS, views and sign-off read its result |
 | `make tobol_rdoq-gds-merge` | the top's GDS stage alone on its routed database, to merge a new engine GDS after an engine ECO that leaves the engine's abstract unchanged; it stops if the abstract changed |
 | `make tobol_rdoq-bumps` | the bump feed points of `signoff/tobol_rdoq.toml`, from the top's power grid |
 | `make tobol_rdoq-ir-map` | `runs/tobol_rdoq_ir.png`, the drop by layer, from the power report of the top's sign-off run in `build/signoff/tobol_rdoq` (`TOP_SIGNOFF_OUT` names another) |
