@@ -69,7 +69,8 @@ with_output_to_variable text {report_check_types -max_slew -violators}
 set drivers [dict create]
 foreach line [split $text "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins -quiet $name]
+  # Escape the brackets of bus and generate names, which get_pins reads as a pattern
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   if {[llength $pin] != 1} {
     puts "eco swap: $name not found, left"
     continue
