@@ -7,10 +7,16 @@ log=$REPORT_DIR/eco_route.log
 # Route, and after a stop at pins without access drop their nets and route again
 # The router keeps no state between sessions, so each attempt starts fresh
 # from the repair database with the wires around the stuck pins removed.
+# When the stop came in a repeat pass, after the first pass had routed the
+# patch (6_2_first_pass.odb), the next attempt starts from that pass's wires
+# instead: in run release-6 a first pass of 40 minutes ended with 25 markers
+# and its repeat pass stopped at once with DRT-1231.
 attempts=${ECO_ROUTE_ATTEMPTS:-3}
+input=$INPUT
 for attempt in $(seq "$attempts"); do
-  echo "eco route: attempt $attempt"
-  if "$@" flow/scripts/eco_route.tcl > "$log" 2>&1; then
+  echo "eco route: attempt $attempt from $input"
+  rm -f "$ECO_DIR/6_2_first_pass.odb"
+  if INPUT=$input "$@" flow/scripts/eco_route.tcl > "$log" 2>&1; then
     grep "^eco route:" "$log"
     exit 0
   fi
@@ -19,7 +25,11 @@ for attempt in $(seq "$attempts"); do
     echo "eco route: failed, see $log"
     exit 1
   fi
-  ROUTE_LOG=$log "$@" flow/scripts/eco_unblock.tcl || exit 1
+  if [ -f "$ECO_DIR/6_2_first_pass.odb" ]; then
+    input=$ECO_DIR/6_3_unblocked.odb
+    cp "$ECO_DIR/6_2_first_pass.odb" "$input"
+  fi
+  INPUT=$input ROUTE_LOG=$log "$@" flow/scripts/eco_unblock.tcl || exit 1
 done
 echo "eco route: still stuck after $attempts attempts"
 exit 1

@@ -40,6 +40,11 @@ set repairs 2
 if {[info exists ::env(ECO_ROUTE_REPAIRS)]} {
   set repairs $::env(ECO_ROUTE_REPAIRS)
 }
+# Keep the first pass's wires, so that a repeat pass that stops at a pin
+# without access point can be started again from them (eco_route.sh)
+if {$markers > 0} {
+  write_db $out/6_2_first_pass.odb
+}
 for {set pass 1} {$markers > 0 && $pass <= $repairs} {incr pass} {
   puts "eco route: $markers markers left, routing again (pass $pass of $repairs)"
   detailed_route \
