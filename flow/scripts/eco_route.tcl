@@ -42,6 +42,7 @@ if {[info exists ::env(ECO_ROUTE_REPAIRS)]} {
 }
 # Keep the first pass's wires, so that a repeat pass that stops at a pin
 # without access point can be started again from them (eco_route.sh)
+file delete -force $reports/eco_drc_last.rpt
 if {$markers > 0} {
   write_db $out/6_2_first_pass.odb
 }
@@ -53,8 +54,11 @@ for {set pass 1} {$markers > 0 && $pass <= $repairs} {incr pass} {
     -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
     -verbose 1
   set markers [route_markers $reports/eco_drc_again$pass.rpt]
+  file copy -force $reports/eco_drc_again$pass.rpt $reports/eco_drc_last.rpt
 }
 if {$markers > 0} {
+  # Keep these wires for the next attempt, which drops the nets at the markers
+  write_db $out/6_2_first_pass.odb
   error "eco route: $markers markers remain after $repairs more passes"
 }
 puts "eco route: no marker left"
