@@ -459,3 +459,73 @@ FF, its patch was routed and extracted in a session of its own at +5.4 ps
 setup at SS and +12.7 ps hold at FF with no slew or capacitance miss, the
 verdict read clean, and the loop stopped after one round. That top rests on
 an engine that cannot pass sign-off, and was not signed off.
+
+Run release-6: the engine of commit 78e5254's RTL, from an empty folder
+=======================================================================
+
+The machine had been replaced, so ``build/`` started empty. The engine's
+stages from synthesis to extraction ran from 18:30 UTC on 2026-12-24 in the
+main checkout, on 8 threads, with the RTL of commit 78e5254 (the remainder
+length of H.265 and the port's 8-bit credit count) and the flow of commit
+b837e8b, which commits f2c300b to 0c775e5 leave unchanged up to the
+extraction. The testbench, the mutant runs and a CI run shared the machine
+during the route. Times are the stage stamps.
+
+=======================  ===============  ==========================================
+Stage                    Done at          Result
+=======================  ===============  ==========================================
+engine synthesis         18:33 (3 min)    89,525 cells, 14,780 um2
+engine floorplan, scan   18:35
+flops, power grid
+engine placement         18:40 (5 min)
+engine chains            18:41
+engine clock tree        18:50 (9 min)    insertion 399.7 ps at SS (354.5 to
+                                          421.9 ps), 242.7 ps at FF; 2,481 hold
+                                          buffers; -30.9 ps setup at SS and
+                                          +9.9 ps hold at FF on estimates
+engine route             20:54 (124 min)  0 markers after 43 iterations;
+                                          -38.9 ps setup at SS and +2.9 ps hold
+                                          at FF at global route after repair
+engine extraction        20:56            -95.2 ps setup at SS, +1.4 ps hold at
+                                          FF in the flow's constraints; -53.0
+                                          and +1.4 ps in sign-off's functional
+                                          mode; 104 violator lines, most of
+                                          them slew on the scan enable nets of
+                                          the copied clock gates
+=======================  ===============  ==========================================
+
+The changed RTL left the stages' figures close to run release-5 (89,473
+cells, 400.9 ps of insertion at SS, 2,758 hold buffers), but the routed
+engine starts 25.8 ps further from setup at SS (-95.2 against -69.4 ps).
+
+The closing stage, first try
+----------------------------
+
+The first ECO round is off since commit f2c300b, so the closing stage
+started from the routed database at 20:57. Round 1 of
+``flow/rdoq_engine/eco_final.sh``: slew repair changed 45 nets and 17 cells
+and left 22 pins over the limit, for which no larger driver was found; 266
+threshold swaps left setup at SS at -31.3 ps, since the 11 endpoints under
+the margin had no cell left to swap; the setup repair took it to +10.4 ps
+and hold repair took hold at FF to +6.1 ps, on the routed parasitics. Its
+patch route stopped at DRT-1231 in the first attempt (the D pin of
+``g_lane[3].u_lane.decide_context_n[4]``); the second attempt's first pass
+(20 iterations, 40 minutes) ended with 25 markers, all in one spot of 12 by
+5 um at (98 to 110, 11 to 16) um, shorts and spacing on M2 and M3, some of
+them against the power grid, and a repeat pass left all 25. The version of
+``eco_route.sh`` then in use would have ended the round there and thrown
+away the routed patch, so the stage was stopped at 22:40 during its second
+repeat pass. Commit 0c775e5 keeps the wires of a patch route that leaves
+markers, drops the nets named at each marker and those of the cells within
+1 um of it (748 nets around 684 cells on this report), and routes again
+from there.
+
+Trials of the slew stage on the routed database, by hand with
+``SLEW_WIRE_SCALE`` at 2, 3 and 4: repair_design left 21 pins over the
+limit each time, among them 17 scan enable pins of copied clock gates on
+one net (a BUFx24 to 46 loads over 50 um, up to 426.6 ps at SS against 320)
+and the output of ``_146445_`` (439.2 ps). The stage now splits such nets
+(commit e742f45): in the trial, three nets got a buffer, one of them taking
+17 of the 46 scan enable loads. No patch of those trials was routed.
+
+The closing stage was started again at 22:40 at commit 0c775e5.

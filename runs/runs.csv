@@ -78,3 +78,4 @@ release-4-engine,rdoq_engine,make signoff from an empty folder at 75715db (8 thr
 release-5-engine,rdoq_engine,two builds from empty folders at 93f53fb (8 threads each): databases equal byte for byte through the closing stage; closing round 1 stood (its patch route left 159 markers); round 2 routed clean but extracted -44.4 ps and was discarded; not signable,-0.0084,,0.0051,0,159,,,,release.rst
 release-5-trial,rdoq_engine,closing stage of 7b02893 by hand on release-5's first-round result with ECO_ROUNDS=1: round 1 routed clean (-4.8 ps); swaps to +10.6 ps setup SS and +5.6 ps hold FF extracted; 7 pins over the slew limit; no sign-off run,0.0106,,0.0056,0,0,,,,release.rst
 release-5-top,tobol_rdoq,top on release-5 build A's engine: first run of the ECO rounds; round 1 extracted +5.4 ps setup SS and +12.7 ps hold FF with no slew miss; not signed off (its engine has markers),0.0054,,0.0127,0,,,,,release.rst
+release-6-engine,rdoq_engine,"engine of commit 78e5254 from an empty folder (8 threads): route clean, extraction -95.2 ps SS (flow SDC), -53.0 ps (func); first closing try stopped after its patch route left 25 markers; closing stage restarted at 0c775e5; not signed off",-0.0952,,0.0014,0,0,14780,,89525,release.rst

@@ -16,8 +16,9 @@ both levels: the lane's remainder length now follows H.265 (9.3.3.11, an
 EG(k+1) suffix above cMax; the plan's earlier formula costed every remainder
 of 4 << k or more wrongly), and the write path's queue credit count no
 longer wraps below zero, which had made `coef_queue_free` read 1 while the
-TU queue was full. A layout of that RTL with the current flow is section
-*Run release-6* of `runs/release.rst`, once it has run. The last signed-off
+TU queue was full. The layout of that RTL has started (run release-6,
+`runs/release.rst`; section *Open*), and neither level of it is signed
+off yet. The last signed-off
 pair, the engine of run clk-11 and the top of run clk-15, is of the RTL
 before commit 78e5254 and of the flow before commit a3b0b4b; the hand-off
 views in `handoff/` are still theirs. The engine of run clk-11 (built from
@@ -140,38 +141,26 @@ repeat those databases, and its engine fails sign-off (below).
 
 ## Open
 
-- **The signed-off databases come from the flow before commit a3b0b4b,
-  and the flow since then has not yet built a signed-off pair.** Run
-  release-4 (commit 75715db) did not repeat the engine of run clk-11: from
-  equal inputs its placement and clock tree stages turned three cells
-  otherwise, each right after `optimize_mirroring`, the router then routed
-  a different engine, and its single closing ECO round ended -15.6 ps short
-  of setup at SS with 50 pins over the slew limit; its sign-off failed at
-  both levels. Since then the flow legalizes without `optimize_mirroring`
-  (commit a3b0b4b), and each level ends in ECO rounds that extract their
-  own patch and repair again while it reads a miss (commits 93f53fb and
-  5649923: `flow/rdoq_engine/eco_final.sh`, `flow/tobol_rdoq/eco.sh`,
-  `flow/scripts/eco_verdict.sh`). In run release-5 two builds of that flow
-  from empty folders wrote equal databases byte for byte from synthesis
-  through the route, its extraction, the first ECO round and the closing
-  rounds (`runs/release.rst`). Their closing rounds did not close the
-  engine: each routed patch extracted 19 to 55 ps worse at SS than its
-  repair had estimated, and the result that stood kept 159 routing markers
-  that the round's patch route of that version left, -8.4 ps setup at SS
-  and 5 pins over the slew limit. The patch route now routes again until
-  no marker is left or fails the round (commit 5649923), and the closing
-  stage ends in threshold swaps that move no wire (commit 7b02893). A
-  trial of that stage on the same first-round result (one round only)
-  routed clean and, after the swaps, extracted at +10.6 ps setup at SS and
-  +5.6 ps hold at FF, but left 7 pins up to 61.0 ps over the slew limit,
-  which upsizing their driver made worse; buffering those wires is not yet
-  tried. The top's new ECO rounds ran once, on an engine that cannot pass
-  sign-off, and read clean after one round. No engine or top of the
-  current flow has been signed off, and the committed hand-off views are
-  still those of runs clk-11 and clk-15.
-- The engine's first ECO round chooses between the routed and the patched
-  database by the flow's constraints, not by sign-off's modes
-  (`runs/closure.rst`).
+- **No layout of the current RTL is signed off.** Run release-6
+  (`runs/release.rst`) built the engine of commit 78e5254's RTL from an
+  empty folder: synthesis to extraction as in run release-5 (89,525
+  cells, 399.7 ps of insertion at SS, 0 routing markers), extracted at
+  -95.2 ps setup at SS in the flow's constraints and -53.0 ps in sign-off's
+  functional mode. Its first closing round repaired to +10.4 ps on the
+  routed parasitics, but its patch route left 25 markers in one spot that
+  repeat passes did not remove, and the stage was stopped and started again
+  with the marker unblocking of commit 0c775e5. The top of that RTL has not
+  been built, and neither level has been signed off. Before it, the flow
+  without `optimize_mirroring` (commit a3b0b4b) repeated itself byte for
+  byte in two builds (run release-5), but its closing rounds did not close
+  the engine then either: each routed patch extracted 19 to 55 ps worse
+  than its repair had estimated. Since then the closing stage ends in
+  threshold swaps that move no wire (commit 7b02893), a slew stage that
+  buffers or splits the nets still over their limit (commits f2c300b and
+  e742f45), and swaps again; the slew stage has not yet routed a patch.
+- The engine's first ECO round, off by default since commit f2c300b,
+  chooses between the routed and the patched database by the flow's
+  constraints, not by sign-off's modes (`runs/closure.rst`).
 - Current density is not judged: ASAP7 states no current limit.
 - No timed path reaches the top's `scan_out` pins from the engines'
   `scan_out` in the shift mode, so those wires are confirmed only by the
