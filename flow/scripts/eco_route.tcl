@@ -33,10 +33,12 @@ detailed_route \
 # around one spot), which nothing after it would have removed. A second detailed_route
 # on the routed database starts its iterations again from those wires, as
 # the stock flow's route after antenna repair does. A report that is
-# missing counts as a failure, never as clean.
+# missing counts as a failure, never as clean. One such pass is the default:
+# in run release-6 a repeat pass of 15 minutes left all 25 markers of one
+# spot, which only dropping their nets (eco_route.sh) can clear.
 source $::env(FLOW_SCRIPTS)/route_markers.tcl
 set markers [route_markers $reports/eco_drc.rpt]
-set repairs 2
+set repairs 1
 if {[info exists ::env(ECO_ROUTE_REPAIRS)]} {
   set repairs $::env(ECO_ROUTE_REPAIRS)
 }

@@ -161,6 +161,20 @@ repeat those databases, and its engine fails sign-off (below).
 - The engine's first ECO round, off by default since commit f2c300b,
   chooses between the routed and the patched database by the flow's
   constraints, not by sign-off's modes (`runs/closure.rst`).
+- Four of the 30 mutants of sign-off's `mutants` run at commit 32d8fa9
+  survive, and 4 of the 20 in control. Two of them are equivalent by
+  reading: the k = 4 copy of one lane's remainder length feeds candidate B
+  only while greater2 is open, when the Rice parameter is always 0, and
+  `present` is a thermometer code, so `present[3]` already makes
+  `present_b` true. The prover did not settle either in its time, and
+  neither is proven. Mutants of the context import's ready, the round
+  robin's fairness, two APB handshake terms, the TU queue's `full` flag and
+  the sequencer's `!busy` survive with no test that catches them.
+- The testbench's sideband check relies on the two-entry input skid of the
+  plan, and covers only cycles in which a source ignores the sideband.
+  With one-CG TUs the ring fills no later than the queue, so no test at the
+  ports shows `coef_queue_free` against a TU's first beat that waits for a
+  queue entry; `queue_overrun` uses empty CTUs for that reason.
 - Current density is not judged: ASAP7 states no current limit.
 - No timed path reaches the top's `scan_out` pins from the engines'
   `scan_out` in the shift mode, so those wires are confirmed only by the
