@@ -50,7 +50,7 @@ says.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 13 coefficients a cycle | 13.62 (13.55 with one engine on 4x4 TUs) | bench `workload` and `mixed_rows`, current RTL |
+| Sustained throughput | at least 13 coefficients a cycle | 13.62 (13.55 with one engine on 4x4 TUs) | bench `workload` and `mixed_rows`, commit 32d8fa9 |
 | Bench runs against the reference model | all pass | 16 of 16 tests in 12 runs | `make bench`, commit 32d8fa9 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | sign-off `mutants`, commit 32d8fa9 |
 | Coverage of lines and branches | 90% each | 99.7% and 98.8% | sign-off `coverage`, commit 32d8fa9 |
@@ -69,7 +69,7 @@ says.
 | Clock skew | at most 100 ps | 94.0 ps at SS, 92.5 ps at FF (pass; 164.1 and 135.5 ps in release 1.0) | `make check-clocks`, run clk-15 |
 | Hold buffers | under 10% of cell area | 2.48% engine, 4.57% top | `make check-hold-buffers`, run clk-15 |
 | SLVT cells | at most 35% | 15.7% engine, 18.6% top | `make check-slvt`, run clk-15 |
-| No unknown control output after reset | none | none (464 samples) | `make check-four-state`, current RTL (check run of run clk-15) |
+| No unknown control output after reset | none | none (464 samples) | `make check-four-state`, commit fc96f33 |
 | Scan shift through every chain | all 19 chains | all 19 pass, and the engine's 4 | `make check-scan-shift`, run clk-15 |
 | Detailed routing | no marker | 0 engine, 0 top | sign-off `routing`, runs clk-11 and clk-15 |
 | Static IR drop | 3% per rail: 0.5% partition, 2.5% top | engine 0.34% VDD, 0.30% VSS against its 0.5%; top 1.58% VDD, 1.57% VSS with the engines' currents (estimates) | sign-off `ir`, runs clk-11 and clk-15 |
