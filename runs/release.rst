@@ -528,4 +528,29 @@ and the output of ``_146445_`` (439.2 ps). The stage now splits such nets
 (commit e742f45): in the trial, three nets got a buffer, one of them taking
 17 of the 46 scan enable loads. No patch of those trials was routed.
 
-The closing stage was started again at 22:40 at commit 0c775e5.
+The closing stage was started again at 22:40 at commit 0c775e5 (commit
+fc96f33 took the repeat passes from two to one before its patch route
+reached them). Round 1 repaired as before, to the same figures; its patch
+route stopped at DRT-1231 on the same pin in the first attempt, the second
+attempt's first pass again ended at 25 markers in the same spot, and its
+repeat pass did not remove them.
+
+Slew trial, routed: the slew stage's patch of the routed database
+-----------------------------------------------------------------
+
+The trial database of the slew stage at commit e742f45 (repair_design with
+the wire figure scaled by 3, and three nets split) was routed and extracted
+by hand beside the closing stage, on 6 threads: 778 nets routed to no
+marker in the first attempt, in 45 minutes, with the patch route of commit
+0c775e5. In sign-off's functional mode it extracted at -103.6 ps setup at
+SS (-53.0 before) and +1.3 ps hold at FF, with 24 pins still over the slew
+limit. The split did not help: the 17 scan enable loads moved onto the new
+BUFx12f (``eco_slew_net_018679``) read up to 473.1 ps at SS, more than the
+426.6 ps they had read on the BUFx24. That net spans 47 um between loads
+at (83, 19) and (130, 23) um, and its extracted wire is 50.4 fF, about
+three times what a Steiner tree over those loads would hold, so the delay
+is in a long, detoured wire that one buffer in its middle cannot shorten.
+These scan enable nets need a buffer at each cluster of loads, built before
+the route, which the flow does not do yet. The slew stage therefore cannot
+be counted on, and its chooser would have discarded this patch (setup 50.6
+ps worse, against the 15 ps allowed).

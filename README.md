@@ -157,7 +157,12 @@ repeat those databases, and its engine fails sign-off (below).
   than its repair had estimated. Since then the closing stage ends in
   threshold swaps that move no wire (commit 7b02893), a slew stage that
   buffers or splits the nets still over their limit (commits f2c300b and
-  e742f45), and swaps again; the slew stage has not yet routed a patch.
+  e742f45), and swaps again. A trial of the slew stage, routed and
+  extracted by hand, did not close slew: the scan enable nets of the copied
+  clock gates run long, detoured wires (50 fF over 47 um) that read up to
+  473 ps at SS against 320 even behind a new buffer halfway, and setup fell
+  by 50.6 ps. Those nets need a buffer at each cluster of loads before the
+  route, which the flow does not build yet.
 - The engine's first ECO round, off by default since commit f2c300b,
   chooses between the routed and the patched database by the flow's
   constraints, not by sign-off's modes (`runs/closure.rst`).
