@@ -532,8 +532,10 @@ The closing stage was started again at 22:40 at commit 0c775e5 (commit
 fc96f33 took the repeat passes from two to one before its patch route
 reached them). Round 1 repaired as before, to the same figures; its patch
 route stopped at DRT-1231 on the same pin in the first attempt, the second
-attempt's first pass again ended at 25 markers in the same spot, and its
-repeat pass did not remove them.
+attempt's first pass again ended at 25 markers in the same spot. Its
+repeat pass read 26 markers at its ninth iteration, at 00:15, when this
+record was written; the stage was still running then, and its result is
+not recorded here.
 
 Slew trial, routed: the slew stage's patch of the routed database
 -----------------------------------------------------------------

@@ -149,7 +149,8 @@ repeat those databases, and its engine fails sign-off (below).
   functional mode. Its first closing round repaired to +10.4 ps on the
   routed parasitics, but its patch route left 25 markers in one spot that
   repeat passes did not remove, and the stage was stopped and started again
-  with the marker unblocking of commit 0c775e5. The top of that RTL has not
+  with the marker unblocking of commit 0c775e5; in that second run the same
+  25 markers came back, and its result is not recorded. The top of that RTL has not
   been built, and neither level has been signed off. Before it, the flow
   without `optimize_mirroring` (commit a3b0b4b) repeated itself byte for
   byte in two builds (run release-5), but its closing rounds did not close
