@@ -404,12 +404,13 @@ while the request is up. The counters are 32 bits wide, wrap, and live in the
 the ``pclk`` side continuously, and reads return the latest snapshot.
 
 While ``core_ready`` reads 1, a STATUS read that completes at the 11th
-``pclk`` edge after the last write completes, or later, returns
-``cfg_pending`` = 0.
+``pclk`` edge after the last write completes and at the 12th after ``rst_n``
+is released, or later, returns ``cfg_pending`` = 0.
 Once both resets have been released for 13 ``pclk`` cycles, a read returns
-counts at most 11 ``pclk`` cycles old. Both bounds take ``clk`` at 900 MHz and
-``pclk`` at 100 MHz. They hold as long as four ``clk`` periods fit in one
-``pclk`` period, and they grow beyond that ratio.
+counts at most 11 ``pclk`` cycles old. These bounds take ``clk`` at 900 MHz
+and ``pclk`` at 100 MHz. They hold as long as four ``clk`` periods fit in one
+``pclk`` period (six for the bound after ``rst_n`` is released), and they
+grow beyond that ratio.
 
 Resets
 ------
