@@ -210,7 +210,7 @@ ENGINE_ECO_COMMAND = $(if $(filter 1,$(ENGINE_FIRST_ECO)),$(ENGINE_ECO_REPAIR_CO
 # and was discarded, while the swaps closed setup without a route.
 ENGINE_ECO_ROUNDS ?= 1
 ENGINE_ECO_FINAL_INPUTS = $(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.spef $(ENGINE_FUNC_SDC) flow/scripts/corners.tcl \
-  flow/scripts/eco_nets.tcl flow/scripts/eco_closing.tcl flow/scripts/slow_drivers.tcl flow/rdoq_engine/eco_final.tcl \
+  flow/scripts/eco_nets.tcl flow/scripts/eco_footprint.tcl flow/scripts/eco_closing.tcl flow/scripts/slow_drivers.tcl flow/rdoq_engine/eco_final.tcl \
   flow/rdoq_engine/eco_final.sh flow/rdoq_engine/eco_swap.tcl flow/rdoq_engine/eco_slew.tcl flow/scripts/eco_slew_choose.sh \
   flow/scripts/eco_route.tcl flow/scripts/route_markers.tcl flow/scripts/eco_route.sh flow/scripts/eco_verdict.sh \
   flow/scripts/eco_unblock.tcl flow/scripts/eco_choose.sh flow/scripts/eco_keep.sh flow/rdoq_engine/extract.tcl

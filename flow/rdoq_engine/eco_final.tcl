@@ -31,6 +31,7 @@
 
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/eco_nets.tcl
+source $::env(FLOW_SCRIPTS)/eco_footprint.tcl
 source $::env(FLOW_SCRIPTS)/eco_closing.tcl
 source $::env(FLOW_SCRIPTS)/slow_drivers.tcl
 read_db $::env(INPUT)
@@ -79,7 +80,7 @@ close $before_log
 set before_repair [record_nets $block]
 set masters_repair [dict create]
 foreach inst [$block getInsts] {
-  dict set masters_repair [$inst getName] [[$inst getMaster] getName]
+  dict set masters_repair [$inst getName] [eco_footprint [[$inst getMaster] getName]]
 }
 global_route -start_incremental
 # With no margin, three of those pins extracted 0.1 to 3.9 ps over the
@@ -90,7 +91,9 @@ repair_design -slew_margin 8 -max_utilization 80
 # (the D pins of the contexts' context_state_n[2] registers, up to 413.5 ps
 # at SS); the violator list names the load pins, whose driver is upsized.
 strengthen_slow_drivers $block
+buffer_spread_loads $block 15 eco_spread
 report_corners "eco final: after slew repair"
+report_check_types -max_slew -max_capacitance -violators
 set repaired_nets [dict create]
 dict for {name signature} [record_nets $block] {
   if {![dict exists $before_repair $name] || [dict get $before_repair $name] ne $signature} {
@@ -100,7 +103,7 @@ dict for {name signature} [record_nets $block] {
 set repaired_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters_repair $name] || [dict get $masters_repair $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters_repair $name] || [dict get $masters_repair $name] ne [eco_footprint [[$inst getMaster] getName]]} {
     dict set repaired_cells $name 1
   }
 }
@@ -117,7 +120,7 @@ report_corners "eco final: after threshold swaps"
 set before [record_nets $block]
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [eco_footprint [[$inst getMaster] getName]]
 }
 # The slew repair's nets and cells count as changed
 foreach name [dict keys $repaired_nets] {
@@ -158,7 +161,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      && [dict get $masters $name] eq [eco_footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -171,11 +174,11 @@ check_placement -verbose
 
 # Drop the wires of each net whose pins changed, and of the signal nets of the
 # cells beside each new cell
-drop_changed_wires $block $before
+drop_changed_wires $block [keep_flavour_swaps $block $before]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [eco_footprint [[$inst getMaster] getName]]} {
     lappend changed $inst
   }
 }

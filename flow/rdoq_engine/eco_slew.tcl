@@ -12,6 +12,7 @@
 
 source $::env(FLOW_SCRIPTS)/corners.tcl
 source $::env(FLOW_SCRIPTS)/eco_nets.tcl
+source $::env(FLOW_SCRIPTS)/eco_footprint.tcl
 read_db $::env(INPUT)
 set ::clock_tree_built 1
 set_wire_parasitics
@@ -32,7 +33,7 @@ report_check_types -max_slew -max_capacitance -violators
 set before [record_nets $block]
 set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set masters [$inst getName] [eco_footprint [[$inst getMaster] getName]]
 }
 
 # Buffer the slow nets
@@ -150,7 +151,7 @@ set locked {}
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [eco_footprint [[$inst getMaster] getName]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -167,7 +168,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Drop the wires of the changed nets and of the nets beside the new cells
-drop_changed_wires $block $before
+drop_changed_wires $block [keep_flavour_swaps $block $before]
 drop_neighbour_wires $block $changed 0.0
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_slew.rpt
 
