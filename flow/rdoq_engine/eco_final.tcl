@@ -83,6 +83,11 @@ foreach inst [$block getInsts] {
   dict set masters_repair [$inst getName] [eco_footprint [[$inst getMaster] getName]]
 }
 global_route -start_incremental
+# Nets over the limit on the extraction take buffers by place first, since
+# the repair judges a net by its estimated wire. In run release-7 the repair
+# gave the 49 context_cost_n[8] loads of one net (471 ps at SS) a BUFx16f,
+# which its estimate passed, and the routed patch read 668 ps there.
+buffer_spread_loads $block 15 eco_spread_extracted
 # With no margin, three of those pins extracted 0.1 to 3.9 ps over the
 # limit after the patch route (run clk-11), so the repair aims 8% below it.
 repair_design -slew_margin 8 -max_utilization 80
