@@ -556,3 +556,110 @@ These scan enable nets need a buffer at each cluster of loads, built before
 the route, which the flow does not do yet. The slew stage therefore cannot
 be counted on, and its chooser would have discarded this patch (setup 50.6
 ps worse, against the 15 ps allowed).
+
+Run release-7: the closing stage again on run release-6's routed engine
+=======================================================================
+
+The machine kept ``build/`` from run release-6, so the engine's stages up
+to extraction stood (commit 78e5254's RTL, -53.0 ps setup at SS in
+sign-off's functional mode, 22 pins over the slew limit after repair). The
+closing stage ran again from 01:53 UTC on 2026-12-25, with the flow of
+commit 9569070: the nets still over the slew limit after the repair get
+buffers by place (``buffer_spread_loads``), and nets whose cells changed
+only their threshold flavour keep their wires. Trials of the patch route
+ran beside it on 6 threads.
+
+Repair
+------
+
+=====================================  =====================  =====================
+Figure                                 Run release-6          This run
+=====================================  =====================  =====================
+Slew repair                            45 nets, 17 cells      74 nets, 44 cells
+Buffers by place                       none                   27 on 3 nets
+Setup at SS, routed parasitics         +10.4 ps               +10.4 ps
+Hold at FF, routed parasitics          +6.1 ps                +6.1 ps
+Nets to route again                    not recorded           123, and 634 beside
+                                                              62 changed cells
+=====================================  =====================  =====================
+
+The two scan enable nets of the copied clock gates (46 and 49 loads over
+75 and 83 um) were split into 16 and 17 groups within 15 um, with three
+buffers above each. No net differed from the record only by flavour, so
+that change had no effect here.
+
+Patch route
+-----------
+
+The stage's patch route did not finish. Its attempts, each a fresh
+session of 8 threads:
+
+=======  ==========================================================
+Attempt  Result
+=======  ==========================================================
+1        DRT-1231 at ``g_lane[3].u_lane.decide_context_n[4]``, D
+2        DRT-1231 at ``u_ctx_unit.g_context[5].context_cost_n[1]``, SE
+3        1,481 nets; 11 markers after 20 iterations, 11 after the
+         repeat pass, in one spot of the ctx_cost inputs (98 to 110,
+         12 to 24 um), much of it M3 spacing to the grid's via stacks
+4        DRT-1231 at ``u_ctx_unit.g_context[22].context_cost_n[0]``, D
+5        DRT-1231 at the SE pin of attempt 2 again
+6        30 markers after 20 iterations, 33 after the repeat pass, in
+         the same spot
+7        70 markers in its first pass when the stage was stopped at
+         05:49
+=======  ==========================================================
+
+The cells that DRT-1231 named have the same neighbours, in the same places,
+in the repaired database as in the routed one; only two neighbours changed
+flavour. The pin of attempt 2 lost its access again after attempt 3's first
+pass had routed its neighbours' nets anew, since each unblock dropped the
+wires around the last attempt's pin only.
+
+Two trials beside it, by hand on copies of attempt 3's first pass:
+
+- The nets at the markers and the cells within 3 um of each (519 cells,
+  1,316 nets) were dropped and routed again with ``eco_route.sh``: DRT-1231
+  at the two context registers in turn, then 15 markers after 20
+  iterations and 15 after the repeat pass.
+- That first pass (15 markers) was routed again by ``detailed_route`` in a
+  fresh session with 64 iterations and nothing dropped: no marker from the
+  tenth iteration on, 25 minutes on 6 threads.
+
+The patch of the second trial was filled, extracted and judged by hand with
+the steps of ``eco_final.sh`` (``extract.tcl``, ``eco_choose.sh``,
+``eco_verdict.sh``, then ``eco_swap.tcl``), all in sign-off's functional
+mode:
+
+=======================  ==================  ==================  ==================
+Figure                   Routed (release-6)  Patch               After swaps
+=======================  ==================  ==================  ==================
+Setup at SS              -53.0 ps            -20.0 ps            -20.0 ps
+Hold at FF               +1.4 ps             +6.4 ps             +6.4 ps
+Violator lines (slew     104                 54                  53
+and capacitance)
+Scan enable pins among   14                  0                   0
+them
+=======================  ==================  ==================  ==================
+
+The buffers by place cured the scan enable nets. The worst setup path
+runs from ``u_cg_buffer.head_pointer[1]`` to the enable of
+``g_lane[0].u_lane.u_clock_gate.u_icg_clone_2``. Of the 53 slew misses, 48
+are the D pins of ``context_cost_n[8]`` in 48 contexts, on one net of 49
+loads: ``repair_design`` had put a BUFx16f (``wire18607``) in front of
+them, which its estimate passed, and the routed net reads up to 668.4 ps at
+SS (471 ps before the round, behind a BUFx5). ``place9858/A`` reads
+545.9 ps, and four pins lie within 11 ps of the limit.
+
+Commit 222dc84 takes both lessons into the flow: ``eco_route.sh`` routes a
+first pass that left markers again in a fresh session of 64 iterations
+before it drops anything, and keeps every pin that DRT-1231 named over the
+attempts, and the closing round buffers by place the nets that the
+extraction reads over the limit before ``repair_design``. Neither change
+had run in the stage when this record was written. A second round of the
+committed closing stage on the patch above was started by hand at 05:48;
+see below for how far it got.
+
+No layout of this run was signed off, no views were written from it, and
+the top was not built. Not run: the engine's GDS, views and sign-off, the
+top's build and sign-off, and the project's layout checks.

@@ -16,7 +16,8 @@ both levels: the lane's remainder length now follows H.265 (9.3.3.11, an
 EG(k+1) suffix above cMax; the plan's earlier formula costed every remainder
 of 4 << k or more wrongly), and the write path's queue credit count no
 longer wraps below zero, which had made `coef_queue_free` read 1 while the
-TU queue was full. The layout of that RTL has started (run release-6,
+TU queue was full. The layout of that RTL has reached a routed engine
+whose closing stage has not yet closed (runs release-6 and release-7,
 `runs/release.rst`; section *Open*), and neither level of it is signed
 off yet. The last signed-off
 pair, the engine of run clk-11 and the top of run clk-15, is of the RTL
@@ -143,27 +144,23 @@ repeat those databases, and its engine fails sign-off (below).
 
 - **No layout of the current RTL is signed off.** Run release-6
   (`runs/release.rst`) built the engine of commit 78e5254's RTL from an
-  empty folder: synthesis to extraction as in run release-5 (89,525
-  cells, 399.7 ps of insertion at SS, 0 routing markers), extracted at
-  -95.2 ps setup at SS in the flow's constraints and -53.0 ps in sign-off's
-  functional mode. Its first closing round repaired to +10.4 ps on the
-  routed parasitics, but its patch route left 25 markers in one spot that
-  repeat passes did not remove, and the stage was stopped and started again
-  with the marker unblocking of commit 0c775e5; in that second run the same
-  25 markers came back, and its result is not recorded. The top of that RTL has not
-  been built, and neither level has been signed off. Before it, the flow
-  without `optimize_mirroring` (commit a3b0b4b) repeated itself byte for
-  byte in two builds (run release-5), but its closing rounds did not close
-  the engine then either: each routed patch extracted 19 to 55 ps worse
-  than its repair had estimated. Since then the closing stage ends in
-  threshold swaps that move no wire (commit 7b02893), a slew stage that
-  buffers or splits the nets still over their limit (commits f2c300b and
-  e742f45), and swaps again. A trial of the slew stage, routed and
-  extracted by hand, did not close slew: the scan enable nets of the copied
-  clock gates run long, detoured wires (50 fF over 47 um) that read up to
-  473 ps at SS against 320 even behind a new buffer halfway, and setup fell
-  by 50.6 ps. Those nets need a buffer at each cluster of loads before the
-  route, which the flow does not build yet.
+  empty folder to extraction (89,525 cells, 399.7 ps of insertion at SS,
+  0 routing markers): -53.0 ps setup at SS in sign-off's functional mode,
+  and 104 slew and capacitance violator lines, among them the scan enable
+  pins of the copied clock gates on long, detoured nets. Its closing stage
+  never produced a clean patch: the repair reached +10.4 ps on the routed
+  parasitics, but every patch route stalled at 11 to 43 markers in one spot
+  of the ctx_cost inputs (98 to 110, 8 to 25 um) or stopped at pins without
+  access (DRT-1231), in run release-6 and again in run release-7. In run
+  release-7 the buffers by place of commit 9569070 cured the scan enable
+  nets, and a patch routed by hand in a fresh session of 64 iterations
+  reached no marker; extracted, it read -20.0 ps setup at SS, +6.4 ps hold
+  at FF and 53 slew misses, 48 of them on one net of `context_cost_n[8]`
+  loads that `repair_design` had buffered by its estimate (668.4 ps at SS).
+  Commit 222dc84 routes markers again that way in the stage and buffers
+  the extraction's slow nets by place first; neither change has run in
+  the stage. The top of that RTL has not been built, and neither level has
+  been signed off.
 - The engine's first ECO round, off by default since commit f2c300b,
   chooses between the routed and the patched database by the flow's
   constraints, not by sign-off's modes (`runs/closure.rst`).
@@ -235,7 +232,7 @@ accounting (`make lost-cycles`) are described in `doc/verification.rst`.
 | `make rdoq_engine-gds rdoq_engine-views` | engine scan chains, clock tree, routing, extraction, GDS, and its LEF and Liberty views, one session a corner |
 | `make tobol_rdoq-gds` | top scan chains, H-tree and register trees, routing, unique names, GDS |
 | `make rdoq_engine-eco`, `make tobol_rdoq-eco` | the timing ECO stages on the routed databases; the engine's stage copies the routed database to `eco/` for its closing stage, and runs its first repair round, kept only where it improves on the routed database, with `ENGINE_FIRST_ECO=1` (as up to commit b837e8b); the top's stage runs up to three rounds, each patch routed until the router reports no marker and extracted, a further round while the extraction reads setup or hold under 3 ps or a slew or capacitance miss (`flow/tobol_rdoq/eco.sh`); the top's GDS, views and sign-off read its result |
-| `make rdoq_engine-eco-final` | the engine's closing stage (`flow/rdoq_engine/eco_final.sh`): `ENGINE_ECO_ROUNDS` repair rounds (1 by default; slew repair and larger drivers, threshold swaps, repair of the rest, clock pins regrouped onto their gated clock's nearest leaf, hold), each routed until the router reports no marker, extracted, and kept only where it improves on the database it started from; then, while the extraction reads a miss, threshold swaps that move no wire, buffering of the nets still over their slew limit with a patch route, and swaps again; the engine's GDS, views and sign-off read its result |
+| `make rdoq_engine-eco-final` | the engine's closing stage (`flow/rdoq_engine/eco_final.sh`): `ENGINE_ECO_ROUNDS` repair rounds (1 by default; buffers by place on the nets that the extraction reads over their slew limit, slew repair, larger drivers and buffers by place on what is left, threshold swaps, repair of the rest, clock pins regrouped onto their gated clock's nearest leaf, hold), each routed until the router reports no marker (markers left after a pass are routed again in a fresh session of 64 iterations), extracted, and kept only where it improves on the database it started from; then, while the extraction reads a miss, threshold swaps that move no wire, buffering of the nets still over their slew limit with a patch route, and swaps again; the engine's GDS, views and sign-off read its result |
 | `make tobol_rdoq-gds-merge` | the top's GDS stage alone on its routed database, to merge a new engine GDS after an engine ECO that leaves the engine's abstract unchanged; it stops if the abstract changed |
 | `make tobol_rdoq-bumps` | the bump feed points of `signoff/tobol_rdoq.toml`, from the top's power grid |
 | `make tobol_rdoq-ir-map` | `runs/tobol_rdoq_ir.png`, the drop by layer, from the power report of the top's sign-off run in `build/signoff/tobol_rdoq` (`TOP_SIGNOFF_OUT` names another) |
