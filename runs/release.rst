@@ -657,9 +657,39 @@ before it drops anything, and keeps every pin that DRT-1231 named over the
 attempts, and the closing round buffers by place the nets that the
 extraction reads over the limit before ``repair_design``. Neither change
 had run in the stage when this record was written. A second round of the
-committed closing stage on the patch above was started by hand at 05:48;
-see below for how far it got.
+committed closing stage on the patch above was started by hand at 05:48
+(``eco_final.sh`` with one round, its input the swapped patch).
 
 No layout of this run was signed off, no views were written from it, and
 the top was not built. Not run: the engine's GDS, views and sign-off, the
 top's build and sign-off, and the project's layout checks.
+
+Second round, committed flow, by hand
+-------------------------------------
+
+The round of commit 222dc84 on that patch buffered by place the two nets
+that the extraction read over the limit (the 49 ``context_cost_n[8]``
+loads in 6 groups, and 20 loads of ``net10299`` in 4), after which the
+repair's estimate read no pin over the limit. Setup repair estimated
++10.7 ps at SS. The patch (152 nets, 17 of them changed and 135 beside 10
+changed cells) routed to no marker in its first attempt of 20 iterations,
+in about 20 minutes, the markers of its early iterations lying in the same
+spot as before.
+
+======================  ==================  ==================
+Figure                  Patch of round 1    Patch of round 2
+======================  ==================  ==================
+Setup at SS             -20.0 ps            -10.4 ps
+Hold at FF              +6.4 ps             +6.4 ps
+Pins over the slew      53                  7
+limit
+======================  ==================  ==================
+
+The worst setup path is still the one into the clock gate enable of lane
+0. The repair's estimate missed the extraction by 21.1 ps. Of the 7 slew
+misses, 5 are the inputs of the new buffers on the ``context_cost_n[8]``
+net, up to 425.1 ps at SS: the trunk from ``wire18607`` to the six group
+buffers stays long. The others are
+``u_ctx_unit.g_context[18].u_gate.u_icg/ENA`` (506.9 ps) and one
+``context_cost_n[8]`` D pin (424.9 ps). The threshold swaps found no cell
+left to swap.

@@ -158,9 +158,13 @@ repeat those databases, and its engine fails sign-off (below).
   at FF and 53 slew misses, 48 of them on one net of `context_cost_n[8]`
   loads that `repair_design` had buffered by its estimate (668.4 ps at SS).
   Commit 222dc84 routes markers again that way in the stage and buffers
-  the extraction's slow nets by place first; neither change has run in
-  the stage. The top of that RTL has not been built, and neither level has
-  been signed off.
+  the extraction's slow nets by place first. A second round of that
+  commit's closing stage on the patch, run by hand, routed clean in its
+  first attempt and extracted at -10.4 ps setup at SS, +6.4 ps hold at FF
+  and 7 slew misses (up to 506.9 ps at SS): the engine still misses setup
+  and slew. The stage itself has not run from the routed database with
+  that commit. The top of that RTL has not been built, and neither level
+  has been signed off.
 - The engine's first ECO round, off by default since commit f2c300b,
   chooses between the routed and the patched database by the flow's
   constraints, not by sign-off's modes (`runs/closure.rst`).
