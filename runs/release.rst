@@ -693,3 +693,22 @@ buffers stays long. The others are
 ``u_ctx_unit.g_context[18].u_gate.u_icg/ENA`` (506.9 ps) and one
 ``context_cost_n[8]`` D pin (424.9 ps). The threshold swaps found no cell
 left to swap.
+
+The stage went on to its slew step (``eco_slew.tcl``): repair_design and
+one split of the ``context_cost_n[8]`` net, 33 cells new or resized, 316
+nets routed to no marker in the first attempt, then threshold swaps:
+
+======================  ==================  ==================
+Figure                  Before the step     After step and swaps
+======================  ==================  ==================
+Setup at SS             -10.4 ps            -10.2 ps
+Hold at FF              +6.4 ps             +6.3 ps
+Pins over the slew      7                   4
+limit
+======================  ==================  ==================
+
+Of the 4, ``u_output.tag1[27]`` D reads 660.1 ps at SS and was not over
+the limit before the step, so the step's repair made a new miss; the
+others are ``wire18695/A`` (379.1 ps), the clock gate enable of context 18
+(355.4 ps) and ``wire18692/A`` (334.5 ps). The stage ended at 06:50 with
+that result standing. It is not signed off.

@@ -80,4 +80,4 @@ release-5-trial,rdoq_engine,closing stage of 7b02893 by hand on release-5's firs
 release-5-top,tobol_rdoq,top on release-5 build A's engine: first run of the ECO rounds; round 1 extracted +5.4 ps setup SS and +12.7 ps hold FF with no slew miss; not signed off (its engine has markers),0.0054,,0.0127,0,,,,,release.rst
 release-6-engine,rdoq_engine,"engine of commit 78e5254 from an empty folder (8 threads): route clean, extraction -95.2 ps SS (flow SDC), -53.0 ps (func); first closing try stopped after its patch route left 25 markers; closing stage restarted at 0c775e5; not signed off",-0.0952,,0.0014,0,0,14780,,89525,release.rst
 release-7-engine,rdoq_engine,"closing stage again on run release-6's routed engine at 9569070 (8 threads): patch route not clean in 7 attempts (11 to 70 markers at the ctx_cost inputs; DRT-1231); a patch routed by hand in a fresh session of 64 iterations extracted -20.0 ps setup at SS, +6.4 ps hold at FF, 53 slew misses; not signed off",-0.0200,-0.0392,0.0064,0,0,,,,release.rst
-release-7-round2,rdoq_engine,"second closing round of commit 222dc84 by hand on release-7's hand-routed patch: patch routed clean at the first attempt; extracted -10.4 ps setup at SS, +6.4 ps hold at FF, 7 slew misses; not signed off",-0.0104,-0.0168,0.0064,0,0,,,,release.rst
+release-7-round2,rdoq_engine,"second closing round of commit 222dc84 by hand on release-7's hand-routed patch: patch routed clean at the first attempt (-10.4 ps setup at SS, 7 slew misses); after the slew step and swaps -10.2 ps setup at SS, +6.3 ps hold at FF, 4 slew misses; not signed off",-0.0102,-0.0102,0.0063,0,0,,,,release.rst

@@ -161,8 +161,9 @@ repeat those databases, and its engine fails sign-off (below).
   the extraction's slow nets by place first. A second round of that
   commit's closing stage on the patch, run by hand, routed clean in its
   first attempt and extracted at -10.4 ps setup at SS, +6.4 ps hold at FF
-  and 7 slew misses (up to 506.9 ps at SS): the engine still misses setup
-  and slew. The stage itself has not run from the routed database with
+  and 7 slew misses; after its slew step and swaps it reads -10.2 ps, +6.3
+  ps and 4 slew misses, one of them new (`u_output.tag1[27]` D, 660.1 ps at
+  SS): the engine still misses setup and slew. The stage itself has not run from the routed database with
   that commit. The top of that RTL has not been built, and neither level
   has been signed off.
 - The engine's first ECO round, off by default since commit f2c300b,
