@@ -61,7 +61,8 @@ check-floorplan: rdoq_engine-place
 	fi
 
 # The ECO rounds' verdict on extraction logs, the patch route's marker
-# count on router reports, and the slew patch's chooser on a pair of logs,
+# count on router reports, and the slew and touch-up patches' choosers on
+# pairs of logs,
 # of known outcome (tests/cases/eco_verdict): each
 # must give its expected result, so that a broken, unparsed or missing input
 # is seen to fail, never to pass.
@@ -83,6 +84,13 @@ check-eco-verdict:
 	  flow/scripts/eco_slew_choose.sh tests/cases/eco_verdict/slew_miss.log tests/cases/eco_verdict/$$name.log 1 0 > /dev/null; got=$$?; \
 	  if [ $$got -eq $$want ]; then echo "check-eco-verdict: slew patch $$name.log gave $$got as it must"; \
 	  else echo "check-eco-verdict: slew patch $$name.log gave $$got, expected $$want"; status=1; fi; \
+	done; \
+	for case in clean:0 setup_miss:1 slew_miss:1 broken:2 empty:2; do \
+	  name=$${case%%:*}; want=$${case##*:}; \
+	  SETUP_MARGIN_PS=3 HOLD_MARGIN_PS=3 flow/scripts/eco_touch_choose.sh tests/cases/eco_verdict/slew_miss.log \
+	    tests/cases/eco_verdict/$$name.log > /dev/null; got=$$?; \
+	  if [ $$got -eq $$want ]; then echo "check-eco-verdict: touch-up patch $$name.log gave $$got as it must"; \
+	  else echo "check-eco-verdict: touch-up patch $$name.log gave $$got, expected $$want"; status=1; fi; \
 	done; exit $$status
 
 # The reference model's self-test, and the lane's remainder length unit

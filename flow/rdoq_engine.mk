@@ -128,8 +128,9 @@ ENGINE_CHAINS := $(ENGINE_BUILD)/scan/chains.txt
 ENGINE_ROUTED := $(ENGINE_FINAL)/6_final.odb
 ENGINE_ECO := $(ENGINE_BUILD)/eco
 ENGINE_ECO_FINAL := $(ENGINE_BUILD)/eco_final
-# GDS, views, image and sign-off read the closing ECO round's folder
-ENGINE_SIGNED_DIR := $(ENGINE_ECO_FINAL)
+ENGINE_ECO_TOUCH := $(ENGINE_BUILD)/eco_touch
+# GDS, views, image and sign-off read the touch-up ECO's folder
+ENGINE_SIGNED_DIR := $(ENGINE_ECO_TOUCH)
 ENGINE_SIGNED := $(ENGINE_SIGNED_DIR)/6_final.odb
 ENGINE_ASAP7 := $(FLOW_HOME)/platforms/asap7
 
@@ -205,10 +206,11 @@ ENGINE_ECO_COMMAND = $(if $(filter 1,$(ENGINE_FIRST_ECO)),$(ENGINE_ECO_REPAIR_CO
 # (flow/scripts/eco_verdict.sh). Then, while a miss remains, it swaps
 # threshold flavours, which move no wire (eco_swap.tcl), buffers the nets
 # whose pins are still over their slew limit and routes that patch
-# (eco_slew.tcl), and swaps again. One round is the default, because in run
-# release-5 the second round's patch extracted 55 ps worse than its estimate
-# and was discarded, while the swaps closed setup without a route.
-ENGINE_ECO_ROUNDS ?= 1
+# (eco_slew.tcl), and swaps again. Two rounds are the default: on run
+# release-7's routed engine the second round's patch stood and took setup at
+# SS from -20.0 to -10.4 ps and the pins over their slew limit from 53 to 7
+# (run release-7, second closing round).
+ENGINE_ECO_ROUNDS ?= 2
 ENGINE_ECO_FINAL_INPUTS = $(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.spef $(ENGINE_FUNC_SDC) flow/scripts/corners.tcl \
   flow/scripts/eco_nets.tcl flow/scripts/eco_footprint.tcl flow/scripts/eco_closing.tcl flow/scripts/slow_drivers.tcl flow/rdoq_engine/eco_final.tcl \
   flow/rdoq_engine/eco_final.sh flow/rdoq_engine/eco_swap.tcl flow/rdoq_engine/eco_slew.tcl flow/scripts/eco_slew_choose.sh \
@@ -217,6 +219,22 @@ ENGINE_ECO_FINAL_INPUTS = $(ENGINE_ECO)/6_final.odb $(ENGINE_ECO)/6_final.spef $
 ENGINE_ECO_FINAL_COMMAND = PREVIOUS_DIR=$(ENGINE_ECO) ECO_DIR=$(ENGINE_ECO_FINAL) REPORT_DIR=$(ENGINE_REPORTS)/eco_final \
   SDC_FILE=$(ENGINE_FUNC_SDC) ECO_ROUNDS=$(ENGINE_ECO_ROUNDS) SETUP_MARGIN_PS=3 HOLD_MARGIN_PS=3 \
   flow/rdoq_engine/eco_final.sh $(ENGINE_OPENROAD)
+
+# Touch-up ECO rounds on the closing stage's result
+# While its extraction reads a miss, eco_touch.tcl upsizes the drivers of
+# the nets over their slew limit and the cells of the paths under the setup
+# margin, adding no net, a fresh session routes the patch, and the patch
+# stands when it is better by one figure and worse by none
+# (flow/scripts/eco_touch_choose.sh). At most ENGINE_TOUCH_ROUNDS rounds.
+ENGINE_TOUCH_ROUNDS ?= 2
+ENGINE_ECO_TOUCH_INPUTS = $(ENGINE_ECO_FINAL)/6_final.odb $(ENGINE_ECO_FINAL)/6_final.spef $(ENGINE_ECO_FINAL)/extract.log \
+  $(ENGINE_FUNC_SDC) flow/scripts/corners.tcl flow/scripts/eco_nets.tcl flow/scripts/eco_footprint.tcl \
+  flow/scripts/slow_drivers.tcl flow/scripts/eco_guides.tcl flow/rdoq_engine/eco_touch.tcl flow/rdoq_engine/eco_touch.sh \
+  flow/scripts/eco_touch_choose.sh flow/scripts/eco_route.tcl flow/scripts/route_markers.tcl flow/scripts/eco_route.sh \
+  flow/scripts/eco_verdict.sh flow/scripts/eco_unblock.tcl flow/rdoq_engine/extract.tcl
+ENGINE_ECO_TOUCH_COMMAND = PREVIOUS_DIR=$(ENGINE_ECO_FINAL) ECO_DIR=$(ENGINE_ECO_TOUCH) REPORT_DIR=$(ENGINE_REPORTS)/eco_touch \
+  SDC_FILE=$(ENGINE_FUNC_SDC) TOUCH_ROUNDS=$(ENGINE_TOUCH_ROUNDS) SETUP_MARGIN_PS=3 HOLD_MARGIN_PS=3 \
+  flow/rdoq_engine/eco_touch.sh $(ENGINE_OPENROAD)
 
 # Stream the signed DEF with the kit's cells
 # The .lyt names its LEFs relative to the DEF's folder, as ORFS writes it, so
@@ -244,7 +262,8 @@ ENGINE_VIEWS_COMMAND = for corner in SS FF TT; do abstract=; \
   VIEWS_SDC=flow/rdoq_engine/views.sdc VIEWS_DIR=$(ENGINE_VIEWS) ABSTRACT=$$abstract \
   $(ENGINE_OPENROAD) flow/rdoq_engine/views.tcl || exit 1; done
 
-.PHONY: rdoq_engine-stitch rdoq_engine-cts rdoq_engine-route rdoq_engine-extract rdoq_engine-eco rdoq_engine-eco-final rdoq_engine-gds \
+.PHONY: rdoq_engine-stitch rdoq_engine-cts rdoq_engine-route rdoq_engine-extract rdoq_engine-eco rdoq_engine-eco-final \
+  rdoq_engine-eco-touch rdoq_engine-gds \
   rdoq_engine-views rdoq_engine-image \
   rdoq_engine-signoff
 
@@ -272,12 +291,16 @@ rdoq_engine-eco: rdoq_engine-extract
 rdoq_engine-eco-final: rdoq_engine-eco
 	$(call engine_stage,eco_final,$(ENGINE_ECO_FINAL_INPUTS),$(ENGINE_ECO_FINAL)/6_final.odb,$(ENGINE_ECO_FINAL_COMMAND))
 
+# Touch-up ECO
+rdoq_engine-eco-touch: rdoq_engine-eco-final
+	$(call engine_stage,eco_touch,$(ENGINE_ECO_TOUCH_INPUTS),$(ENGINE_ECO_TOUCH)/6_final.odb,$(ENGINE_ECO_TOUCH_COMMAND))
+
 # GDS
-rdoq_engine-gds: rdoq_engine-eco-final
+rdoq_engine-gds: rdoq_engine-eco-touch
 	$(call engine_stage,gds,$(ENGINE_GDS_INPUTS),$(ENGINE_SIGNED_DIR)/6_final.gds,$(ENGINE_GDS_COMMAND))
 
 # Abstract and Liberty views for the top
-rdoq_engine-views: rdoq_engine-eco-final
+rdoq_engine-views: rdoq_engine-eco-touch
 	$(call engine_stage,views,$(ENGINE_VIEWS_INPUTS),$(ENGINE_VIEWS)/rdoq_engine_tt.lib,$(ENGINE_VIEWS_COMMAND))
 
 # Sign-off of the partition
@@ -286,7 +309,7 @@ rdoq_engine-signoff: rdoq_engine-gds rdoq_engine-views
 
 # Routed layout picture
 ENGINE_ROUTE_PICTURE := $(ENGINE_REPORTS)/rdoq_engine_route.png
-rdoq_engine-image: rdoq_engine-eco-final
+rdoq_engine-image: rdoq_engine-eco-touch
 	$(call engine_stage,image,$(ENGINE_SIGNED) flow/rdoq_engine/image.tcl,$(ENGINE_ROUTE_PICTURE),INPUT=$(ENGINE_SIGNED) OUTPUT=$(ENGINE_ROUTE_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/rdoq_engine/image.tcl)
 
 # Cells, area, SLVT share and hold buffers of the latest database
