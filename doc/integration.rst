@@ -518,11 +518,15 @@ engine's stage extracts its patched database again and keeps the patch only
 when setup and hold are no worse than on the routed database, which
 otherwise stands in its place. A patch route that stays stuck also leaves
 the routed database standing. The engine's chain
-ends in a closing round on the first round's extraction (``make
+goes on with closing rounds on the extraction (``make
 rdoq_engine-eco-final``): threshold swaps on the paths under the setup
 margin, which move no wire, the repair of what is left, clock pins
 regrouped onto the nearest leaf of their gated clock, and hold with a 6 ps
-margin. The committed views are built from the final results, the
+margin, then swaps and slew buffering on what the rounds leave. It ends in
+a touch-up stage (``make rdoq_engine-eco-touch``) that upsizes cells, adds
+hold buffers only where hold falls under its margin, and keeps the patch's
+nets to straight guides, and the engine's
+final database is its result, ``eco_touch/6_final.odb``. The committed views are built from the final results, the
 engine's ``eco_final/6_final.odb`` of run clk-11 and the top's
 ``final/6_1_names.odb`` of run clk-15, which is its ECO result with unique
 names.

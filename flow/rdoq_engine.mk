@@ -223,9 +223,9 @@ ENGINE_ECO_FINAL_COMMAND = PREVIOUS_DIR=$(ENGINE_ECO) ECO_DIR=$(ENGINE_ECO_FINAL
 # Touch-up ECO rounds on the closing stage's result
 # While its extraction reads a miss, eco_touch.tcl upsizes the drivers of
 # the nets over their slew limit and the cells of the paths under the setup
-# margin, adding no net, a fresh session routes the patch, and the patch
-# stands when it is better by one figure and worse by none
-# (flow/scripts/eco_touch_choose.sh). At most ENGINE_TOUCH_ROUNDS rounds.
+# margin (hold buffers only where hold falls under 6 ps), a fresh session
+# routes the patch, and the patch stands when it is better by one figure and
+# worse by none (flow/scripts/eco_touch_choose.sh). At most ENGINE_TOUCH_ROUNDS rounds.
 ENGINE_TOUCH_ROUNDS ?= 2
 ENGINE_ECO_TOUCH_INPUTS = $(ENGINE_ECO_FINAL)/6_final.odb $(ENGINE_ECO_FINAL)/6_final.spef $(ENGINE_ECO_FINAL)/extract.log \
   $(ENGINE_FUNC_SDC) flow/scripts/corners.tcl flow/scripts/eco_nets.tcl flow/scripts/eco_footprint.tcl \

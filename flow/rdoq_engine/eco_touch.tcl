@@ -2,8 +2,8 @@
 #
 # Works on the routed and extracted result of the closing stage
 # (eco_final.sh) while its extraction still reads a miss, in the sign-off's
-# functional mode, with moves that add no net, so that the timer's figures
-# for every wire it keeps are the extracted ones:
+# functional mode, with moves that add no net but hold buffers, so that the
+# timer's figures for every wire it keeps are the extracted ones:
 # - Slew: the drivers of the nets over their slew limit are upsized, and the
 #   nets route again. In the second closing round of run release-7 the 4
 #   pins left over the 320 ps limit at SS (up to 660 ps) were each fed by a

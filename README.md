@@ -238,7 +238,7 @@ accounting (`make lost-cycles`) are described in `doc/verification.rst`.
 | `make tobol_rdoq-gds` | top scan chains, H-tree and register trees, routing, unique names, GDS |
 | `make rdoq_engine-eco`, `make tobol_rdoq-eco` | the timing ECO stages on the routed databases; the engine's stage copies the routed database to `eco/` for its closing stage, and runs its first repair round, kept only where it improves on the routed database, with `ENGINE_FIRST_ECO=1` (as up to commit b837e8b); the top's stage runs up to three rounds, each patch routed until the router reports no marker and extracted, a further round while the extraction reads setup or hold under 3 ps or a slew or capacitance miss (`flow/tobol_rdoq/eco.sh`); the top's GDS, views and sign-off read its result |
 | `make rdoq_engine-eco-final` | the engine's closing stage (`flow/rdoq_engine/eco_final.sh`): `ENGINE_ECO_ROUNDS` repair rounds (2 by default; buffers by place on the nets that the extraction reads over their slew limit, slew repair, larger drivers and buffers by place on what is left, threshold swaps, repair of the rest, clock pins regrouped onto their gated clock's nearest leaf, hold), each routed until the router reports no marker (markers left after a pass are routed again in a fresh session of 64 iterations), extracted, and kept only where it improves on the database it started from; then, while the extraction reads a miss, threshold swaps that move no wire, buffering of the nets still over their slew limit with a patch route, and swaps again |
-| `make rdoq_engine-eco-touch` | the engine's touch-up stage (`flow/rdoq_engine/eco_touch.sh`): while the closing stage's extraction reads a miss, up to `ENGINE_TOUCH_ROUNDS` rounds (2 by default) that upsize the drivers of the nets over their slew limit and the cells of the paths under a 20 ps setup margin, adding no net, route the patch in a fresh session, extract it, and keep it only where it is better by one figure and worse by none (`flow/scripts/eco_touch_choose.sh`); the engine's GDS, views and sign-off read its result |
+| `make rdoq_engine-eco-touch` | the engine's touch-up stage (`flow/rdoq_engine/eco_touch.sh`): while the closing stage's extraction reads a miss, up to `ENGINE_TOUCH_ROUNDS` rounds (2 by default) that upsize the drivers of the nets over their slew limit and the cells of the paths under a 20 ps setup margin (hold buffers only where hold falls under 6 ps), route the patch in a fresh session, extract it, and keep it only where it is better by one figure and worse by none (`flow/scripts/eco_touch_choose.sh`); the engine's GDS, views and sign-off read its result |
 | `make tobol_rdoq-gds-merge` | the top's GDS stage alone on its routed database, to merge a new engine GDS after an engine ECO that leaves the engine's abstract unchanged; it stops if the abstract changed |
 | `make tobol_rdoq-bumps` | the bump feed points of `signoff/tobol_rdoq.toml`, from the top's power grid |
 | `make tobol_rdoq-ir-map` | `runs/tobol_rdoq_ir.png`, the drop by layer, from the power report of the top's sign-off run in `build/signoff/tobol_rdoq` (`TOP_SIGNOFF_OUT` names another) |
