@@ -712,3 +712,62 @@ the limit before the step, so the step's repair made a new miss; the
 others are ``wire18695/A`` (379.1 ps), the clock gate enable of context 18
 (355.4 ps) and ``wire18692/A`` (334.5 ps). The stage ended at 06:50 with
 that result standing. It is not signed off.
+
+Touch-up trial on the second round's result
+-------------------------------------------
+
+``eco_touch.tcl`` (commit b021132) was tried by hand on the result above,
+on 6 threads, with the stage's patch route and extraction:
+
+- Its first form upsized the 4 slow nets' BUFx2 drivers to BUFx6f and 14
+  cells of the setup paths (estimate +8.6 ps at SS). The patch (180 nets)
+  routed to no marker in one attempt and extracted -6.4 ps at SS, and
+  ``u_output.tag1[27]`` D still read 570 ps: the net's new wire again held
+  46 fF for 28 um between its pins. Its guides, from the incremental
+  global route of the repair session, spanned 87 to 162 um in x and 2 to
+  76 um in y; the net before it ran down to the engine's bottom edge and
+  back. The global route reads the crowded ctx_cost inputs as full.
+- With the patch nets of up to four pins whose guides left their pins'
+  box (widened by 2 um) kept to that box (``straighten_guides``, 9 nets),
+  the same moves routed to no marker in one attempt of 20 iterations
+  (93 markers at the fifth, 0 at the end) and extracted +18.9 ps setup at
+  SS, +6.2 ps hold at FF and no pin over a slew or capacitance limit.
+
+Run release-8: both levels of the current RTL
+==============================================
+
+The machine kept ``build/`` from run release-7, so the engine's stages up
+to extraction stood (run release-6's routed engine). On 2026-12-25, on 8
+threads, ``make rdoq_engine-eco-touch`` ran the closing stage of commit
+b021132 (two rounds by default) and the new touch-up stage.
+
+Closing stage
+-------------
+
+From 07:31 to 09:46 UTC.
+
+=====================  ===================  ===================
+Figure                 Round 1              Round 2
+=====================  ===================  ===================
+Buffers by place and   96 nets, 69 cells    6 nets, 3 cells
+slew repair
+Threshold swaps        257 cells            none left
+Setup at SS, estimate  +10.4 ps             +11.2 ps
+Patch route            DRT-1231 twice at    50 nets, no marker
+                       ``decide_context_n   in the first attempt
+                       [4]`` D, then the
+                       fresh session of 64
+                       iterations: no
+                       marker
+Setup at SS            -20.0 ps             -7.0 ps
+Hold at FF             +6.4 ps              +6.4 ps
+Pins over the slew     2                    2
+limit
+=====================  ===================  ===================
+
+The two slow pins are the inputs of two buffers by place, fed by a third
+(``eco_spread_extracted_buffer_5318656``, BUFx5) over a net of five pins
+within 14 um that held 47.3 fF of wire (585.8 ps at SS). The swaps after
+the rounds swapped 8 cells and left -7.0 ps. The slew step's patch (226
+nets, routed clean) extracted -153.9 ps at SS with 20 pins over the limit
+and was discarded, so the swapped second round stands.

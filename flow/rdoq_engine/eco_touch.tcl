@@ -165,9 +165,12 @@ check_placement -verbose
 drop_changed_wires $block [keep_flavour_swaps $block $before]
 drop_neighbour_wires $block $changed 0.0
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_touch.rpt
-# Nets of up to four pins that the global route wound far round their pins
-# are kept to their pins' box, widened by 2 um (flow/scripts/eco_guides.tcl)
-straighten_guides $block {M1 M2 M3 M4 M5} 2.0 4
+# Nets of up to six pins within 40 um that the global route wound far
+# round their pins are kept to their pins' box, widened by 2 um
+# (flow/scripts/eco_guides.tcl). Six, since the closing stage of run
+# release-8 left a spread buffer's net of five pins within 14 um with 47 fF
+# of wire (586 ps at SS), whose guides had reached 74 um up.
+straighten_guides $block {M1 M2 M3 M4 M5} 2.0 6 40.0
 
 # The patch is routed in a fresh session (eco_route.tcl)
 write_db $out/6_1_repair.odb

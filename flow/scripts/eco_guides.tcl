@@ -12,8 +12,13 @@
 # over that widened box alone, on every routing layer, and the detailed
 # router finds its way inside it.
 #
+# Only nets whose pins lie within max_span_um in x and in y are kept so: in
+# run release-8 a net of four pins over 52 um, kept to its box across the
+# ctx_cost inputs, left 61 markers there after five iterations, and the
+# route was stopped after 80 minutes.
+#
 # Returns the number of nets whose guides were replaced.
-proc straighten_guides {block layer_names slack_um max_pins} {
+proc straighten_guides {block layer_names slack_um max_pins max_span_um} {
   set dbu [$block getDbUnitsPerMicron]
   set tech [[ord::get_db] getTech]
   set layers {}
@@ -42,6 +47,8 @@ proc straighten_guides {block layer_names slack_um max_pins} {
       lappend px1 [$box xMax]
       lappend py1 [$box yMax]
     }
+    if {[tcl::mathfunc::max {*}$px1] - [tcl::mathfunc::min {*}$px0] > $max_span_um * $dbu
+        || [tcl::mathfunc::max {*}$py1] - [tcl::mathfunc::min {*}$py0] > $max_span_um * $dbu} continue
     set x0 [expr {max([$die xMin], [tcl::mathfunc::min {*}$px0] - $slack)}]
     set y0 [expr {max([$die yMin], [tcl::mathfunc::min {*}$py0] - $slack)}]
     set x1 [expr {min([$die xMax], [tcl::mathfunc::max {*}$px1] + $slack)}]
