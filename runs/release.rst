@@ -771,3 +771,48 @@ within 14 um that held 47.3 fF of wire (585.8 ps at SS). The swaps after
 the rounds swapped 8 cells and left -7.0 ps. The slew step's patch (226
 nets, routed clean) extracted -153.9 ps at SS with 20 pins over the limit
 and was discarded, so the swapped second round stands.
+
+Touch-up stage
+--------------
+
+The stage's first round (commit b021132 with nets of up to six pins kept
+to straight guides) upsized the slow net's driver to a BUFx6f and 11 cells
+of the setup paths (estimate +9.3 ps at SS), and kept a four-pin net over
+52 um (``net13052``) and two others to their boxes. Its patch stood at 61
+markers in the ctx_cost inputs after five iterations, half of them on
+``net13052``, and was stopped after 80 minutes. With straight guides only
+for nets within 40 um (commit 2b74783), one net (``net14662``) was kept to
+its box, and the round's 147 nets routed to no marker in one attempt of 20
+iterations (21 markers at the fifth) in about 20 minutes:
+
+======================  ==================  ==================
+Figure                  Closing stage       Touch-up round 1
+======================  ==================  ==================
+Setup at SS             -7.0 ps             -5.2 ps
+Hold at FF              +6.4 ps             +6.4 ps
+Pins over the slew      2                   0
+limit
+======================  ==================  ==================
+
+The worst setup path is still the one into the enable of
+``g_lane[0].u_lane.u_clock_gate.u_icg_clone_2``, and the estimate missed
+the extraction by 14.5 ps.
+
+The second round swapped the inputs of one cell on that path (estimate
++9.8 ps at SS) and upsized nothing. Its patch stopped once at DRT-1231
+(``u_ctx_unit.g_context[22].context_cost_n[0]`` D); with the 41 nets
+around that pin dropped, the 47 nets routed to no marker in the second
+attempt. The stage ended at 12:24, about an hour after its start:
+
+======================  ==================  ==================
+Figure                  Touch-up round 1    Touch-up round 2
+======================  ==================  ==================
+Setup at SS             -5.2 ps             +0.8 ps
+Hold at FF              +6.4 ps             +5.8 ps
+Pins over the slew      0                   0
+limit
+======================  ==================  ==================
+
+Its result stands as the engine's final database
+(``eco_touch/6_final.odb``), at 0.8 ps of setup, under the stage's own
+3 ps margin but not under zero.
