@@ -816,3 +816,45 @@ limit
 Its result stands as the engine's final database
 (``eco_touch/6_final.odb``), at 0.8 ps of setup, under the stage's own
 3 ps margin but not under zero.
+
+Engine sign-off
+---------------
+
+``make rdoq_engine-gds rdoq_engine-views`` and ``make
+handoff-engine-files`` took the touch-up result to its GDS and views, which
+were committed to ``handoff/`` (commit of the hand-off views of run
+release-8). ``signoff run signoff/rdoq_engine.toml -j 8 --record`` then ran
+from 12:34 to 13:09 UTC:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 0.55114 % (at most 0.5), 3.86 mV at
+           clkbuf_1_1__f_g_lane[0].u_lane.g_level[0].u_level_gate.clk_clone_5 (47.088, 73.71)
+   figures: ... synth_cells=89523 cell_area_um2=15789 wire_length_um=6.6284e+05
+            power_mw=42.981 setup_slack_ns=0.000811 hold_slack_ns=0.006779 ...
+   SIGNOFF FAIL rdoq_engine (not signed off): 28 passed; failed: ir
+
+Every other check passed (28 in all, ``levels``, ``frozen``, ``faults``,
+``record`` and ``antenna`` not applicable). Sign-off read +0.8 ps setup
+and +6.8 ps hold, against +0.8 and +5.8 in the stage's extraction.
+
+The worst drop on VDD is at two clock buffers of one gated clock of lane
+0 (``clkbuf_1_0__f`` and ``clkbuf_1_1__f`` of ``clk_clone_5``, about
+10 uW each in sign-off's power list), placed at the same x in two rows,
+at the left end of those rows, 2.6 um right of the level store's SRAM
+(which ends at x = 44.5 um). The grid's M5 straps stand 5.4 um apart,
+here at 44.7 and 50.1 um; the average drop is 0.13 mV. Why the drop
+gathers there (the rails' feed beside the SRAM, or the two buffers' sum)
+was not analysed further. Not tried: moving or spreading them by ECO, or
+keeping the tree's buffers off the rows' ends beside the SRAMs.
+
+``runs/signoff.csv`` holds this run's engine figures (written by
+``--record``, of a run that failed ``ir``). The top was built from these
+views beside the sign-off (``make tobol_rdoq-gds``, from 12:29); neither
+its layout nor its sign-off is part of this record.

@@ -2,18 +2,18 @@ name,figure,value
 rdoq_engine,bench_coefs_per_cycle,13.62
 rdoq_engine,bench_cycles,45741
 rdoq_engine,bench_mixed_coefs_per_cycle,13.55
-rdoq_engine,cell_area_um2,15874.4
+rdoq_engine,cell_area_um2,15788.9
 rdoq_engine,core_area_um2,26806.7
 rdoq_engine,die_area_um2,27518.6
 rdoq_engine,excepted_endpoints,0
 rdoq_engine,exceptions,2
-rdoq_engine,hold_slack_ns,0.004635
+rdoq_engine,hold_slack_ns,0.006779
 rdoq_engine,period_ns,1.111
-rdoq_engine,power_mw,43.2905
-rdoq_engine,setup_slack_ns,0.012173
-rdoq_engine,synth_cells,89471
-rdoq_engine,timed_endpoints,75546
-rdoq_engine,wire_length_um,658232
+rdoq_engine,power_mw,42.9809
+rdoq_engine,setup_slack_ns,0.000811
+rdoq_engine,synth_cells,89523
+rdoq_engine,timed_endpoints,75490
+rdoq_engine,wire_length_um,662837
 tobol_rdoq,bench_coefs_per_cycle,13.62
 tobol_rdoq,bench_cycles,45741
 tobol_rdoq,bench_mixed_coefs_per_cycle,13.55

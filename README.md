@@ -16,13 +16,15 @@ both levels: the lane's remainder length now follows H.265 (9.3.3.11, an
 EG(k+1) suffix above cMax; the plan's earlier formula costed every remainder
 of 4 << k or more wrongly), and the write path's queue credit count no
 longer wraps below zero, which had made `coef_queue_free` read 1 while the
-TU queue was full. The layout of that RTL has reached a routed engine
-whose closing stage has not yet closed (runs release-6 and release-7,
-`runs/release.rst`; section *Open*), and neither level of it is signed
-off yet. The last signed-off
+TU queue was full. The engine of that RTL is laid out to GDS (run
+release-8, `runs/release.rst`): `signoff run` on it passes every check but
+`ir` (+0.8 ps setup at SS, +6.8 ps hold at FF, no slew miss) and fails
+`ir` by 0.05 points (0.551% VDD drop against 0.5%, at two clock buffers
+beside the level store's SRAM). The top of that RTL has not been signed
+off. The engine's views in `handoff/` are those of run release-8; the
+top's are still those of run clk-15. The last signed-off
 pair, the engine of run clk-11 and the top of run clk-15, is of the RTL
-before commit 78e5254 and of the flow before commit a3b0b4b; the hand-off
-views in `handoff/` are still theirs. The engine of run clk-11 (built from
+before commit 78e5254 and of the flow before commit a3b0b4b. The engine of run clk-11 (built from
 an empty folder with the flow of commit 9de6846 and the closing ECO round
 of commit 94ce460) read SIGNOFF PASS in `signoff run` (29 checks: +12.2 ps
 setup at SS, +4.6 ps hold at FF) and in `signoff run --release` (30
@@ -144,28 +146,24 @@ repeat those databases, and its engine fails sign-off (below).
 
 - **No layout of the current RTL is signed off.** Run release-6
   (`runs/release.rst`) built the engine of commit 78e5254's RTL from an
-  empty folder to extraction (89,525 cells, 399.7 ps of insertion at SS,
-  0 routing markers): -53.0 ps setup at SS in sign-off's functional mode,
-  and 104 slew and capacitance violator lines, among them the scan enable
-  pins of the copied clock gates on long, detoured nets. Its closing stage
-  never produced a clean patch: the repair reached +10.4 ps on the routed
-  parasitics, but every patch route stalled at 11 to 43 markers in one spot
-  of the ctx_cost inputs (98 to 110, 8 to 25 um) or stopped at pins without
-  access (DRT-1231), in run release-6 and again in run release-7. In run
-  release-7 the buffers by place of commit 9569070 cured the scan enable
-  nets, and a patch routed by hand in a fresh session of 64 iterations
-  reached no marker; extracted, it read -20.0 ps setup at SS, +6.4 ps hold
-  at FF and 53 slew misses, 48 of them on one net of `context_cost_n[8]`
-  loads that `repair_design` had buffered by its estimate (668.4 ps at SS).
-  Commit 222dc84 routes markers again that way in the stage and buffers
-  the extraction's slow nets by place first. A second round of that
-  commit's closing stage on the patch, run by hand, routed clean in its
-  first attempt and extracted at -10.4 ps setup at SS, +6.4 ps hold at FF
-  and 7 slew misses; after its slew step and swaps it reads -10.2 ps, +6.3
-  ps and 4 slew misses, one of them new (`u_output.tag1[27]` D, 660.1 ps at
-  SS): the engine still misses setup and slew. The stage itself has not run from the routed database with
-  that commit. The top of that RTL has not been built, and neither level
-  has been signed off.
+  empty folder to extraction (-53.0 ps setup at SS in sign-off's functional
+  mode, 104 slew and capacitance violator lines). Runs release-6 and
+  release-7 never closed it: patch routes stalled in one crowded spot of
+  the ctx_cost inputs (98 to 110, 8 to 25 um), and repairs estimated on
+  unrouted nets extracted 15 to 21 ps worse than their estimates. In run
+  release-8 the closing stage of commit b021132 (two rounds, markers routed
+  again in a fresh session of 64 iterations) reached -7.0 ps setup at SS
+  with 2 slew misses, and the touch-up stage (commit 2b74783: sizing and
+  pin swaps only, and straight guides for small patch nets that the
+  incremental global route had wound round the crowded spot, up to 75 um
+  away) reached +0.8 ps setup at SS, +5.8 ps hold at FF and no slew miss.
+  `signoff run` on that engine failed `ir` alone: 0.551% VDD drop against
+  0.5%, 3.86 mV at two clock buffers of one gated clock of lane 0, placed
+  together at the left end of two rows 2.6 um right of the level store's
+  SRAM (average drop 0.13 mV). The setup margin of 0.8 ps is thin. The top
+  of that RTL was being built from those engine views when this record was
+  written, and has not been signed off. The touch-up stage is part of the
+  flow since commit b021132; the closing stage runs two rounds by default.
 - The engine's first ECO round, off by default since commit f2c300b,
   chooses between the routed and the patched database by the flow's
   constraints, not by sign-off's modes (`runs/closure.rst`).
