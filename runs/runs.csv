@@ -82,3 +82,4 @@ release-6-engine,rdoq_engine,"engine of commit 78e5254 from an empty folder (8 t
 release-7-engine,rdoq_engine,"closing stage again on run release-6's routed engine at 9569070 (8 threads): patch route not clean in 7 attempts (11 to 70 markers at the ctx_cost inputs; DRT-1231); a patch routed by hand in a fresh session of 64 iterations extracted -20.0 ps setup at SS, +6.4 ps hold at FF, 53 slew misses; not signed off",-0.0200,-0.0392,0.0064,0,0,,,,release.rst
 release-7-round2,rdoq_engine,"second closing round of commit 222dc84 by hand on release-7's hand-routed patch: patch routed clean at the first attempt (-10.4 ps setup at SS, 7 slew misses); after the slew step and swaps -10.2 ps setup at SS, +6.3 ps hold at FF, 4 slew misses; not signed off",-0.0102,-0.0102,0.0063,0,0,,,,release.rst
 release-8-engine,rdoq_engine,"closing stage of b021132 (two rounds) on run release-6's routed engine: -7.0 ps setup at SS, 2 slew misses; touch-up stage of 2b74783 (two rounds, routed clean): +0.8 ps setup at SS, +5.8 ps hold at FF, no slew miss; signoff run --record: SIGNOFF FAIL on ir only (0.551% VDD drop at two clock buffers beside the level store's SRAM; 28 checks pass, +0.8 ps setup, +6.8 ps hold)",0.0008,,0.0068,0,0,15789,,89523,release.rst
+release-8-top,tobol_rdoq,"top of 78e5254 from synthesis on the engine views of release-8 (8 threads): route extracted -111.3 ps setup at SS and -5.8 ps hold at FF (flow SDC); ECO round 2 clean (+9.3 ps, +15.0 ps); signoff --only slack PASS (+8.7 ps setup, +15.1 ps hold) and --only electrical PASS; no hand-off, no whole sign-off",0.0087,,0.0151,0,,,,25113,release.rst

@@ -20,8 +20,9 @@ TU queue was full. The engine of that RTL is laid out to GDS (run
 release-8, `runs/release.rst`): `signoff run` on it passes every check but
 `ir` (+0.8 ps setup at SS, +6.8 ps hold at FF, no slew miss) and fails
 `ir` by 0.05 points (0.551% VDD drop against 0.5%, at two clock buffers
-beside the level store's SRAM). The top of that RTL has not been signed
-off. The engine's views in `handoff/` are those of run release-8; the
+beside the level store's SRAM). The top of that RTL is laid out to GDS
+on those engine views but not signed off (only its `slack` and
+`electrical` checks were run, and passed). The engine's views in `handoff/` are those of run release-8; the
 top's are still those of run clk-15. The last signed-off
 pair, the engine of run clk-11 and the top of run clk-15, is of the RTL
 before commit 78e5254 and of the flow before commit a3b0b4b. The engine of run clk-11 (built from
@@ -161,8 +162,10 @@ repeat those databases, and its engine fails sign-off (below).
   0.5%, 3.86 mV at two clock buffers of one gated clock of lane 0, placed
   together at the left end of two rows 2.6 um right of the level store's
   SRAM (average drop 0.13 mV). The setup margin of 0.8 ps is thin. The top
-  of that RTL was being built from those engine views when this record was
-  written, and has not been signed off. The touch-up stage is part of the
+  of that RTL, built on those engine views to GDS in the same run, passed
+  the `slack` (+8.7 ps setup, +15.1 ps hold) and `electrical` checks of
+  sign-off run alone with `--only`; its hand-off views, its whole sign-off
+  and the project's flat checks have not run, so it is not signed off. The touch-up stage is part of the
   flow since commit b021132; the closing stage runs two rounds by default.
 - The engine's first ECO round, off by default since commit f2c300b,
   chooses between the routed and the patched database by the flow's
