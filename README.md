@@ -22,8 +22,9 @@ release-8, `runs/release.rst`): `signoff run` on it passes every check but
 `ir` by 0.05 points (0.551% VDD drop against 0.5%, at two clock buffers
 beside the level store's SRAM). The top of that RTL is laid out to GDS
 on those engine views but not signed off (only its `slack` and
-`electrical` checks were run, and passed). The engine's views in `handoff/` are those of run release-8; the
-top's are still those of run clk-15. The last signed-off
+`electrical` checks were run, and passed); the picture above is of it.
+The engine's views in `handoff/` are those of run release-8; the top's
+are still those of run clk-15. The last signed-off
 pair, the engine of run clk-11 and the top of run clk-15, is of the RTL
 before commit 78e5254 and of the flow before commit a3b0b4b. The engine of run clk-11 (built from
 an empty folder with the flow of commit 9de6846 and the closing ECO round
@@ -32,7 +33,8 @@ setup at SS, +4.6 ps hold at FF) and in `signoff run --release` (30
 checks, run clk-11-release-engine). The top of run clk-15, built on that
 engine's views with the flow of commit c1fe00b, read SIGNOFF PASS in
 `signoff run` (30 checks: +2.4 ps setup at SS, +13.1 ps hold at FF),
-recorded in `runs/signoff.csv`. The project's own checks on that build
+recorded in `runs/signoff.csv`, whose engine rows now hold run
+release-8's figures. The project's own checks on that build
 passed: 542.7 ps of insertion delay at SS against 595, 94.0 ps of skew at
 SS and 92.5 ps at FF against 100, taps within 4.3 ps, flat setup and hold
 in `func` and `shift` at SS and FF (+12.2 ps of setup at SS, +4.6 ps of
