@@ -37,7 +37,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # after the setup uncertainty. Configuration, status, reset and test ports
 # cross the spine from its north end, so they get half the period.
 # The minimum is 0 ps, so the block closes hold on its own ports.
-set outside [list -clock clk -reference_pin [get_pins {u_output.u_words.g_entry[1].entry_data[48]$_DFF_P_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {u_tu_queue.u_fifo.g_entry[0].entry_data[29]$_DFF_P_/CLK}]]
 
 # TU descriptors
 set_input_delay {*}$outside -max 300 [get_ports -filter "direction == input" tu_*]

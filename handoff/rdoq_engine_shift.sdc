@@ -31,7 +31,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # The tester shifts at 100 MHz and every port gets half of the 10 ns period
 # outside, as at the top. The minimum is 0 ps, so the block closes hold on its
 # own ports.
-set outside [list -clock clk -reference_pin [get_pins {u_fetch.g_port[0].u_prequant.error_next[6]$_DFF_P_/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {u_decision.long_map[15]$_SDFFE_PP0P_/CLK}]]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 

@@ -23,8 +23,8 @@ release-8, `runs/release.rst`): `signoff run` on it passes every check but
 beside the level store's SRAM). The top of that RTL is laid out to GDS
 on those engine views but not signed off (only its `slack` and
 `electrical` checks were run, and passed); the picture above is of it.
-The engine's views in `handoff/` are those of run release-8; the top's
-are still those of run clk-15. The last signed-off
+The views and reports in `handoff/` are those of the last signed-off
+pair, the engine of run clk-11 and the top of run clk-15. The last signed-off
 pair, the engine of run clk-11 and the top of run clk-15, is of the RTL
 before commit 78e5254 and of the flow before commit a3b0b4b. The engine of run clk-11 (built from
 an empty folder with the flow of commit 9de6846 and the closing ECO round
@@ -40,7 +40,7 @@ SS and 92.5 ps at FF against 100, taps within 4.3 ps, flat setup and hold
 in `func` and `shift` at SS and FF (+12.2 ps of setup at SS, +4.6 ps of
 hold at FF), hold buffers, SLVT share, floorplans and four-state
 simulation; scan shift through all 19 of the top's chains and the engine's
-4. `signoff/pending` is empty. Rows of the table below that name runs
+4. Rows of the table below that name runs
 clk-11 and clk-15 are figures of that older RTL and layout.
 On the way, runs clk-12 to clk-14 found two classes that no check had
 seen: the engine's timing views carry no slew limit, so 56 engine inputs
@@ -163,7 +163,7 @@ repeat those databases, and its engine fails sign-off (below).
   `signoff run` on that engine failed `ir` alone: 0.551% VDD drop against
   0.5%, 3.86 mV at two clock buffers of one gated clock of lane 0, placed
   together at the left end of two rows 2.6 um right of the level store's
-  SRAM (average drop 0.13 mV). The setup margin of 0.8 ps is thin. The top
+  SRAM (average drop 0.13 mV); `signoff/pending` holds that row. The setup margin of 0.8 ps is thin. The top
   of that RTL, built on those engine views to GDS in the same run, passed
   the `slack` (+8.7 ps setup, +15.1 ps hold) and `electrical` checks of
   sign-off run alone with `--only`; its hand-off views, its whole sign-off
