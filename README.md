@@ -11,48 +11,46 @@ after it.
 
 ![Routed top level: the four engines as hardened blocks, the spine's banks and the M7 pass-through wires](runs/tobol_rdoq_route.png)
 
-**The current RTL is not signed off.** Commit 78e5254 changed the RTL of
-both levels: the lane's remainder length now follows H.265 (9.3.3.11, an
-EG(k+1) suffix above cMax; the plan's earlier formula costed every remainder
-of 4 << k or more wrongly), and the write path's queue credit count no
-longer wraps below zero, which had made `coef_queue_free` read 1 while the
-TU queue was full. The engine of that RTL is laid out to GDS (run
-release-8, `runs/release.rst`): `signoff run` on it passes every check but
-`ir` (+0.8 ps setup at SS, +6.8 ps hold at FF, no slew miss) and fails
-`ir` by 0.05 points (0.551% VDD drop against 0.5%, at two clock buffers
-beside the level store's SRAM). The top of that RTL is laid out to GDS
-on those engine views but not signed off (only its `slack` and
-`electrical` checks were run, and passed); the picture above is of it.
-The views and reports in `handoff/` are those of the last signed-off
-pair, the engine of run clk-11 and the top of run clk-15. The last signed-off
-pair, the engine of run clk-11 and the top of run clk-15, is of the RTL
-before commit 78e5254 and of the flow before commit a3b0b4b. The engine of run clk-11 (built from
-an empty folder with the flow of commit 9de6846 and the closing ECO round
-of commit 94ce460) read SIGNOFF PASS in `signoff run` (29 checks: +12.2 ps
-setup at SS, +4.6 ps hold at FF) and in `signoff run --release` (30
-checks, run clk-11-release-engine). The top of run clk-15, built on that
-engine's views with the flow of commit c1fe00b, read SIGNOFF PASS in
-`signoff run` (30 checks: +2.4 ps setup at SS, +13.1 ps hold at FF),
-recorded in `runs/signoff.csv`, whose engine rows now hold run
-release-8's figures. The project's own checks on that build
-passed: 542.7 ps of insertion delay at SS against 595, 94.0 ps of skew at
-SS and 92.5 ps at FF against 100, taps within 4.3 ps, flat setup and hold
-in `func` and `shift` at SS and FF (+12.2 ps of setup at SS, +4.6 ps of
-hold at FF), hold buffers, SLVT share, floorplans and four-state
-simulation; scan shift through all 19 of the top's chains and the engine's
-4. Rows of the table below that name runs
-clk-11 and clk-15 are figures of that older RTL and layout.
-On the way, runs clk-12 to clk-14 found two classes that no check had
-seen: the engine's timing views carry no slew limit, so 56 engine inputs
-reached up to 986.5 ps at SS unrepaired (the top's SDCs now limit every
-pin to 320 ps), and the route stage's SPEF had lost part of the bank
-clocks' wires, which hid a hold miss at a bank input from the ECO (the tree
-stage now gives its buffers unique names). `runs/closure.rst` gives each
-class of miss with its cause and fix. The figures below come from commit
-c1fe00b's flow unless a row names an older run. **Release 1.0** (commit
-5f1163b, run release-2) was built before the clock tree options were on;
-its clock targets and flat setup at SS were open, as its section below
-says.
+**Sign-off state.** The layout signed off at both levels is of the RTL
+before commit 78e5254: the engine of run clk-11 and the top of run clk-15,
+each SIGNOFF PASS in `signoff run` and in `signoff run --release` (runs
+clk-11-release-engine and release-3). `handoff/` holds that pair's views
+and reports, and the rows of the table below that name runs clk-11 and
+clk-15 are its figures.
+
+The current RTL is that of commit 78e5254 (section *RTL freeze*). No layout
+of it is signed off:
+
+- **Engine.** `make rdoq_engine-eco-touch` builds it through the closing
+  and touch-up stages to +0.8 ps setup at SS, +5.8 ps hold at FF and no
+  slew miss (run release-8). `signoff run` on that database, with its
+  views in `handoff/` at the time, passed every check but `ir`: 0.551% VDD drop (3.86 mV) against the partition's 0.5%,
+  the row that `signoff/pending` holds. The drop gathers where a row ends
+  at an SRAM's halo and its rails are fed by the straps on one side only,
+  under clock cells, which switch every cycle: the worst were two clock
+  buffers of one gated clock of lane 0 on a shared VDD rail, 3.1 um beyond
+  the row's first strap. The supply drop stage (`make rdoq_engine-eco-ir`,
+  `flow/rdoq_engine/eco_ir.sh`) moves every clock cell that stands more
+  than 1.35 um beyond its row's outermost strap pair to free sites within
+  that reach of the strap, routes the patch and extracts it; the engine's
+  GDS, views and sign-off read its result.
+  That stage has not run on the touch-up result yet, so `signoff/pending`
+  keeps the `ir` row; its trial on the routed engine is in
+  `runs/release.rst` (run release-9).
+- **Top.** Not built on an engine of this RTL that passes sign-off. The top
+  of run release-8, built on the release-8 engine above, passed sign-off's
+  `slack` and `electrical` checks run alone and nothing more.
+
+`runs/release.rst` records each run of this RTL. On the way, runs clk-12 to
+clk-14 found two classes that no check had seen: the engine's timing views
+carry no slew limit, so 56 engine inputs reached up to 986.5 ps at SS
+unrepaired (the top's SDCs now limit every pin to 320 ps), and the route
+stage's SPEF had lost part of the bank clocks' wires, which hid a hold miss
+at a bank input from the ECO (the tree stage now gives its buffers unique
+names). `runs/closure.rst` gives each class of miss with its cause and fix.
+**Release 1.0** (commit 5f1163b, run release-2) was built before the clock
+tree options were on; its clock targets and flat setup at SS were open, as
+its section below says.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -92,14 +90,11 @@ commit 9db9f67 from synthesis to the tree (run clk-13), and of commit
 c1fe00b from the tree stage on (route, ECO, names, GDS; its only change
 after commit bb8c401 is a comment of the ECO script), with the hand-off
 views and reports of commit 4b4d992, built from both (`runs/tobol_rdoq_signoff.rst`,
-section *Runs clk-12 to clk-14*, and its sequel). A build from an empty
-folder at commit 75715db (run release-4, `runs/release.rst`) did not
-repeat the engine of run clk-11: from equal inputs its placement and tree
-stages turned three cells otherwise, the router then routed a different
-engine, and its sign-off failed (see *Open*). Rows that name run release-2 come from the
-release build of release 1.0. `runs/` holds the record of each run,
-`runs/release.rst` the release build, and `runs/signoff.csv` the recorded
-sign-off figures.
+section *Runs clk-12 to clk-14*, and its sequel). Rows that name run
+release-2 come from the release build of release 1.0. `runs/` holds the
+record of each run, `runs/release.rst` the release builds and the runs of
+the current RTL, and `runs/signoff.csv` the recorded sign-off figures, whose
+engine rows hold run release-8's figures.
 
 ## Release 1.0
 
@@ -136,42 +131,25 @@ passes in the checkout.
 
 ## Since release 1.0
 
-Both levels signed off on the RTL before commit 78e5254 and the flow
-before commit a3b0b4b, with `signoff/pending` empty: the engine of run clk-11 (`signoff run` and `signoff run --release`, both
-SIGNOFF PASS) and the top of run clk-15 (`signoff run --record`, SIGNOFF
-PASS, 30 checks). `signoff run --release` on that top reads SIGNOFF PASS
-as well (31 checks, `lock`, `rebuilt`, `levels` and `record` among them;
-run release-3, `runs/release.rst`). No release after 1.0 is named, because
-the build from an empty folder at commit 75715db (run release-4) does not
-repeat those databases, and its engine fails sign-off (below).
+No release after 1.0 is named. The signed-off pair of runs clk-11 and
+clk-15 is of the RTL before commit 78e5254, and the build from an empty
+folder at commit 75715db (run release-4) did not repeat those databases:
+from equal inputs its placement and tree stages turned three cells
+otherwise, the router then routed a different engine, and its sign-off
+failed (`runs/release.rst`).
 
 ## Open
 
-- **No layout of the current RTL is signed off.** Run release-6
-  (`runs/release.rst`) built the engine of commit 78e5254's RTL from an
-  empty folder to extraction (-53.0 ps setup at SS in sign-off's functional
-  mode, 104 slew and capacitance violator lines). Runs release-6 and
-  release-7 never closed it: patch routes stalled in one crowded spot of
-  the ctx_cost inputs (98 to 110, 8 to 25 um), and repairs estimated on
-  unrouted nets extracted 15 to 21 ps worse than their estimates. In run
-  release-8 the closing stage of commit b021132 (two rounds, markers routed
-  again in a fresh session of 64 iterations) reached -7.0 ps setup at SS
-  with 2 slew misses, and the touch-up stage (commit 2b74783: sizing and
-  pin swaps only, and straight guides for small patch nets that the
-  incremental global route had wound round the crowded spot, up to 75 um
-  away) reached +0.8 ps setup at SS, +5.8 ps hold at FF and no slew miss.
-  `signoff run` on that engine failed `ir` alone: 0.551% VDD drop against
-  0.5%, 3.86 mV at two clock buffers of one gated clock of lane 0, placed
-  together at the left end of two rows 2.6 um right of the level store's
-  SRAM (average drop 0.13 mV); `signoff/pending` holds that row. The setup margin of 0.8 ps is thin. The top
-  of that RTL, built on those engine views to GDS in the same run, passed
-  the `slack` (+8.7 ps setup, +15.1 ps hold) and `electrical` checks of
-  sign-off run alone with `--only`; its hand-off views, its whole sign-off
-  and the project's flat checks have not run, so it is not signed off. The touch-up stage is part of the
-  flow since commit b021132; the closing stage runs two rounds by default.
-- The engine's first ECO round, off by default since commit f2c300b,
-  chooses between the routed and the patched database by the flow's
-  constraints, not by sign-off's modes (`runs/closure.rst`).
+- **No layout of the current RTL is signed off** (section *Sign-off
+  state*). The engine's setup margin of 0.8 ps at SS after the touch-up
+  stage is thin, and its patch routes stall in one crowded spot of the
+  ctx_cost inputs (98 to 110, 8 to 25 um), where they take retries and
+  fresh sessions (`runs/release.rst`, runs release-6 to release-8).
+- The engine's first ECO round (`flow/rdoq_engine/eco.tcl`,
+  `ENGINE_FIRST_ECO=1`) is outside the default build since commit f2c300b
+  and last ran at commit b837e8b; it chooses between the routed and the
+  patched database by the flow's constraints, not by sign-off's modes
+  (`runs/closure.rst`).
 - Four of the 30 mutants of sign-off's `mutants` run at commit 32d8fa9
   survive, and 4 of the 20 in control. Two of them are equivalent by
   reading: the k = 4 copy of one lane's remainder length feeds candidate B
@@ -241,7 +219,8 @@ accounting (`make lost-cycles`) are described in `doc/verification.rst`.
 | `make tobol_rdoq-gds` | top scan chains, H-tree and register trees, routing, unique names, GDS |
 | `make rdoq_engine-eco`, `make tobol_rdoq-eco` | the timing ECO stages on the routed databases; the engine's stage copies the routed database to `eco/` for its closing stage, and runs its first repair round, kept only where it improves on the routed database, with `ENGINE_FIRST_ECO=1` (as up to commit b837e8b); the top's stage runs up to three rounds, each patch routed until the router reports no marker and extracted, a further round while the extraction reads setup or hold under 3 ps or a slew or capacitance miss (`flow/tobol_rdoq/eco.sh`); the top's GDS, views and sign-off read its result |
 | `make rdoq_engine-eco-final` | the engine's closing stage (`flow/rdoq_engine/eco_final.sh`): `ENGINE_ECO_ROUNDS` repair rounds (2 by default; buffers by place on the nets that the extraction reads over their slew limit, slew repair, larger drivers and buffers by place on what is left, threshold swaps, repair of the rest, clock pins regrouped onto their gated clock's nearest leaf, hold), each routed until the router reports no marker (markers left after a pass are routed again in a fresh session of 64 iterations), extracted, and kept only where it improves on the database it started from; then, while the extraction reads a miss, threshold swaps that move no wire, buffering of the nets still over their slew limit with a patch route, and swaps again |
-| `make rdoq_engine-eco-touch` | the engine's touch-up stage (`flow/rdoq_engine/eco_touch.sh`): while the closing stage's extraction reads a miss, up to `ENGINE_TOUCH_ROUNDS` rounds (2 by default) that upsize the drivers of the nets over their slew limit and the cells of the paths under a 20 ps setup margin (hold buffers only where hold falls under 6 ps), route the patch in a fresh session, extract it, and keep it only where it is better by one figure and worse by none (`flow/scripts/eco_touch_choose.sh`); the engine's GDS, views and sign-off read its result |
+| `make rdoq_engine-eco-touch` | the engine's touch-up stage (`flow/rdoq_engine/eco_touch.sh`): while the closing stage's extraction reads a miss, up to `ENGINE_TOUCH_ROUNDS` rounds (2 by default) that upsize the drivers of the nets over their slew limit and the cells of the paths under a 20 ps setup margin (hold buffers only where hold falls under 6 ps), route the patch in a fresh session, extract it, and keep it only where it is better by one figure and worse by none (`flow/scripts/eco_touch_choose.sh`) |
+| `make rdoq_engine-eco-ir` | the engine's supply drop stage (`flow/rdoq_engine/eco_ir.sh`): every clock cell (each cell that drives a clock net) whose centre stands more than 1.35 um beyond its row's outermost strap pair, where a row ends at an SRAM's halo and its rails are fed from one side, moves to the free site nearest that strap within six rows, its centre no more than 1.35 um beyond the strap (`flow/scripts/rail_ends.tcl`); the patch is routed in a fresh session and extracted, and the touch-up rounds run on it while its extraction reads setup or hold under zero or a slew miss; the engine's GDS, views and sign-off read its result |
 | `make tobol_rdoq-gds-merge` | the top's GDS stage alone on its routed database, to merge a new engine GDS after an engine ECO that leaves the engine's abstract unchanged; it stops if the abstract changed |
 | `make tobol_rdoq-bumps` | the bump feed points of `signoff/tobol_rdoq.toml`, from the top's power grid |
 | `make tobol_rdoq-ir-map` | `runs/tobol_rdoq_ir.png`, the drop by layer, from the power report of the top's sign-off run in `build/signoff/tobol_rdoq` (`TOP_SIGNOFF_OUT` names another) |
