@@ -525,13 +525,13 @@ regrouped onto the nearest leaf of their gated clock, and hold with a 6 ps
 margin, then swaps and slew buffering on what the rounds leave. It ends in
 a touch-up stage (``make rdoq_engine-eco-touch``) that upsizes cells, adds
 hold buffers only where hold falls under its margin, and keeps the patch's
-nets to straight guides, and the engine's
-final database is its result, ``eco_touch/6_final.odb``. The committed engine views are built from
-the engine's ``eco_touch/6_final.odb`` of run release-8 (the current RTL,
-not signed off: it fails sign-off's ``ir`` check), and the committed top
-views from the top's ``final/6_1_names.odb`` of run clk-15, which is its
-ECO result with unique names, built on the engine of run clk-11 and the
-RTL before commit 78e5254.
+nets to straight guides, and a supply drop stage (``make
+rdoq_engine-eco-ir``) that moves the clock cells off the rows' ends where
+the rails are fed from one side, beside the SRAMs; the engine's final
+database is its result, ``eco_ir/6_final.odb``. The committed views and
+reports are those of the last signed-off pair, the engine of run clk-11
+and the top of run clk-15 (the top's ``final/6_1_names.odb``, its ECO
+result with unique names), both of the RTL before commit 78e5254.
 
 .. list-table::
    :header-rows: 1
