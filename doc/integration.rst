@@ -525,10 +525,8 @@ regrouped onto the nearest leaf of their gated clock, and hold with a 6 ps
 margin, then swaps and slew buffering on what the rounds leave. It ends in
 a touch-up stage (``make rdoq_engine-eco-touch``) that upsizes cells, adds
 hold buffers only where hold falls under its margin, and keeps the patch's
-nets to straight guides, and a supply drop stage (``make
-rdoq_engine-eco-ir``) that moves the clock cells off the rows' ends where
-the rails are fed from one side, beside the SRAMs; the engine's final
-database is its result, ``eco_ir/6_final.odb``. The committed views and
+nets to straight guides; the engine's final database is its result,
+``eco_touch/6_final.odb``. The committed views and
 reports are those of the last signed-off pair, the engine of run clk-11
 and the top of run clk-15 (the top's ``final/6_1_names.odb``, its ECO
 result with unique names), both of the RTL before commit 78e5254.

@@ -130,8 +130,11 @@ ENGINE_ECO := $(ENGINE_BUILD)/eco
 ENGINE_ECO_FINAL := $(ENGINE_BUILD)/eco_final
 ENGINE_ECO_TOUCH := $(ENGINE_BUILD)/eco_touch
 ENGINE_ECO_IR := $(ENGINE_BUILD)/eco_ir
-# GDS, views, image and sign-off read the supply drop ECO's folder
-ENGINE_SIGNED_DIR := $(ENGINE_ECO_IR)
+# GDS, views, image and sign-off read the touch-up ECO's folder. The supply
+# drop stage below is outside that chain: its trial on the routed engine of
+# run release-9 routed the moved clock cells' nets with long detours and read
+# -85.3 ps of hold at FF (runs/release.rst).
+ENGINE_SIGNED_DIR := $(ENGINE_ECO_TOUCH)
 ENGINE_SIGNED := $(ENGINE_SIGNED_DIR)/6_final.odb
 ENGINE_ASAP7 := $(FLOW_HOME)/platforms/asap7
 
@@ -237,11 +240,12 @@ ENGINE_ECO_TOUCH_COMMAND = PREVIOUS_DIR=$(ENGINE_ECO_FINAL) ECO_DIR=$(ENGINE_ECO
   SDC_FILE=$(ENGINE_FUNC_SDC) TOUCH_ROUNDS=$(ENGINE_TOUCH_ROUNDS) SETUP_MARGIN_PS=3 HOLD_MARGIN_PS=3 \
   flow/rdoq_engine/eco_touch.sh $(ENGINE_OPENROAD)
 
-# Supply drop ECO on the touch-up stage's result
+# Supply drop ECO on the touch-up stage's result, by itself
 # eco_ir.tcl moves the clock cells that stand on rail ends fed from one side
 # (flow/scripts/rail_ends.tcl) to the fed side of their row's outermost
 # strap pair; the patch is routed in a fresh session and extracted, and
-# touch-up rounds run on it where its extraction reads a miss.
+# touch-up rounds run on it where its extraction reads a miss. Nothing reads
+# its result yet.
 ENGINE_ECO_IR_INPUTS = $(ENGINE_ECO_TOUCH)/6_final.odb $(ENGINE_ECO_TOUCH)/6_final.spef $(ENGINE_ECO_TOUCH)/extract.log \
   $(ENGINE_ECO_TOUCH_INPUTS) flow/scripts/rail_ends.tcl flow/rdoq_engine/eco_ir.tcl flow/rdoq_engine/eco_ir.sh
 ENGINE_ECO_IR_COMMAND = PREVIOUS_DIR=$(ENGINE_ECO_TOUCH) ECO_DIR=$(ENGINE_ECO_IR) REPORT_DIR=$(ENGINE_REPORTS)/eco_ir \
@@ -311,11 +315,11 @@ rdoq_engine-eco-ir: rdoq_engine-eco-touch
 	$(call engine_stage,eco_ir,$(ENGINE_ECO_IR_INPUTS),$(ENGINE_ECO_IR)/6_final.odb,$(ENGINE_ECO_IR_COMMAND))
 
 # GDS
-rdoq_engine-gds: rdoq_engine-eco-ir
+rdoq_engine-gds: rdoq_engine-eco-touch
 	$(call engine_stage,gds,$(ENGINE_GDS_INPUTS),$(ENGINE_SIGNED_DIR)/6_final.gds,$(ENGINE_GDS_COMMAND))
 
 # Abstract and Liberty views for the top
-rdoq_engine-views: rdoq_engine-eco-ir
+rdoq_engine-views: rdoq_engine-eco-touch
 	$(call engine_stage,views,$(ENGINE_VIEWS_INPUTS),$(ENGINE_VIEWS)/rdoq_engine_tt.lib,$(ENGINE_VIEWS_COMMAND))
 
 # Sign-off of the partition
@@ -324,7 +328,7 @@ rdoq_engine-signoff: rdoq_engine-gds rdoq_engine-views
 
 # Routed layout picture
 ENGINE_ROUTE_PICTURE := $(ENGINE_REPORTS)/rdoq_engine_route.png
-rdoq_engine-image: rdoq_engine-eco-ir
+rdoq_engine-image: rdoq_engine-eco-touch
 	$(call engine_stage,image,$(ENGINE_SIGNED) flow/rdoq_engine/image.tcl,$(ENGINE_ROUTE_PICTURE),INPUT=$(ENGINE_SIGNED) OUTPUT=$(ENGINE_ROUTE_PICTURE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/rdoq_engine/image.tcl)
 
 # Cells, area, SLVT share and hold buffers of the latest database

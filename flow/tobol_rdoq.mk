@@ -163,7 +163,7 @@ TOP_FINAL := $(TOP_BUILD)/final
 TOP_SCAN_DIR := $(TOP_BUILD)/scan
 TOP_ROUTED := $(TOP_FINAL)/6_final.odb
 TOP_ASAP7 := $(FLOW_HOME)/platforms/asap7
-TOP_ENGINE_GDS := build/rdoq_engine/eco_ir/6_final.gds
+TOP_ENGINE_GDS := build/rdoq_engine/eco_touch/6_final.gds
 TOP_ENGINE_CHAINS := build/rdoq_engine/scan/chains.txt
 # The engine's tree report gives its latency while its view has no tree.
 TOP_ENGINE_CTS_LOG := build/rdoq_engine/logs/pnr/cts.log

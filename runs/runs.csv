@@ -83,3 +83,5 @@ release-7-engine,rdoq_engine,"closing stage again on run release-6's routed engi
 release-7-round2,rdoq_engine,"second closing round of commit 222dc84 by hand on release-7's hand-routed patch: patch routed clean at the first attempt (-10.4 ps setup at SS, 7 slew misses); after the slew step and swaps -10.2 ps setup at SS, +6.3 ps hold at FF, 4 slew misses; not signed off",-0.0102,-0.0102,0.0063,0,0,,,,release.rst
 release-8-engine,rdoq_engine,"closing stage of b021132 (two rounds) on run release-6's routed engine: -7.0 ps setup at SS, 2 slew misses; touch-up stage of 2b74783 (two rounds, routed clean): +0.8 ps setup at SS, +5.8 ps hold at FF, no slew miss; signoff run --record: SIGNOFF FAIL on ir only (0.551% VDD drop at two clock buffers beside the level store's SRAM; 28 checks pass, +0.8 ps setup, +6.8 ps hold)",0.0008,,0.0068,0,0,15789,,89523,release.rst
 release-8-top,tobol_rdoq,"top of 78e5254 from synthesis on the engine views of release-8 (8 threads): route extracted -111.3 ps setup at SS and -5.8 ps hold at FF (flow SDC); ECO round 2 clean (+9.3 ps, +15.0 ps); signoff --only slack PASS (+8.7 ps setup, +15.1 ps hold) and --only electrical PASS; no hand-off, no whole sign-off",0.0087,,0.0151,0,,,,25113,release.rst
+release-9-engine,rdoq_engine,"engine of 78e5254 from an empty folder on a new machine (8 threads): synthesis to extraction equal to run release-6 (89,525 cells; 399.7 ps insertion at SS; 2,481 hold buffers; route 0 markers; -95.2 ps setup at SS and +1.4 ps hold at FF in the flow's constraints); closing stage started, not finished in the session; not signed off",-0.0952,,0.0014,0,0,,,89525,release.rst
+release-9-ir-trial,rdoq_engine,"supply drop stage by hand on release-9's routed engine (6 threads): 93 clock cells moved off one-sided rail ends; patch routed clean at the second attempt; func mode -53.2 ps setup at SS, -85.3 ps hold at FF (from -53.0 and +1.4): the moved clock nets took long detours; stage taken out of the build's chain",-0.0532,,-0.0853,0,0,,,,release.rst

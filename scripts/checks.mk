@@ -6,7 +6,7 @@ CHECK_STA = sta -no_init -no_splash -threads 4 -exit
 CHECK_SCAN_EXCLUDE := *_sync.first_stage* u_core_reset_sync.* u_apb_reset_sync.*
 
 # Databases of each level, the furthest stage first
-ENGINE_CHECK_DB ?= $(firstword $(wildcard build/rdoq_engine/eco_ir/6_final.odb build/rdoq_engine/eco_touch/6_final.odb build/rdoq_engine/eco_final/6_final.odb build/rdoq_engine/eco/6_final.odb build/rdoq_engine/final/6_final.odb build/rdoq_engine/pnr/4_cts.odb \
+ENGINE_CHECK_DB ?= $(firstword $(wildcard build/rdoq_engine/eco_touch/6_final.odb build/rdoq_engine/eco_final/6_final.odb build/rdoq_engine/eco/6_final.odb build/rdoq_engine/final/6_final.odb build/rdoq_engine/pnr/4_cts.odb \
   build/rdoq_engine/pnr/3_1_stitch.odb build/rdoq_engine/pnr/3_place.odb))
 TOP_CHECK_DB ?= $(firstword $(wildcard build/tobol_rdoq/final/6_1_names.odb build/tobol_rdoq/final/6_final.odb build/tobol_rdoq/pnr/4_cts.odb \
   build/tobol_rdoq/pnr/3_1_stitch.odb build/tobol_rdoq/pnr/3_place.odb))

@@ -8,8 +8,8 @@ size_ratio = 0.75
 
 [files]
 synth = "build/rdoq_engine/results/asap7/rdoq_engine/base/1_2_yosys.v"
-odb = "build/rdoq_engine/eco_ir/6_final.odb"
-gds = "build/rdoq_engine/eco_ir/6_final.gds"
+odb = "build/rdoq_engine/eco_touch/6_final.odb"
+gds = "build/rdoq_engine/eco_touch/6_final.gds"
 
 # The chains are stitched after placement. Synthesis leaves scan_in unread
 # and ties scan_out low, so the ports differ from the RTL and functional mode

@@ -103,7 +103,7 @@ model = ["macros/fakeram_256x128.v"]
 [[macro]]
 name = "rdoq_engine"
 lef = "$engine_views/rdoq_engine.lef"
-gds = "build/rdoq_engine/eco_ir/6_final.gds"
+gds = "build/rdoq_engine/eco_touch/6_final.gds"
 lib = { slow = "$engine_views/rdoq_engine_ss.lib", fast = "$engine_views/rdoq_engine_ff.lib", typical = "$engine_views/rdoq_engine_tt.lib" }
 
 # Flip-chip bumps on the M9 straps

@@ -32,11 +32,14 @@ of it is signed off:
   the row's first strap. The supply drop stage (`make rdoq_engine-eco-ir`,
   `flow/rdoq_engine/eco_ir.sh`) moves every clock cell that stands more
   than 1.35 um beyond its row's outermost strap pair to free sites within
-  that reach of the strap, routes the patch and extracts it; the engine's
-  GDS, views and sign-off read its result.
-  That stage has not run on the touch-up result yet, so `signoff/pending`
-  keeps the `ir` row; its trial on the routed engine is in
-  `runs/release.rst` (run release-9).
+  that reach of the strap, routes the patch and extracts it. It is outside
+  the build's chain, and the engine's GDS, views and sign-off read the
+  touch-up result: its trial on the routed engine of run release-9 moved 93
+  clock cells, and the patch route gave the moved cells' clock nets long
+  detours (31.6 fF on one net of four loads), so that hold read -85.3 ps at
+  FF (+1.4 ps before) and setup -53.2 ps at SS (-53.0 ps before) in
+  sign-off's functional mode (`runs/release.rst`). The `ir` miss is not
+  mended.
 - **Top.** Not built on an engine of this RTL that passes sign-off. The top
   of run release-8, built on the release-8 engine above, passed sign-off's
   `slack` and `electrical` checks run alone and nothing more.
@@ -219,8 +222,8 @@ accounting (`make lost-cycles`) are described in `doc/verification.rst`.
 | `make tobol_rdoq-gds` | top scan chains, H-tree and register trees, routing, unique names, GDS |
 | `make rdoq_engine-eco`, `make tobol_rdoq-eco` | the timing ECO stages on the routed databases; the engine's stage copies the routed database to `eco/` for its closing stage, and runs its first repair round, kept only where it improves on the routed database, with `ENGINE_FIRST_ECO=1` (as up to commit b837e8b); the top's stage runs up to three rounds, each patch routed until the router reports no marker and extracted, a further round while the extraction reads setup or hold under 3 ps or a slew or capacitance miss (`flow/tobol_rdoq/eco.sh`); the top's GDS, views and sign-off read its result |
 | `make rdoq_engine-eco-final` | the engine's closing stage (`flow/rdoq_engine/eco_final.sh`): `ENGINE_ECO_ROUNDS` repair rounds (2 by default; buffers by place on the nets that the extraction reads over their slew limit, slew repair, larger drivers and buffers by place on what is left, threshold swaps, repair of the rest, clock pins regrouped onto their gated clock's nearest leaf, hold), each routed until the router reports no marker (markers left after a pass are routed again in a fresh session of 64 iterations), extracted, and kept only where it improves on the database it started from; then, while the extraction reads a miss, threshold swaps that move no wire, buffering of the nets still over their slew limit with a patch route, and swaps again |
-| `make rdoq_engine-eco-touch` | the engine's touch-up stage (`flow/rdoq_engine/eco_touch.sh`): while the closing stage's extraction reads a miss, up to `ENGINE_TOUCH_ROUNDS` rounds (2 by default) that upsize the drivers of the nets over their slew limit and the cells of the paths under a 20 ps setup margin (hold buffers only where hold falls under 6 ps), route the patch in a fresh session, extract it, and keep it only where it is better by one figure and worse by none (`flow/scripts/eco_touch_choose.sh`) |
-| `make rdoq_engine-eco-ir` | the engine's supply drop stage (`flow/rdoq_engine/eco_ir.sh`): every clock cell (each cell that drives a clock net) whose centre stands more than 1.35 um beyond its row's outermost strap pair, where a row ends at an SRAM's halo and its rails are fed from one side, moves to the free site nearest that strap within six rows, its centre no more than 1.35 um beyond the strap (`flow/scripts/rail_ends.tcl`); the patch is routed in a fresh session and extracted, and the touch-up rounds run on it while its extraction reads setup or hold under zero or a slew miss; the engine's GDS, views and sign-off read its result |
+| `make rdoq_engine-eco-touch` | the engine's touch-up stage (`flow/rdoq_engine/eco_touch.sh`): while the closing stage's extraction reads a miss, up to `ENGINE_TOUCH_ROUNDS` rounds (2 by default) that upsize the drivers of the nets over their slew limit and the cells of the paths under a 20 ps setup margin (hold buffers only where hold falls under 6 ps), route the patch in a fresh session, extract it, and keep it only where it is better by one figure and worse by none (`flow/scripts/eco_touch_choose.sh`); the engine's GDS, views and sign-off read its result |
+| `make rdoq_engine-eco-ir` | the engine's supply drop stage (`flow/rdoq_engine/eco_ir.sh`): every clock cell (each cell that drives a clock net) whose centre stands more than 1.35 um beyond its row's outermost strap pair, where a row ends at an SRAM's halo and its rails are fed from one side, moves to the free site nearest that strap within six rows, its centre no more than 1.35 um beyond the strap (`flow/scripts/rail_ends.tcl`); the patch is routed in a fresh session and extracted, and the touch-up rounds run on it while its extraction reads setup or hold under zero or a slew miss; outside the build's chain (nothing reads its result), since its trial re-routed the moved clock nets with long detours |
 | `make tobol_rdoq-gds-merge` | the top's GDS stage alone on its routed database, to merge a new engine GDS after an engine ECO that leaves the engine's abstract unchanged; it stops if the abstract changed |
 | `make tobol_rdoq-bumps` | the bump feed points of `signoff/tobol_rdoq.toml`, from the top's power grid |
 | `make tobol_rdoq-ir-map` | `runs/tobol_rdoq_ir.png`, the drop by layer, from the power report of the top's sign-off run in `build/signoff/tobol_rdoq` (`TOP_SIGNOFF_OUT` names another) |
